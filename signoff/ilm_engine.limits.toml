@@ -1,0 +1,22 @@
+kind = "block"
+kit = "asap7"
+cells = 44000                  # twice the engine's estimate of 22,000 cells
+
+[limits]
+ir_drop_pct = 0.6              # the engine's share of 2.4% at workload power
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
