@@ -1,0 +1,300 @@
+module ilm_slot #(
+  parameter int SLOTS = 32,
+  parameter int SLOT_BITS = 5
+) (
+  input  logic                 core_clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+
+  input  logic                 handoff,
+  input  logic [13:0]          handoff_tag,
+  output logic                 slot_free,
+  output logic [SLOT_BITS-1:0] slot_number,
+
+  input  logic                 res_valid,
+  input  logic                 res_read,
+  input  logic [SLOT_BITS-1:0] res_slot,
+  input  logic [37:0]          res_data,
+
+  output logic [8:0]           head_valid,
+  output logic [63:0]          head_row,
+  input  logic [8:0]           select,
+
+  output logic                 out_valid,
+  output logic [51:0]          out_data,
+  output logic [2:0]           out_bank,
+  output logic                 out_read,
+
+  input  logic                 drain_mark,
+  output logic                 drained
+);
+
+  localparam int LISTS = 9;
+  localparam int MISS_LIST = 8;
+  localparam int COUNT_BITS = SLOT_BITS + 1;
+
+  // slot storage
+  logic [13:0]          tag_mem [SLOTS];
+  logic [37:0]          result_mem [SLOTS];
+  logic [SLOT_BITS-1:0] next_mem [SLOTS];
+  logic [SLOTS-1:0]     busy;
+  logic [SLOTS-1:0]     marked;
+
+  // per-bank lists and the miss list
+  logic [COUNT_BITS-1:0] count [LISTS];
+  logic [LISTS-1:0]      at_least_one;
+  logic [LISTS-1:0]      at_least_two;
+  logic [SLOT_BITS-1:0]  first [LISTS];
+  logic [SLOT_BITS-1:0]  second [LISTS];
+  logic [SLOT_BITS-1:0]  third [LISTS];
+  logic [7:0]            first_row [LISTS];
+  logic [7:0]            second_row [LISTS];
+  logic [7:0]            third_row [LISTS];
+  logic [SLOT_BITS-1:0]  tail [LISTS];
+  logic [LISTS-1:0]      pop;
+
+  logic [COUNT_BITS-1:0] count_next [LISTS];
+  logic [SLOT_BITS-1:0]  first_next [LISTS];
+  logic [SLOT_BITS-1:0]  second_next [LISTS];
+  logic [SLOT_BITS-1:0]  third_next [LISTS];
+  logic [7:0]            first_row_next [LISTS];
+  logic [7:0]            second_row_next [LISTS];
+  logic [7:0]            third_row_next [LISTS];
+  logic [SLOT_BITS-1:0]  candidate [LISTS];
+
+  logic                 res_write;
+  logic [3:0]           res_list;
+  logic [7:0]           res_row;
+  logic [SLOT_BITS-1:0] popped_third;
+  logic [SLOT_BITS-1:0] fourth;
+  logic [7:0]           fourth_row;
+  logic [SLOTS-1:0]     take_mask;
+  logic [SLOTS-1:0]     free_mask;
+  logic [SLOTS-1:0]     busy_next;
+  logic [SLOTS-1:0]     marked_next;
+  logic                 free_any;
+  logic [SLOT_BITS-1:0] free_first;
+
+  logic                 c1_valid;
+  logic [SLOT_BITS-1:0] c1_slot;
+  logic [SLOT_BITS-1:0] out_slot;
+
+  // engine result
+  assign res_write = res_valid & ~res_read;
+  assign res_list = (res_data[37:36] == 2'd0) ? {1'b0, res_data[2:0]} : 4'(MISS_LIST);
+  assign res_row = res_data[10:3];
+
+  // allocation of free slots
+  always_comb begin
+    take_mask = '0;
+    free_mask = '0;
+    take_mask[slot_number] = handoff;
+    free_mask[out_slot] = out_valid;
+    busy_next = (busy | take_mask) & ~free_mask;
+    marked_next = (drain_mark ? busy : marked) & ~free_mask;
+  end
+
+  always_comb begin
+    free_any = 1'b0;
+    free_first = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!busy_next[i]) begin
+        free_any = 1'b1;
+        free_first = SLOT_BITS'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      marked <= '0;
+      slot_free <= 1'b0;
+      slot_number <= '0;
+      drained <= 1'b1;
+    end else begin
+      busy <= busy_next;
+      marked <= marked_next;
+      slot_free <= free_any;
+      slot_number <= free_first;
+      drained <= ~|marked_next;
+    end
+  end
+
+  // tag and result fields
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic        tag_clk;
+    logic        result_clk;
+    logic [13:0] tag;
+    logic [37:0] result;
+
+    ilm_clock_gate u_tag_gate (
+      .clk         (core_clk),
+      .enable      ((handoff & (slot_number == SLOT_BITS'(s))) | ~rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (tag_clk)
+    );
+
+    ilm_clock_gate u_result_gate (
+      .clk         (core_clk),
+      .enable      ((res_write & (res_slot == SLOT_BITS'(s))) | ~rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= handoff_tag;
+    end
+
+    always_ff @(posedge result_clk) begin
+      result <= res_data;
+    end
+
+    assign tag_mem[s] = tag;
+    assign result_mem[s] = result;
+  end
+
+  // append to the tail of a list
+  always_ff @(posedge core_clk) begin
+    if (res_write && count[res_list] != '0) begin
+      next_mem[tail[res_list]] <= res_slot;
+    end
+  end
+
+  // fourth entry of the list popped in this cycle
+  always_comb begin
+    popped_third = '0;
+    for (int l = 0; l < LISTS; l++) begin
+      popped_third = popped_third | ({SLOT_BITS{pop[l]}} & third[l]);
+    end
+  end
+
+  assign fourth = next_mem[popped_third];
+  assign fourth_row = result_mem[fourth][10:3];
+
+  // list update
+  // a list granted in one cycle is popped at the end of the next, so the
+  // allocator is offered the second entry of a list with a pop under way
+  always_comb begin
+    for (int l = 0; l < LISTS; l++) begin
+      logic                  append;
+      logic [COUNT_BITS-1:0] left;
+
+      append = res_write && res_list == 4'(l);
+      left = count[l] - COUNT_BITS'(pop[l]);
+      count_next[l] = left + COUNT_BITS'(append);
+
+      first_next[l] = first[l];
+      first_row_next[l] = first_row[l];
+      second_next[l] = second[l];
+      second_row_next[l] = second_row[l];
+      third_next[l] = third[l];
+      third_row_next[l] = third_row[l];
+
+      if (left >= COUNT_BITS'(1)) begin
+        if (pop[l]) begin
+          first_next[l] = second[l];
+          first_row_next[l] = second_row[l];
+        end
+      end else if (append) begin
+        first_next[l] = res_slot;
+        first_row_next[l] = res_row;
+      end
+
+      if (left >= COUNT_BITS'(2)) begin
+        if (pop[l]) begin
+          second_next[l] = third[l];
+          second_row_next[l] = third_row[l];
+        end
+      end else if (append && left == COUNT_BITS'(1)) begin
+        second_next[l] = res_slot;
+        second_row_next[l] = res_row;
+      end
+
+      if (left >= COUNT_BITS'(3)) begin
+        if (pop[l]) begin
+          third_next[l] = fourth;
+          third_row_next[l] = fourth_row;
+        end
+      end else if (append && left == COUNT_BITS'(2)) begin
+        third_next[l] = res_slot;
+        third_row_next[l] = res_row;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LISTS; l++) begin
+        count[l] <= '0;
+      end
+      at_least_one <= '0;
+      at_least_two <= '0;
+      pop <= '0;
+    end else begin
+      for (int l = 0; l < LISTS; l++) begin
+        count[l] <= count_next[l];
+        at_least_one[l] <= count_next[l] >= COUNT_BITS'(1);
+        at_least_two[l] <= count_next[l] >= COUNT_BITS'(2);
+      end
+      pop <= select;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int l = 0; l < LISTS; l++) begin
+      first[l] <= first_next[l];
+      first_row[l] <= first_row_next[l];
+      second[l] <= second_next[l];
+      second_row[l] <= second_row_next[l];
+      third[l] <= third_next[l];
+      third_row[l] <= third_row_next[l];
+      if (res_write && res_list == 4'(l)) begin
+        tail[l] <= res_slot;
+      end
+    end
+  end
+
+  // entries offered to the allocator
+  always_comb begin
+    for (int l = 0; l < LISTS; l++) begin
+      head_valid[l] = pop[l] ? at_least_two[l] : at_least_one[l];
+      candidate[l] = pop[l] ? second[l] : first[l];
+    end
+    for (int b = 0; b < 8; b++) begin
+      head_row[8*b +: 8] = pop[b] ? second_row[b] : first_row[b];
+    end
+  end
+
+  // completion, two stages to the egress buffer
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      c1_valid <= |select;
+      out_valid <= c1_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    logic [SLOT_BITS-1:0] chosen;
+    logic [2:0]           bank;
+
+    chosen = '0;
+    for (int l = 0; l < LISTS; l++) begin
+      chosen = chosen | ({SLOT_BITS{select[l]}} & candidate[l]);
+    end
+    bank = '0;
+    for (int b = 0; b < 8; b++) begin
+      bank = bank | ({3{pop[b]}} & 3'(b));
+    end
+
+    c1_slot <= chosen;
+    out_slot <= c1_slot;
+    out_bank <= bank;
+    out_read <= ~pop[MISS_LIST];
+    out_data <= {tag_mem[c1_slot], result_mem[c1_slot]};
+  end
+
+endmodule
