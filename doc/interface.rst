@@ -231,7 +231,7 @@ applied:
      - L
      - 4
    * - final action
-     - the entry's action
+     - the entry's action code as stored
      - 0
      - 0
    * - outgoing label
@@ -251,7 +251,7 @@ Next-hop table
 --------------
 
 The next-hop table has 2,048 entries of 64 bits. Only bits [59:0] reach a
-result. Their meaning (egress port [59:52], interface [51:32] and rewrite
+result, and a register read returns all 64 bits as written. Their meaning (egress port [59:52], interface [51:32] and rewrite
 index [31:0]) belongs to the rewrite stage. Index bits [2:0] select one of
 eight banks, and bits [10:3] the row. Each bank gives one read a cycle, and
 every pipeline waiting for the same index in that bank is completed by that
@@ -326,16 +326,17 @@ read returns 0, and both are acknowledged.
      - next-hop entry: index [10:0]
    * - ``0x9000`` to ``0x94FF``
      - read, write
-     - stash entry: target [10:8], entry [4:0]; entries at and above
-       ``STASH_DEPTH`` are reserved
+     - stash entry: target [10:8], entry [4:0], with bits [7:5] zero;
+       entries at and above ``STASH_DEPTH`` are reserved
    * - ``0xF000``
      - read
      - configuration: stash depth [4:0], slots per pipeline [13:8]
    * - ``0xF001``
      - read, write
-     - drain: a write of any data marks every lookup then in the block;
-       a read gives 1 in bit [0] once all marked lookups have left, and 1
-       after reset
+     - drain: a write of any data marks every lookup then held in a slot,
+       from hand-off to its engine until its next-hop read; a read gives 1
+       in bit [0] once every marked lookup has completed its next-hop read,
+       and 1 after reset
 
 Bucket writes
 -------------
