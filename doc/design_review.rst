@@ -1,0 +1,252 @@
+==================================
+ILM lookup block design review
+==================================
+
+The plan of the ILM lookup block was reviewed before any design work by
+readers who had no part in it and were given only the requirements and the
+plan. They worked concrete cases through it and reported only faults that
+they could show. The plan was corrected for every finding below. A second
+review of the plan, also done by reading alone, added four cases that hold
+for the corrected plan. They are listed after the first findings and are
+numbered on from them.
+
+Severity is serious where the plan as written would lose or corrupt
+results, hang a port or miss a limit of the specification, and minor where
+the fault lies in a budget, a format or a flow step that a later stage would
+have caught.
+
+The plan's review
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 32 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Pipeline 0 runs at full rate and ``res0_ready`` is held low. A
+       completion slot was taken only when a result reached the top, so the
+       levels already in the engine and the ingress skid arrived after the
+       slots had run out and were dropped. Per-bank request queues
+       overflowed in the same way when several pipelines aimed at one bank.
+     - serious
+     - A slot is taken when the top hands a descriptor to the engine and is
+       freed only when its result is accepted at the result port. The
+       pending next-hop request lives in its slot, so there are no bank
+       queues, and nothing behind the engine is ever stalled.
+     - Bench run with long random result backpressure on every pipeline,
+       checking that every tag returns exactly once, and an assertion that
+       no engine result arrives without a slot.
+   * - 2
+     - Every label points to one next hop. All four pipelines request the
+       same bank, its arbiter grants one of them a cycle, and each engine
+       falls to a quarter of its rate.
+     - serious
+     - A bank read also completes every unmatched pipeline whose oldest
+       pending slot at that bank waits for the same index. The remaining
+       limit, different hot indices in one bank, is stated in the
+       specification.
+     - Bench run with one next hop shared by all traffic, which must deliver
+       1000 results per 1000 cycles on every pipeline.
+   * - 3
+     - The east-west band between the engine rows was 22 um high. Top wires
+       can cross there only on M2, M4 and M6, which gave about 525 tracks
+       after the router's layer adjustment, against about 560 wires at the
+       centre and 616 at the west end. A band of wires and repeaters alone
+       would also count as a plain channel, which is capped at 12 um.
+     - serious
+     - The engine bus carries only the fields the engine reads, and the tag
+       stays in the top. The band holds real top logic, and its height is
+       set from its wire count with at most 60% of the tracks used (about
+       30 um).
+     - Global route of the top with no overflow in the band, and the
+       floorplan check of band and channel widths.
+   * - 4
+     - A next-hop read finishes and the acknowledge is raised. A core reset
+       arrives while the acknowledge is still in the ``reg_clk``
+       synchronizer, clears the read data inside the capture window, and
+       the access is acknowledged with mixed bits. In the mirror case a
+       register-domain reset clears the held address while the core still
+       sees the request, and a write lands at a wrong address.
+     - serious
+     - The held address, write data and read data of the crossing have no
+       reset. They are loaded only while the handshake is idle and are
+       captured on the synchronized level.
+     - Bench run asserting each reset alone in every cycle of a register
+       transfer, in which every access either completes correctly or is
+       not acknowledged.
+   * - 5
+     - Stash entries, skid buffers and slots sit behind clock gates enabled
+       only by their load. A synchronous reset loads nothing, so the gates
+       stay shut. Started from all ones in gate-level simulation, every
+       slot looks complete, results with tag ``0x3FFF`` leave before any
+       descriptor, and a stale stash entry hits after reset.
+     - serious
+     - The enable of every such gate includes the synchronized reset.
+     - Gate-level bench runs of sign-off from all ones and from random
+       state, and a bench run with a stash lookup right after reset that
+       must miss.
+   * - 6
+     - ``desc0_valid`` is high and the ready flop is set. Reset was asserted
+       asynchronously into a synchronizer while the logic behind the port
+       used a synchronous reset, so the parser saw a transfer at an edge
+       that also cleared it.
+     - serious
+     - Each reset is synchronized for assertion as well as release, and
+       every port is closed by the same synchronized reset flop that resets
+       the logic behind it.
+     - Bench run asserting each reset in every phase of a descriptor
+       transfer, checking that no transfer is accepted while the logic
+       behind the port is in reset, and an access in the first cycle after
+       each reset ends.
+   * - 7
+     - A four-entry stack without a bottom-of-stack bit, every entry a pop.
+       The fourth pop recirculated with nothing left, the fill bits could
+       hit label 0, and five such packets could hold every loop position
+       forever, so no table access would ever issue.
+     - serious
+     - Each level carries a level count. A fourth pop that is not the bottom
+       of the stack ends with the status "stack deeper than four".
+     - Bench run with such stacks during a bucket-write burst, checking the
+       status and that every register access is acknowledged within its
+       bound.
+   * - 8
+     - Independent bank arbiters can send up to eight completions to one
+       pipeline in a cycle, so every slot bit needs an eight-way input.
+       With enough slots for the round trip the top came to about 25,000
+       cells against its estimate of 16,000.
+     - serious
+     - One completion per pipeline a cycle, chosen by the four-by-eight
+       matching. The top's estimate was corrected to about 20,000 placed
+       cells, and the stash depth is set to bring the whole block nearest
+       104,000.
+     - Cell counts by unit at the first synthesis, recorded in runs/.
+   * - 9
+     - Tag, action, outgoing label, next-hop index and a 64-bit next-hop
+       word already came to 111 bits, before status and labels popped, in a
+       112-bit result.
+     - minor
+     - The result layout is tabulated in the specification, and a result
+       carries 60 bits of the next-hop word.
+     - The result layout of the interface specification and the field
+       checks of the bench.
+   * - 10
+     - A lookup waiting at a busy bank is overtaken by a next-hop write to
+       its entry and returns the new next hop with the old outgoing label.
+     - minor
+     - The first fix made the write wait for the slots pending at its bank.
+       The second review (case 14) showed that this wait can hang the
+       register port, so the outcome is now specified instead. A lookup
+       waiting when the write arrives may return either entry, and an
+       index is reused only after a drain.
+     - Bench run with a next-hop write while requests for that entry wait
+       at a congested bank, accepting either entry for the waiting lookups
+       and only the new one after the drain.
+   * - 11
+     - An acknowledge lost to a register-domain reset makes the master
+       repeat a write. A bucket committed on its fourth write by count then
+       commits one write early.
+     - minor
+     - The write to entry 3 commits only when a mask tagged with the
+       bucket's address is full, and a write to another bucket discards a
+       partial fill.
+     - Bench run with a register-domain reset during a bucket fill.
+   * - 12
+     - Scan stitching by location linked the first stage of a synchronizer
+       to an unrelated flop, which the crossing check of sign-off fails.
+     - minor
+     - The two stages of each synchronizer are stitched next to each other,
+       first stage then second.
+     - Crossing check of sign-off after scan insertion.
+   * - 13
+     - The SRAM views of the kit ask for 50 ps of hold at every corner. About
+       1,100 SRAM inputs an engine driven straight from flops would need two
+       to five hold buffers each, which the cell budget did not hold.
+     - minor
+     - The SRAM clock pins are one buffer level above the flops, and the
+       stash depth is set from the placed count with hold and scan cells.
+     - Placed and routed hold figures and cell counts in runs/.
+
+Second review of the plan
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 32 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - ``res0_ready`` stays low and pipeline 0's egress is full, so its slot
+       pending at bank 3 cannot be read. A register write to bank 3 then
+       waits for that slot and ``reg_ack`` never comes. Later lookups at
+       bank 3 must see the new entry and queue behind the write, until
+       pipelines 1 to 3 have filled their slots and stop with their own
+       result ports ready. Random backpressure always ends, so ordinary
+       runs show only a delay, and a register-domain reset has no finite
+       minimum length while the write waits.
+     - serious
+     - A next-hop write takes its bank in the next cycle in which no read
+       has been granted there, without waiting for pending slots. Lookups
+       pending at that bank may return the old or the new entry. A drain
+       register tells software when every lookup that was in the block at
+       its write has left, so that an index can be reused safely.
+     - Bench run with ``res0_ready`` held low while a next-hop write goes to
+       the bank that pipeline 0 waits for, checking that ``reg_ack`` comes
+       within its bound, that pipelines 1 to 3 keep their full rate, and
+       that the drain bit stays clear until pipeline 0 drains.
+   * - 15
+     - Pipeline 0 completes a result every cycle and then ``res0_ready``
+       falls. Up to four next-hop reads are already between allocation and
+       completion, and the two-entry egress skid cannot take them. The bank
+       outputs cannot be held because other pipelines read those banks in
+       the next cycle, and a slot has no room for the 60-bit entry, so
+       results are lost. Reserving a skid entry per read instead would hold
+       two entries for five cycles each and allow only 400 results per 1000
+       cycles.
+     - serious
+     - Each pipeline has an egress buffer of six entries, which covers the
+       loop from allocation to the freeing of an entry. The allocator
+       grants a pipeline, or lets it share a read, only when a buffer entry
+       is free, counting the reads in flight as used credits.
+     - Bench run with long random result backpressure on every pipeline
+       (every tag returned exactly once), and an assertion that the egress
+       buffer never receives a result while full.
+   * - 16
+     - Sign-off feeds each level at its supply pins. With the engine's whole
+       M6 straps as its pins, the engine run treats every point of M6 as
+       ideal, and the top run stops at the engine pins where M7 lands. The
+       current along M6 between M7 vias is counted in neither. At
+       1.5 W/mm2 and 0.63 V, with M6 straps of one rail 10 um apart at
+       0.4 ohm/um and M7 vias every 40 um, the middle of a span drops about
+       1.9 mV (0.3%). Both levels can then pass their shares while the cells
+       see 2.7% against 2.4%, or 3.4% at 1.25 times peak power.
+     - serious
+     - The engine's supply pins are only the M6 areas under the top's M7
+       vias, at the same positions in all four placements. The engine's
+       share then includes the drop along M6.
+     - Static IR analysis of sign-off on the engine within its share and on
+       the top within its share, and the floorplan check of the engine pin
+       shapes against the M7 via positions of every placement.
+   * - 17
+     - A slot is held for at least ten cycles (five in the engine, four in
+       the next-hop stage, one at egress). At full rate only about six or
+       seven of 16 slots wait at the allocator, fewer once the return of a
+       freed slot to the west ingress is counted. With random indices these
+       sometimes lie in one to three banks that the other pipelines hold, so
+       the pipeline completes nothing in that cycle and cannot catch up.
+       The estimate was about 997 results per 1000 cycles against 1000.
+     - serious
+     - The slot count is set from a cycle model of the allocator with the
+       slot return delay (model/nexthop_cycles.py, recorded in
+       runs/slots.rst), before the floorplan is sized. The added slot cells
+       are offset with the stash depth.
+     - The cycle model's sweep, and the sustained bench workload, which
+       prints ``FIGURE levels_per_kcycle``.
