@@ -1,0 +1,153 @@
+BUILD ?= build
+THREADS ?= 4
+
+include tools/tools.mk
+
+ENGINE := $(BUILD)/ilm_engine
+TOP := $(BUILD)/ilm_top
+ENGINE_VIEWS := $(ENGINE)/ilm_engine.lef $(ENGINE)/ilm_engine_SS.lib $(ENGINE)/ilm_engine_TT.lib $(ENGINE)/ilm_engine_FF.lib
+
+# the engine's sources come from its design description once it exists
+ENGINE_RTL := $(if $(wildcard designs/ilm_engine.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ilm_engine.json"))["files"]))'),$(wildcard rtl/*.sv))
+TOP_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
+
+$(ENGINE)/% equiv-engine: MEMORIES := fakeram_256x128
+$(TOP)/% equiv-top: MEMORIES := fakeram_256x64
+
+all: synth
+
+# checksums
+# a stage is redone when the content of an input changes, not its date,
+# because a fresh checkout gives every file a new date
+define checksum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# synthesis
+$(ENGINE)/1_synth.sum: FORCE
+	$(call checksum,$(ENGINE_RTL) constraints/ilm_engine.func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VT) $(SYNTH_DONT_USE))
+
+$(ENGINE)/1_synth.v: $(ENGINE)/1_synth.sum
+	rm -rf $(@D)/1_synth.stages
+	$(call synthesize,ilm_engine,$(@D),$(ENGINE_RTL),constraints/ilm_engine.func.sdc,,$(MEMORIES))
+
+$(TOP)/1_synth.sum: FORCE
+	$(call checksum,$(TOP_RTL) constraints/ilm_top.func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VT) $(SYNTH_DONT_USE))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.sum
+	rm -rf $(@D)/1_synth.stages
+	$(call synthesize,ilm_top,$(@D),$(TOP_RTL),constraints/ilm_top.func.sdc,ilm_engine,$(MEMORIES))
+
+# cells by unit, from a second run that keeps every module
+$(ENGINE)/1_synth.units.txt: $(ENGINE)/1_synth.sum
+	$(call synthesize,ilm_engine,$(@D),$(ENGINE_RTL),constraints/ilm_engine.func.sdc,,$(MEMORIES),units)
+
+$(TOP)/1_synth.units.txt: $(TOP)/1_synth.sum
+	$(call synthesize,ilm_top,$(@D),$(TOP_RTL),constraints/ilm_top.func.sdc,ilm_engine,$(MEMORIES),units)
+
+synth: $(ENGINE)/1_synth.v $(TOP)/1_synth.v
+units: $(ENGINE)/1_synth.units.txt $(TOP)/1_synth.units.txt
+
+# layout stages
+# each stage reads the database of the one before and writes its own
+define layout_stage
+$(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(3) $(4) FORCE
+	$$(call checksum,$(BUILD)/$(1)/$(3) flow/$(2).tcl $(wildcard flow/$(2).$(1).tcl) flow/common.tcl constraints/$(1).func.sdc $(4),$(1))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	$$(call layout,$(1),flow/$(2).tcl,$(BUILD)/$(1)/$(2).log)
+endef
+
+$(eval $(call layout_stage,ilm_engine,2_floorplan,1_synth.v))
+$(eval $(call layout_stage,ilm_engine,3_pdn,2_floorplan.odb))
+$(eval $(call layout_stage,ilm_engine,4_scan,3_pdn.odb))
+$(eval $(call layout_stage,ilm_engine,5_gpl,4_scan.odb))
+$(eval $(call layout_stage,ilm_engine,6_dpl,5_gpl.odb))
+
+$(eval $(call layout_stage,ilm_top,2_floorplan,1_synth.v,$(ENGINE_VIEWS)))
+$(eval $(call layout_stage,ilm_top,3_pdn,2_floorplan.odb))
+$(eval $(call layout_stage,ilm_top,4_scan,3_pdn.odb))
+$(eval $(call layout_stage,ilm_top,5_gpl,4_scan.odb))
+$(eval $(call layout_stage,ilm_top,6_dpl,5_gpl.odb))
+
+# a stage's database as DEF and netlist, for sign-off and equivalence
+$(BUILD)/%.def $(BUILD)/%.v &: $(BUILD)/%.odb
+	STAGE=$(notdir $*) $(call layout,$(firstword $(subst /, ,$*)),flow/export.tcl,$(BUILD)/$*.export.log)
+
+# engine views for the top, one corner a session
+VIEW_STAGE ?= 6_dpl
+
+$(ENGINE)/views.sum: $(ENGINE)/$(VIEW_STAGE).odb FORCE
+	$(call checksum,$(ENGINE)/$(VIEW_STAGE).odb flow/views.tcl flow/common.tcl constraints/ilm_engine.func.sdc,$(VIEW_STAGE))
+
+$(ENGINE)/ilm_engine_SS.lib $(ENGINE)/ilm_engine.lef &: $(ENGINE)/views.sum
+	CORNER=slow VIEW_STAGE=$(VIEW_STAGE) $(call layout,ilm_engine,flow/views.tcl,$(ENGINE)/views_slow.log)
+
+$(ENGINE)/ilm_engine_TT.lib: $(ENGINE)/views.sum
+	CORNER=typical VIEW_STAGE=$(VIEW_STAGE) $(call layout,ilm_engine,flow/views.tcl,$(ENGINE)/views_typical.log)
+
+$(ENGINE)/ilm_engine_FF.lib: $(ENGINE)/views.sum
+	CORNER=fast VIEW_STAGE=$(VIEW_STAGE) $(call layout,ilm_engine,flow/views.tcl,$(ENGINE)/views_fast.log)
+
+# picture of the placed top
+$(TOP)/ilm_top.png: $(TOP)/6_dpl.def
+	QT_QPA_PLATFORM=offscreen LEVEL=ilm_top DEF_FILE=$< IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
+
+engine-place: $(ENGINE)/6_dpl.def
+engine-views: $(ENGINE_VIEWS)
+top-place: $(TOP)/6_dpl.def
+picture: $(TOP)/ilm_top.png
+
+# equivalence
+# the latest netlist of each level against its RTL
+ENGINE_NETLIST ?= $(ENGINE)/6_dpl.v
+TOP_NETLIST ?= $(TOP)/1_synth.v
+
+equiv-engine: $(ENGINE_NETLIST)
+	rm -rf $(ENGINE)/equiv
+	mkdir -p $(ENGINE)/equiv/in
+	$(call reference,ilm_engine,$(ENGINE_RTL),$(ENGINE)/equiv/in/ref.v)
+	cp $(ENGINE_NETLIST) $(ENGINE)/equiv/in/net.v
+	cp -r $(ENGINE)/1_synth.stages $(ENGINE)/equiv/in/stages
+	$(call equivalence,$(ENGINE)/equiv,ilm_engine,'core_clk',on,rst_n: 0,free)
+
+equiv-top: $(TOP_NETLIST)
+	rm -rf $(TOP)/equiv
+	mkdir -p $(TOP)/equiv/in
+	$(call reference,ilm_top,$(TOP_RTL),$(TOP)/equiv/in/ref.v,ilm_engine)
+	cp $(TOP_NETLIST) $(TOP)/equiv/in/net.v
+	cp -r $(TOP)/1_synth.stages $(TOP)/equiv/in/stages
+	$(call equivalence,$(TOP)/equiv,ilm_top,'core_clk'$(comma) 'reg_clk',off,core_rst_n: 0$(comma) reg_rst_n: 0,dont_care)
+
+# sign-off
+# the early checks take the placed DEF where the level has one
+ENGINE_EARLY ?= $(ENGINE)/6_dpl.def
+TOP_EARLY ?= $(TOP)/1_synth.v
+
+early-engine: $(ENGINE_EARLY)
+	signoff run signoff/ilm_engine.toml --early $<
+
+early-top: $(TOP_EARLY)
+	signoff run signoff/ilm_top.toml --early $<
+
+check-engine:
+	signoff run signoff/ilm_engine.toml --only lock,design,bench
+
+check-top:
+	signoff run signoff/ilm_top.toml --only lock,design,bench
+
+validate:
+	signoff validate signoff/ilm_engine.toml
+	signoff validate signoff/ilm_top.toml
+
+ci: validate check-engine check-top equiv-engine early-engine early-top
+
+clean:
+	rm -rf $(ENGINE) $(TOP)
+
+.PHONY: all synth units engine-place engine-views top-place picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean

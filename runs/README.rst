@@ -1,0 +1,39 @@
+====
+Runs
+====
+
+Each row is one run that decided something. Its record, named in the first
+column, gives the cause, the fix and the figures before and after. Slacks
+are at the slow corner (SS, 0.63 V, 100 C) in ps. Figures that rest on the
+typical-only memory views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`first_synthesis`
+     - ilm_engine
+     - synthesis
+     - -65
+     - -376
+     - not timed
+     - n/a
+     - n/a
+     - 1,119
+   * - :doc:`first_synthesis`
+     - ilm_top
+     - synthesis
+     - -72
+     - -4,185
+     - not timed
+     - n/a
+     - n/a
+     - 6,651
