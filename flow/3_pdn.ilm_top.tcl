@@ -1,0 +1,92 @@
+source flow/common.tcl
+set start [clock milliseconds]
+load_stage 2_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set width [expr {[[$block getDieArea] dx] / $unit}]
+set height [expr {[[$block getDieArea] dy] / $unit}]
+
+# bump array
+# bumps alternate VDD and VSS along rows and columns, so each bump column
+# has one M9 strap of each net side by side, and a bump lands on its own
+# net's strap
+set bump_pitch 50.0
+set columns [expr {int(floor(($width - $bump_pitch) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($height - $bump_pitch) / $bump_pitch)) + 1}]
+set bump_x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
+set m9_width 6.0
+set m9_gap 2.0
+set pad 16.0
+
+# M7 straps
+# they cross every engine at 3 um (VDD) and 9 um (VSS) from its west edge,
+# over the engine's M6 pins. the engine pitch is a multiple of the 12 um
+# period, so one offset serves both columns.
+set supply_period 12.0
+set engine_x [expr {[lindex [[lindex [find_macros ilm_engine] 0] getLocation] 0] / $unit}]
+set m7_width 0.544
+set m7_offset [expr {fmod($engine_x + 3.0, $supply_period)}]
+
+# rails and straps
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$supply_period / 2 - $m7_width}] \
+  -pitch $supply_period -offset $m7_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_gap -pitch $bump_pitch \
+  -offset [expr {$bump_x0 - ($m9_width + $m9_gap) / 2}] -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# via cut pitches keep the V6, V7 and V8 cuts of wide straps at the spacing
+# that the design rules ask, where the generator would pack them tighter
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name engine -macro -cells ilm_engine -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# supply pins
+# the top is fed only where the bumps land, on a pad-sized piece of its own
+# net's M9 strap under each bump
+set boxes(VDD) {}
+set boxes(VSS) {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {$bump_x0 + $column * $bump_pitch}]
+    set y [expr {$bump_y0 + $row * $bump_pitch}]
+    if {($column + $row) % 2 == 0} {
+      lappend boxes(VDD) [list [expr {$x - $m9_gap / 2 - $m9_width}] [expr {$y - $pad / 2}] [expr {$x - $m9_gap / 2}] [expr {$y + $pad / 2}]]
+    } else {
+      lappend boxes(VSS) [list [expr {$x + $m9_gap / 2}] [expr {$y - $pad / 2}] [expr {$x + $m9_gap / 2 + $m9_width}] [expr {$y + $pad / 2}]]
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  restrict_supply_pins $net_name M9 $boxes($net_name)
+  puts "$net_name: [llength $boxes($net_name)] bumps"
+}
+puts [format "bump array %d x %d at %.0f um, first bump at (%.2f, %.2f)" $columns $rows $bump_pitch $bump_x0 $bump_y0]
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn
+stage_time 3_pdn $start

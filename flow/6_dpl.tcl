@@ -1,0 +1,24 @@
+source flow/common.tcl
+set start [clock milliseconds]
+load_stage 5_gpl
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# electrical repair with ideal clocks
+estimate_parasitics -placement
+repair_design
+
+# legal placement
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+save_stage 6_dpl
+stage_time 6_dpl $start

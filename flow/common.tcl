@@ -1,0 +1,191 @@
+set level $::env(LEVEL)
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+set engine_build [expr {[info exists ::env(ENGINE_DIR)] ? $::env(ENGINE_DIR) : "build/ilm_engine"}]
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$level.func.sdc"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+set_thread_count $threads
+
+# kit files read in place
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_masters {fakeram_256x128 fakeram_256x64}
+set site asap7sc7p5t
+set row_height 0.270
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set top_layer [dict get {ilm_engine M6 ilm_top M7} $level]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*DC*}
+
+# corner names follow the kit's library file names
+array set corner_tag {slow SS fast FF typical TT}
+
+proc liberty_files {corner} {
+  global platform corner_tag sram_masters
+  set tag $corner_tag($corner)
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]
+    }
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  # the memories have one typical view, read last because the cells set the units
+  foreach master $sram_masters {
+    lappend files $platform/lib/NLDM/$master.lib
+  }
+  return $files
+}
+
+proc read_physical {} {
+  global tech_lef cell_lefs sram_masters platform level engine_build
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $sram_masters {
+    read_lef $platform/lef/$master.lef
+  }
+  if {$level eq "ilm_top"} {
+    read_lef $engine_build/ilm_engine.lef
+  }
+}
+
+proc read_timing {corner} {
+  global level engine_build corner_tag
+  foreach lib [liberty_files $corner] {
+    read_liberty $lib
+  }
+  if {$level eq "ilm_top"} {
+    read_liberty $engine_build/ilm_engine_$corner_tag($corner).lib
+  }
+}
+
+proc read_constraints {} {
+  global platform sdc_file
+  read_sdc $sdc_file
+  source $platform/setRC.tcl
+}
+
+proc load_stage {stage} {
+  global build
+  read_physical
+  read_timing slow
+  read_db $build/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+}
+
+proc stage_time {stage start} {
+  puts [format "stage %s took %.1f s" $stage [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# macros are found by master name, never by a fixed list of instances
+proc find_macros {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  set sorted {}
+  foreach name [lsort -dictionary [dict keys $found]] {
+    lappend sorted [dict get $found $name]
+  }
+  return $sorted
+}
+
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# a supply pin cut down to the given boxes on one layer, so that the level
+# above feeds the grid only there
+proc restrict_supply_pins {net_name layer_name boxes} {
+  set block [ord::get_db_block]
+  set layer [[$block getDataBase] getTech]
+  set layer [$layer findLayer $layer_name]
+  set bterm [$block findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $bpin $layer [microns $x0] [microns $y0] [microns $x1] [microns $y1]
+  }
+  $bpin setPlacementStatus FIRM
+}
+
+# the pins of each port in the list, bit 0 first, in list order
+proc port_pins {ports} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach port $ports {
+    set bits {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {$name eq $port} {
+        dict set bits 0 $name
+      } elseif {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index] && $base eq $port} {
+        dict set bits $index $name
+      }
+    }
+    if {[dict size $bits] == 0} {
+      error "port $port not found"
+    }
+    foreach index [lsort -integer [dict keys $bits]] {
+      lappend names [dict get $bits $index]
+    }
+  }
+  return $names
+}
+
+# pins spread evenly between two points of one edge, on the layer's tracks
+proc place_edge_pins {names edge from to layer} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set grid [$block findTrackGrid [[[$block getDataBase] getTech] findLayer $layer]]
+  if {$edge in {bottom top}} {
+    set tracks [$grid getGridX]
+    set fixed [expr {$edge eq "bottom" ? [$die yMin] : [$die yMax]}]
+  } else {
+    set tracks [$grid getGridY]
+    set fixed [expr {$edge eq "left" ? [$die xMin] : [$die xMax]}]
+  }
+  if {$from > $to} {
+    lassign [list $to $from] from to
+    set names [lreverse $names]
+  }
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
+  set last -1
+  set index 0
+  foreach name $names {
+    set target [expr {round(($from + $index * $step) * $unit)}]
+    set track [lsearch -sorted -integer -bisect $tracks $target]
+    if {$track <= $last} {
+      set track [expr {$last + 1}]
+    }
+    if {$track >= [llength $tracks]} {
+      error "no track left for pin $name on the $edge edge"
+    }
+    set last $track
+    set along [expr {[lindex $tracks $track] / $unit}]
+    set across [expr {$fixed / $unit}]
+    if {$edge in {bottom top}} {
+      place_pin -pin_name $name -layer $layer -location [list $along $across] -force_to_die_boundary
+    } else {
+      place_pin -pin_name $name -layer $layer -location [list $across $along] -force_to_die_boundary
+    }
+    incr index
+  }
+}

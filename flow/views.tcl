@@ -1,0 +1,41 @@
+# one corner a session, because with several loaded every view gets the
+# slow corner's clock-to-output
+source flow/common.tcl
+set start [clock milliseconds]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_dpl"}]
+
+read_physical
+read_timing $corner
+read_db $build/$stage.odb
+
+# the model must not count the SDC's input driver into its arcs, since the
+# top drives these pins from its own cells, so a run-time copy of the
+# constraints leaves the driving cells out
+set source [open $sdc_file]
+set copy [open $build/views_$corner.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^\s*set_driving_cell\y} $line]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+set sdc_file $build/views_$corner.sdc
+read_constraints
+estimate_parasitics -placement
+
+write_timing_model -library_name ilm_engine_$corner_tag($corner) $build/ilm_engine_$corner_tag($corner).lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/ilm_engine.lef
+
+  # the abstract states no symmetry, which would allow only R0, and the
+  # south row of engines is placed mirrored about x
+  set lef [open $build/ilm_engine.lef]
+  set text [read $lef]
+  close $lef
+  set lef [open $build/ilm_engine.lef w]
+  puts -nonewline $lef [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;"]
+  close $lef
+}
+stage_time "views $corner" $start
