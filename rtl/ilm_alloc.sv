@@ -3,6 +3,8 @@ module ilm_alloc (
   input  logic         rst_n,
 
   input  logic [35:0]  head_valid,
+  input  logic [31:0]  head_deep,
+  input  logic [3:0]   miss_held,
   input  logic [255:0] head_row,
   input  logic [3:0]   credit_ok,
   input  logic [7:0]   bank_block,
@@ -14,17 +16,33 @@ module ilm_alloc (
 
   localparam int FORCE_AGE = 4;
   localparam int OVERRIDE_AGE = 12;
+  localparam int FRAMES = 32;
 
-  logic [2:0] start;
-  logic [3:0] miss_age [4];
+  logic [FRAMES-1:0] frame;
+  logic [FRAMES-1:0] frame_next;
+  logic [FRAMES-1:0] frame_in;
+  logic [FRAMES-1:0] frame_out;
+  logic [3:0]        rotation;
+  logic [3:0]        miss_age [4];
+  logic [3:0]        miss_age_now [4];
+  logic [3:0]        miss_done_q;
 
   logic [7:0] want [4];
+  logic [7:0] deep [4];
   logic [7:0] row [4][8];
   logic [3:0] miss_valid;
-  logic [3:0] top_want;
+  logic [3:0] miss_waiting;
+  logic [3:0] miss_override;
+  logic [3:0] force_rotated;
+  logic [3:0] lead_want;
   logic [3:0] force_miss;
-  logic [7:0] request [4];
-  logic [7:0] rotated [4];
+  logic [3:0] row_ok_rotated;
+  logic [7:0] column_ok_rotated;
+  logic [7:0] want_rotated [4];
+  logic [7:0] deep_rotated [4];
+  logic [7:0] first_pass_next [4];
+  logic [7:0] first_pass_q [4];
+  logic [7:0] first_pass [4];
   logic [7:0] rotated_grant [4];
   logic [7:0] grant [4];
   logic [3:0] matched;
@@ -36,9 +54,75 @@ module ilm_alloc (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       want[p] = head_valid[9*p +: 8];
+      deep[p] = head_deep[8*p +: 8];
       miss_valid[p] = head_valid[9*p + 8];
       for (int b = 0; b < 8; b++) begin
         row[p][b] = head_row[64*p + 8*b +: 8];
+      end
+    end
+  end
+
+  // priority frames
+  // frame f is a one-hot ring: the wavefront starts its diagonals at bank
+  // f mod 8 and its rows at pipeline f / 8, so the diagonal start moves every
+  // cycle and the pipeline order every eight cycles. The rotation register
+  // holds f / 8 as one-hot, and the copies of the ring split its fan-out
+  // between the request and the grant multiplexers.
+  assign frame_next = {frame[FRAMES-2:0], frame[FRAMES-1]};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      frame <= FRAMES'(1);
+      frame_in <= FRAMES'(1);
+      frame_out <= FRAMES'(1);
+      rotation <= 4'b0001;
+    end else begin
+      frame <= frame_next;
+      frame_in <= frame_next;
+      frame_out <= frame_next;
+      for (int j = 0; j < 4; j++) begin
+        rotation[j] <= |frame_next[8*j +: 8];
+      end
+    end
+  end
+
+  // requests in the rotated frame
+  // row r of the wavefront is pipeline r + f / 8 and column c is bank c + f
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 8; c++) begin
+        want_rotated[r][c] = 1'b0;
+        deep_rotated[r][c] = 1'b0;
+        for (int f = 0; f < FRAMES; f++) begin
+          want_rotated[r][c] = want_rotated[r][c] | (frame_in[f] & want[(r + f / 8) % 4][(c + f) % 8]);
+          deep_rotated[r][c] = deep_rotated[r][c] | (frame_next[f] & deep[(r + f / 8) % 4][(c + f) % 8]);
+        end
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      column_ok_rotated[c] = 1'b0;
+      for (int f = 0; f < FRAMES; f++) begin
+        column_ok_rotated[c] = column_ok_rotated[c] | (frame[f] & ~bank_block[(c + f) % 8]);
+      end
+    end
+  end
+
+  // wants on the leading diagonal of the next frame
+  // they are one cycle old when used, which only shifts a forced miss
+  // completion by a cycle, and they keep the force out of the first
+  // diagonal of the second pass
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lead_want <= '0;
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        logic wanted;
+
+        wanted = 1'b0;
+        for (int f = 0; f < FRAMES; f++) begin
+          wanted = wanted | (frame_next[f] & want[(r + f / 8) % 4][(r + f) % 8]);
+        end
+        lead_want[r] <= wanted;
       end
     end
   end
@@ -49,43 +133,115 @@ module ilm_alloc (
   // nor a bank read can be held off for ever
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      top_want[p] = want[p][3'd0 - 3'(2 * p) - start];
-      force_miss[p] = miss_valid[p] & credit_ok[p] & (miss_age[p] >= 4'(FORCE_AGE)) & (~top_want[p] | (miss_age[p] >= 4'(OVERRIDE_AGE)));
-      request[p] = want[p] & ~bank_block & {8{credit_ok[p] & ~force_miss[p]}};
+      miss_age_now[p] = miss_done_q[p] ? 4'd0 : miss_age[p];
+      miss_waiting[p] = miss_held[p] & credit_ok[p] & (miss_age_now[p] >= 4'(FORCE_AGE));
+      miss_override[p] = miss_age_now[p] >= 4'(OVERRIDE_AGE);
+    end
+
+    for (int r = 0; r < 4; r++) begin
+      logic waiting;
+      logic override;
+      logic credit;
+
+      waiting = 1'b0;
+      override = 1'b0;
+      credit = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        waiting = waiting | (rotation[j] & miss_waiting[(r + j) % 4]);
+        override = override | (rotation[j] & miss_override[(r + j) % 4]);
+        credit = credit | (rotation[j] & credit_ok[(r + j) % 4]);
+      end
+      force_rotated[r] = waiting & (~lead_want[r] | override);
+      row_ok_rotated[r] = credit & ~force_rotated[r];
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      force_miss[p] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        force_miss[p] = force_miss[p] | (rotation[j] & force_rotated[(p - j + 4) % 4]);
+      end
     end
   end
 
-  // wavefront over the rotated request matrix
-  // pipeline p sits two diagonals after pipeline p-1, so that the four share
-  // a contended bank evenly as the columns rotate
+  // first pass, one cycle ahead
+  // the first pass over the banks with two or more pending slots is built
+  // in the cycle before its grants are used, in the next cycle's frame,
+  // because two passes in series do not fit one cycle. A bank that held two
+  // pending slots still holds one after the grant of the cycle between, so
+  // only the pipeline's credit and the bank's block are checked when it is
+  // used.
   always_comb begin
     logic [3:0] row_free;
     logic [7:0] column_free;
 
-    for (int p = 0; p < 4; p++) begin
-      for (int c = 0; c < 8; c++) begin
-        rotated[p][c] = request[p][3'(c) - start];
-      end
-    end
-
     row_free = '1;
     column_free = '1;
-    for (int p = 0; p < 4; p++) begin
-      rotated_grant[p] = '0;
-    end
-    for (int k = 0; k < 8; k++) begin
-      for (int p = 0; p < 4; p++) begin
-        logic [2:0] c;
-        c = 3'(k - 2 * p);
-        rotated_grant[p][c] = rotated[p][c] & row_free[p] & column_free[c];
-        row_free[p] = row_free[p] & ~rotated_grant[p][c];
-        column_free[c] = column_free[c] & ~rotated_grant[p][c];
-      end
+    for (int r = 0; r < 4; r++) begin
+      first_pass_next[r] = '0;
     end
 
+    for (int k = 0; k < 8; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        logic [2:0] c;
+        logic       taken;
+
+        c = 3'(r + k);
+        taken = deep_rotated[r][c] & row_free[r] & column_free[c];
+        first_pass_next[r][c] = taken;
+        row_free[r] = row_free[r] & ~taken;
+        column_free[c] = column_free[c] & ~taken;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 4; r++) begin
+        first_pass_q[r] <= '0;
+      end
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        first_pass_q[r] <= first_pass_next[r];
+      end
+    end
+  end
+
+  // second pass over the rows and columns left free
+  always_comb begin
+    logic [3:0] row_free;
+    logic [7:0] column_free;
+
+    for (int r = 0; r < 4; r++) begin
+      first_pass[r] = first_pass_q[r] & column_ok_rotated & {8{row_ok_rotated[r]}};
+      row_free[r] = row_ok_rotated[r] & ~|first_pass[r];
+    end
+    column_free = column_ok_rotated & ~(first_pass[0] | first_pass[1] | first_pass[2] | first_pass[3]);
+
+    for (int r = 0; r < 4; r++) begin
+      rotated_grant[r] = first_pass[r];
+    end
+
+    for (int k = 0; k < 8; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        logic [2:0] c;
+        logic       taken;
+
+        c = 3'(r + k);
+        taken = want_rotated[r][c] & row_free[r] & column_free[c];
+        rotated_grant[r][c] = rotated_grant[r][c] | taken;
+        row_free[r] = row_free[r] & ~taken;
+        column_free[c] = column_free[c] & ~taken;
+      end
+    end
+  end
+
+  always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int b = 0; b < 8; b++) begin
-        grant[p][b] = rotated_grant[p][3'(b) + start];
+        grant[p][b] = 1'b0;
+        for (int f = 0; f < FRAMES; f++) begin
+          grant[p][b] = grant[p][b] | (frame_out[f] & rotated_grant[(p - f / 8 + 4) % 4][(b - f % 8 + 8) % 8]);
+        end
       end
     end
   end
@@ -135,20 +291,25 @@ module ilm_alloc (
     end
   end
 
-  // rotation and miss ages
+  // miss ages
+  // the age restarts from the registered completion, so that the late
+  // completion only reaches a plain flop. A miss that completed in the last
+  // cycle has no age, which lets the forced miss use the list's own flop.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      start <= '0;
+      miss_done_q <= '0;
       for (int p = 0; p < 4; p++) begin
         miss_age[p] <= '0;
       end
     end else begin
-      start <= start + 3'd1;
+      miss_done_q <= miss_done;
       for (int p = 0; p < 4; p++) begin
-        if (miss_done[p] || !miss_valid[p]) begin
+        if (!miss_valid[p]) begin
           miss_age[p] <= '0;
-        end else if (miss_age[p] != 4'(OVERRIDE_AGE)) begin
-          miss_age[p] <= miss_age[p] + 4'd1;
+        end else if (miss_age_now[p] != 4'(OVERRIDE_AGE)) begin
+          miss_age[p] <= miss_age_now[p] + 4'd1;
+        end else begin
+          miss_age[p] <= miss_age_now[p];
         end
       end
     end

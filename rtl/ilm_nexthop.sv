@@ -3,6 +3,8 @@ module ilm_nexthop (
   input  logic         rst_n,
 
   input  logic [35:0]  head_valid,
+  input  logic [31:0]  head_deep,
+  input  logic [3:0]   miss_held,
   input  logic [255:0] head_row,
   input  logic [3:0]   credit_ok,
   output logic [35:0]  select,
@@ -36,9 +38,15 @@ module ilm_nexthop (
 
   // a register access closes its bank to new grants for one cycle, then
   // takes the bank in the cycle after, which no read can hold
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      bank_block[b] = sweep_active | (op_block_q & (op_bank == 3'(b)));
+  // the block is registered from the access start, so that it reaches the
+  // allocator straight from flops
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      bank_block <= '1;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        bank_block[b] <= (sweep_active & (sweep_row != 8'hFF)) | (op_start & (op_bank == 3'(b)));
+      end
     end
   end
 
@@ -46,6 +54,8 @@ module ilm_nexthop (
     .core_clk   (core_clk),
     .rst_n      (rst_n),
     .head_valid (head_valid),
+    .head_deep  (head_deep),
+    .miss_held  (miss_held),
     .head_row   (head_row),
     .credit_ok  (credit_ok),
     .bank_block (bank_block),

@@ -1,5 +1,5 @@
 module ilm_reg_core #(
-  parameter int SLOTS = 32,
+  parameter int SLOTS = 24,
   parameter int STASH_DEPTH = 16
 ) (
   input  logic         core_clk,

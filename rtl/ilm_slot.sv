@@ -1,5 +1,5 @@
 module ilm_slot #(
-  parameter int SLOTS = 32,
+  parameter int SLOTS = 24,
   parameter int SLOT_BITS = 5
 ) (
   input  logic                 core_clk,
@@ -17,6 +17,8 @@ module ilm_slot #(
   input  logic [37:0]          res_data,
 
   output logic [8:0]           head_valid,
+  output logic [7:0]           head_deep,
+  output logic                 miss_held,
   output logic [63:0]          head_row,
   input  logic [8:0]           select,
 
@@ -44,6 +46,7 @@ module ilm_slot #(
   logic [COUNT_BITS-1:0] count [LISTS];
   logic [LISTS-1:0]      at_least_one;
   logic [LISTS-1:0]      at_least_two;
+  logic [LISTS-1:0]      at_least_three;
   logic [SLOT_BITS-1:0]  first [LISTS];
   logic [SLOT_BITS-1:0]  second [LISTS];
   logic [SLOT_BITS-1:0]  third [LISTS];
@@ -60,7 +63,6 @@ module ilm_slot #(
   logic [7:0]            first_row_next [LISTS];
   logic [7:0]            second_row_next [LISTS];
   logic [7:0]            third_row_next [LISTS];
-  logic [SLOT_BITS-1:0]  candidate [LISTS];
 
   logic                 res_write;
   logic [3:0]           res_list;
@@ -78,6 +80,7 @@ module ilm_slot #(
   logic                 c1_valid;
   logic [SLOT_BITS-1:0] c1_slot;
   logic [SLOT_BITS-1:0] out_slot;
+  logic [51:0]          slot_data;
 
   // engine result
   assign res_write = res_valid & ~res_read;
@@ -86,10 +89,10 @@ module ilm_slot #(
 
   // allocation of free slots
   always_comb begin
-    take_mask = '0;
-    free_mask = '0;
-    take_mask[slot_number] = handoff;
-    free_mask[out_slot] = out_valid;
+    for (int s = 0; s < SLOTS; s++) begin
+      take_mask[s] = handoff & (slot_number == SLOT_BITS'(s));
+      free_mask[s] = out_valid & (out_slot == SLOT_BITS'(s));
+    end
     busy_next = (busy | take_mask) & ~free_mask;
     marked_next = (drain_mark ? busy : marked) & ~free_mask;
   end
@@ -156,8 +159,10 @@ module ilm_slot #(
 
   // append to the tail of a list
   always_ff @(posedge core_clk) begin
-    if (res_write && count[res_list] != '0) begin
-      next_mem[tail[res_list]] <= res_slot;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (res_write && count[res_list] != '0 && tail[res_list] == SLOT_BITS'(s)) begin
+        next_mem[s] <= res_slot;
+      end
     end
   end
 
@@ -169,8 +174,18 @@ module ilm_slot #(
     end
   end
 
-  assign fourth = next_mem[popped_third];
-  assign fourth_row = result_mem[fourth][10:3];
+  // reads of the slot arrays are and-or selects, because a slot number
+  // can index past the last slot when SLOTS is not a power of two
+  always_comb begin
+    fourth = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      fourth = fourth | ({SLOT_BITS{popped_third == SLOT_BITS'(s)}} & next_mem[s]);
+    end
+    fourth_row = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      fourth_row = fourth_row | ({8{fourth == SLOT_BITS'(s)}} & result_mem[s][10:3]);
+    end
+  end
 
   // list update
   // a list granted in one cycle is popped at the end of the next, so the
@@ -230,12 +245,14 @@ module ilm_slot #(
       end
       at_least_one <= '0;
       at_least_two <= '0;
+      at_least_three <= '0;
       pop <= '0;
     end else begin
       for (int l = 0; l < LISTS; l++) begin
         count[l] <= count_next[l];
         at_least_one[l] <= count_next[l] >= COUNT_BITS'(1);
         at_least_two[l] <= count_next[l] >= COUNT_BITS'(2);
+        at_least_three[l] <= count_next[l] >= COUNT_BITS'(3);
       end
       pop <= select;
     end
@@ -256,45 +273,54 @@ module ilm_slot #(
   end
 
   // entries offered to the allocator
+  assign miss_held = at_least_one[MISS_LIST];
+
   always_comb begin
     for (int l = 0; l < LISTS; l++) begin
       head_valid[l] = pop[l] ? at_least_two[l] : at_least_one[l];
-      candidate[l] = pop[l] ? second[l] : first[l];
     end
     for (int b = 0; b < 8; b++) begin
+      head_deep[b] = pop[b] ? at_least_three[b] : at_least_two[b];
       head_row[8*b +: 8] = pop[b] ? second_row[b] : first_row[b];
     end
   end
 
   // completion, two stages to the egress buffer
+  // a list granted in the last cycle has its chosen slot at the head now,
+  // so the slot is taken from the pop flops and the heads instead of
+  // registering the select
+  always_comb begin
+    c1_valid = |pop;
+    c1_slot = '0;
+    for (int l = 0; l < LISTS; l++) begin
+      c1_slot = c1_slot | ({SLOT_BITS{pop[l]}} & first[l]);
+    end
+    slot_data = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_data = slot_data | ({52{c1_slot == SLOT_BITS'(s)}} & {tag_mem[s], result_mem[s]});
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      c1_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      c1_valid <= |select;
       out_valid <= c1_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    logic [SLOT_BITS-1:0] chosen;
-    logic [2:0]           bank;
+    logic [2:0] bank;
 
-    chosen = '0;
-    for (int l = 0; l < LISTS; l++) begin
-      chosen = chosen | ({SLOT_BITS{select[l]}} & candidate[l]);
-    end
     bank = '0;
     for (int b = 0; b < 8; b++) begin
       bank = bank | ({3{pop[b]}} & 3'(b));
     end
 
-    c1_slot <= chosen;
     out_slot <= c1_slot;
     out_bank <= bank;
     out_read <= ~pop[MISS_LIST];
-    out_data <= {tag_mem[c1_slot], result_mem[c1_slot]};
+    out_data <= slot_data;
   end
 
 endmodule

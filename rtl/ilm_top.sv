@@ -1,5 +1,5 @@
 module ilm_top #(
-  parameter int SLOTS = 32,
+  parameter int SLOTS = 24,
   parameter int EGRESS_DEPTH = 6
 ) (
   input  logic         core_clk,
@@ -90,6 +90,8 @@ module ilm_top #(
 
   // next-hop stage
   logic [35:0]  head_valid;
+  logic [31:0]  head_deep;
+  logic [3:0]   miss_held;
   logic [255:0] head_row;
   logic [3:0]   credit_ok;
   logic [35:0]  select;
@@ -202,6 +204,8 @@ module ilm_top #(
       .res_slot    (engine_res_slot[p]),
       .res_data    (engine_res_data[64*p +: 38]),
       .head_valid  (head_valid[9*p +: 9]),
+      .head_deep   (head_deep[8*p +: 8]),
+      .miss_held   (miss_held[p]),
       .head_row    (head_row[64*p +: 64]),
       .select      (select[9*p +: 9]),
       .out_valid   (out_valid[p]),
@@ -352,6 +356,8 @@ module ilm_top #(
     .core_clk   (core_clk),
     .rst_n      (core_rst_sync_n),
     .head_valid (head_valid),
+    .head_deep  (head_deep),
+    .miss_held  (miss_held),
     .head_row   (head_row),
     .credit_ok  (credit_ok),
     .select     (select),
