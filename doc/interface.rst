@@ -157,7 +157,7 @@ Bucket entries
 --------------
 
 Each engine has four cuckoo ways of 256 buckets. A bucket holds four entries
-of 64 bits. The stash of each engine holds ``STASH_DEPTH`` entries (16 in
+of 64 bits. The stash of each engine holds ``STASH_DEPTH`` entries (24 in
 this design) of the same format.
 
 .. list-table:: Bucket and stash entry
