@@ -32,8 +32,10 @@ Clocks and resets
      - Register-domain reset, active low, asynchronous to both clocks.
 
 Each reset is synchronized into its own domain for assertion and for release
-by two flip-flops, so it takes effect two or three cycles of its clock after
-the pin changes.
+by two flip-flops. The register-domain reset so takes effect two or three
+cycles of ``reg_clk`` after the pin changes. The core reset then passes one
+more register stage near the logic that it resets, and takes effect three or
+four cycles of ``core_clk`` after the pin changes.
 
 Descriptor ports
 ================
