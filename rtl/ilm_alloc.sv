@@ -6,8 +6,10 @@ module ilm_alloc (
   input  logic [31:0]  head_deep,
   input  logic [3:0]   miss_held,
   input  logic [255:0] head_row,
-  input  logic [3:0]   credit_ok,
+  input  logic [3:0]   credit_one,
+  input  logic [3:0]   credit_two,
   input  logic [7:0]   bank_block,
+  output logic [3:0]   started,
 
   output logic [35:0]  select,
   output logic [7:0]   bank_read,
@@ -27,6 +29,7 @@ module ilm_alloc (
   logic [3:0]        miss_age_now [4];
   logic [3:0]        miss_done_q;
 
+  logic [3:0] credit_ok;
   logic [7:0] want [4];
   logic [7:0] deep [4];
   logic [7:0] row [4][8];
@@ -61,6 +64,22 @@ module ilm_alloc (
       end
     end
   end
+
+  // egress credits
+  // a completion started in the last cycle is taken off the egress credits
+  // one cycle late, so it is counted here from a local flop, and the egress
+  // gives its credit compares from flops
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      started <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        started[p] <= |select[9*p +: 9];
+      end
+    end
+  end
+
+  assign credit_ok = (started & credit_two) | (~started & credit_one);
 
   // priority frames
   // frame f is a one-hot ring: the wavefront starts its diagonals at bank

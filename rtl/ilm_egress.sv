@@ -3,10 +3,12 @@ module ilm_egress #(
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         test_mode,
 
-  input  logic         comp_start,
-  output logic         credit_ok,
+  input  logic         started,
+  output logic         credit_one,
+  output logic         credit_two,
 
   input  logic         in_valid,
   input  logic [51:0]  in_data,
@@ -24,15 +26,15 @@ module ilm_egress #(
 
   logic [111:0]            entry [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [DEPTH-1:0]        read_select;
   logic [COUNT_BITS-1:0]   count;
   logic [COUNT_BITS-1:0]   credit;
   logic [COUNT_BITS-1:0]   credit_next;
-  logic                    started;
   logic                    port_valid;
   logic                    leave;
   logic [59:0]             nexthop_entry;
   logic [111:0]            write_data;
+  logic [111:0]            head_entry;
   logic                    port_clk;
 
   assign leave = (count != '0) & (~port_valid | res_ready);
@@ -40,25 +42,26 @@ module ilm_egress #(
   // credits count the free entries, and a completion started in the last
   // cycle is taken off them one cycle late to keep it out of the allocator
   assign credit_next = credit - COUNT_BITS'(started) + COUNT_BITS'(leave);
-  assign credit_ok = started ? (credit >= COUNT_BITS'(2)) : (credit != '0);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       credit <= COUNT_BITS'(DEPTH);
-      started <= 1'b0;
+      credit_one <= 1'b1;
+      credit_two <= 1'b1;
       count <= '0;
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       port_valid <= 1'b0;
     end else begin
       credit <= credit_next;
-      started <= comp_start;
+      credit_one <= credit_next != '0;
+      credit_two <= credit_next >= COUNT_BITS'(2);
       count <= count + COUNT_BITS'(in_valid) - COUNT_BITS'(leave);
       if (in_valid) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (leave) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       port_valid <= leave | (port_valid & ~res_ready);
     end
@@ -87,6 +90,14 @@ module ilm_egress #(
   end
 
   // result port register
+  // the read pointer is one-hot, so the head select needs no decode
+  always_comb begin
+    head_entry = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_entry = head_entry | ({112{read_select[e]}} & entry[e]);
+    end
+  end
+
   ilm_clock_gate u_port_gate (
     .clk         (core_clk),
     .enable      (leave | ~rst_n),
@@ -95,9 +106,9 @@ module ilm_egress #(
   );
 
   always_ff @(posedge port_clk) begin
-    res_data <= entry[read_pointer];
+    res_data <= head_entry;
   end
 
-  assign res_valid = port_valid & rst_n;
+  assign res_valid = port_valid & port_rst_n;
 
 endmodule

@@ -1,5 +1,5 @@
 module ilm_engine #(
-  parameter int STASH_DEPTH = 16,
+  parameter int STASH_DEPTH = ilm_pkg::STASH_DEPTH,
   parameter int SLOT_BITS = 5
 ) (
   input  logic                 core_clk,

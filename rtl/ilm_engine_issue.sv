@@ -63,13 +63,13 @@ module ilm_engine_issue #(
     if (!rst_n) begin
       clear <= 1'b1;
       clear_row <= '0;
+      ready <= 1'b0;
     end else begin
       clear <= clear_next;
       clear_row <= clear_row + {7'b0, clear};
+      ready <= ~clear_next;
     end
   end
-
-  assign ready = ~clear;
 
   // held table access
   logic table_gated_clk;

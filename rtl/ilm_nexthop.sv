@@ -1,12 +1,15 @@
 module ilm_nexthop (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic [35:0]  head_valid,
   input  logic [31:0]  head_deep,
   input  logic [3:0]   miss_held,
   input  logic [255:0] head_row,
-  input  logic [3:0]   credit_ok,
+  input  logic [3:0]   credit_one,
+  input  logic [3:0]   credit_two,
+  output logic [3:0]   started,
   output logic [35:0]  select,
   output logic [479:0] bank_data,
 
@@ -32,6 +35,8 @@ module ilm_nexthop (
   logic        op_block_q;
   logic        op_exec_q;
   logic        op_capture_q;
+  logic        op_return_q;
+  logic [63:0] op_rdata_q;
   logic [2:0]  op_bank;
 
   assign op_bank = op_index[2:0];
@@ -45,7 +50,7 @@ module ilm_nexthop (
       bank_block <= '1;
     end else begin
       for (int b = 0; b < 8; b++) begin
-        bank_block[b] <= (sweep_active & (sweep_row != 8'hFF)) | (op_start & (op_bank == 3'(b)));
+        bank_block[b] <= sweep_active | (op_start & (op_bank == 3'(b)));
       end
     end
   end
@@ -57,7 +62,9 @@ module ilm_nexthop (
     .head_deep  (head_deep),
     .miss_held  (miss_held),
     .head_row   (head_row),
-    .credit_ok  (credit_ok),
+    .credit_one (credit_one),
+    .credit_two (credit_two),
+    .started    (started),
     .bank_block (bank_block),
     .select     (select),
     .bank_read  (bank_read),
@@ -80,20 +87,30 @@ module ilm_nexthop (
   end
 
   // register access
+  // read data are registered beside the banks before they travel to the
+  // register core, which adds one cycle to a next-hop read
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       op_block_q <= 1'b0;
       op_exec_q <= 1'b0;
       op_capture_q <= 1'b0;
+      op_return_q <= 1'b0;
     end else begin
       op_block_q <= op_start;
       op_exec_q <= op_block_q;
       op_capture_q <= op_exec_q & ~op_write;
+      op_return_q <= op_capture_q;
     end
   end
 
-  assign op_done = op_capture_q | (op_exec_q & op_write);
-  assign op_rdata = rdata[op_bank];
+  always_ff @(posedge core_clk) begin
+    if (op_capture_q) begin
+      op_rdata_q <= rdata[op_bank];
+    end
+  end
+
+  assign op_done = op_return_q | (op_exec_q & op_write);
+  assign op_rdata = op_rdata_q;
 
   // clear after reset
   always_ff @(posedge core_clk) begin
@@ -111,23 +128,52 @@ module ilm_nexthop (
   end
 
   // banks
+  // the clear and the register port take a bank through registers beside
+  // it, loaded in the cycle before, so that the long wires from the
+  // register core end at flops; the port takes its bank in the same cycle
+  // as without them, because the access fields are held from the decode on
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    logic       op_here;
-    logic       enable;
-    logic       write;
-    logic [7:0] row;
+    logic        port_load;
+    logic        port_q;
+    logic        port_write_q;
+    logic [7:0]  port_row_q;
+    logic [63:0] port_data_q;
+    logic        port_clk;
+    logic        enable;
+    logic [7:0]  row;
 
-    assign op_here = op_exec_q & (op_bank == 3'(b));
-    assign enable = read_q[b] | op_here | sweep_active;
-    assign write = sweep_active | (op_here & op_write);
-    assign row = sweep_active ? sweep_row : (op_here ? op_index[10:3] : row_q[b]);
+    assign port_load = sweep_active | (op_block_q & (op_bank == 3'(b)));
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        port_q <= 1'b0;
+      end else begin
+        port_q <= port_load;
+      end
+    end
+
+    ilm_clock_gate u_port_gate (
+      .clk         (core_clk),
+      .enable      (port_load),
+      .test_enable (test_mode),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      port_write_q <= sweep_active | op_write;
+      port_row_q <= sweep_active ? sweep_row : op_index[10:3];
+      port_data_q <= sweep_active ? 64'd0 : op_wdata;
+    end
+
+    assign enable = read_q[b] | port_q;
+    assign row = port_q ? port_row_q : row_q[b];
 
     ilm_nexthop_bank u_bank (
       .core_clk (core_clk),
       .enable   (enable),
-      .write    (write),
+      .write    (port_q & port_write_q),
       .row      (row),
-      .wdata    (sweep_active ? 64'd0 : op_wdata),
+      .wdata    (port_data_q),
       .rdata    (rdata[b])
     );
 

@@ -1,6 +1,6 @@
 module ilm_reg_core #(
   parameter int SLOTS = 24,
-  parameter int STASH_DEPTH = 16
+  parameter int STASH_DEPTH = ilm_pkg::STASH_DEPTH
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

@@ -66,6 +66,8 @@ module ilm_slot #(
 
   logic                 res_write;
   logic [3:0]           res_list;
+  logic                 res_tail_valid;
+  logic [SLOT_BITS-1:0] res_tail;
   logic [7:0]           res_row;
   logic [SLOT_BITS-1:0] popped_third;
   logic [SLOT_BITS-1:0] fourth;
@@ -82,10 +84,32 @@ module ilm_slot #(
   logic [SLOT_BITS-1:0] out_slot;
   logic [51:0]          slot_data;
 
-  // engine result
-  assign res_write = res_valid & ~res_read;
-  assign res_list = (res_data[37:36] == 2'd0) ? {1'b0, res_data[2:0]} : 4'(MISS_LIST);
-  assign res_row = res_data[10:3];
+  // engine result, registered as it enters the top
+  logic                 res_valid_q;
+  logic                 res_read_q;
+  logic [SLOT_BITS-1:0] res_slot_q;
+  logic [37:0]          res_data_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      res_valid_q <= 1'b0;
+    end else begin
+      res_valid_q <= res_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (res_valid) begin
+      res_read_q <= res_read;
+      res_slot_q <= res_slot;
+      res_data_q <= res_data;
+    end
+  end
+
+  // list entry of the result
+  assign res_write = res_valid_q & ~res_read_q;
+  assign res_list = (res_data_q[37:36] == 2'd0) ? {1'b0, res_data_q[2:0]} : 4'(MISS_LIST);
+  assign res_row = res_data_q[10:3];
 
   // allocation of free slots
   always_comb begin
@@ -140,7 +164,7 @@ module ilm_slot #(
 
     ilm_clock_gate u_result_gate (
       .clk         (core_clk),
-      .enable      ((res_write & (res_slot == SLOT_BITS'(s))) | ~rst_n),
+      .enable      ((res_write & (res_slot_q == SLOT_BITS'(s))) | ~rst_n),
       .test_enable (test_mode),
       .gated_clk   (result_clk)
     );
@@ -150,7 +174,7 @@ module ilm_slot #(
     end
 
     always_ff @(posedge result_clk) begin
-      result <= res_data;
+      result <= res_data_q;
     end
 
     assign tag_mem[s] = tag;
@@ -158,10 +182,21 @@ module ilm_slot #(
   end
 
   // append to the tail of a list
+  always_comb begin
+    res_tail_valid = 1'b0;
+    res_tail = '0;
+    for (int l = 0; l < LISTS; l++) begin
+      if (res_list == 4'(l)) begin
+        res_tail_valid = at_least_one[l];
+        res_tail = tail[l];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (res_write && count[res_list] != '0 && tail[res_list] == SLOT_BITS'(s)) begin
-        next_mem[s] <= res_slot;
+      if (res_write && res_tail_valid && res_tail == SLOT_BITS'(s)) begin
+        next_mem[s] <= res_slot_q;
       end
     end
   end
@@ -212,7 +247,7 @@ module ilm_slot #(
           first_row_next[l] = second_row[l];
         end
       end else if (append) begin
-        first_next[l] = res_slot;
+        first_next[l] = res_slot_q;
         first_row_next[l] = res_row;
       end
 
@@ -222,7 +257,7 @@ module ilm_slot #(
           second_row_next[l] = third_row[l];
         end
       end else if (append && left == COUNT_BITS'(1)) begin
-        second_next[l] = res_slot;
+        second_next[l] = res_slot_q;
         second_row_next[l] = res_row;
       end
 
@@ -232,7 +267,7 @@ module ilm_slot #(
           third_row_next[l] = fourth_row;
         end
       end else if (append && left == COUNT_BITS'(2)) begin
-        third_next[l] = res_slot;
+        third_next[l] = res_slot_q;
         third_row_next[l] = res_row;
       end
     end
@@ -267,7 +302,7 @@ module ilm_slot #(
       third[l] <= third_next[l];
       third_row[l] <= third_row_next[l];
       if (res_write && res_list == 4'(l)) begin
-        tail[l] <= res_slot;
+        tail[l] <= res_slot_q;
       end
     end
   end

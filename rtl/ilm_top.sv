@@ -47,7 +47,7 @@ module ilm_top #(
 );
 
   localparam int SLOT_BITS = 5;
-  localparam int STASH_DEPTH = 16;
+  localparam int STASH_DEPTH = ilm_pkg::STASH_DEPTH;
 
   logic core_rst_sync_n;
   logic reg_rst_sync_n;
@@ -79,13 +79,21 @@ module ilm_top #(
   logic [3:0]           engine_res_read;
   logic [SLOT_BITS-1:0] engine_res_slot [4];
   logic [255:0]         engine_res_data;
+  logic [3:0]           bus_valid;
+  logic                 bus_write;
+  logic                 bus_stash;
+  logic [1:0]           bus_way;
+  logic [7:0]           bus_bucket;
+  logic [4:0]           bus_entry;
+  logic [63:0]          bus_wdata;
+  logic [3:0]           engine_rst_n;
   logic [3:0]           tbl_valid;
-  logic                 tbl_write;
-  logic                 tbl_stash;
-  logic [1:0]           tbl_way;
-  logic [7:0]           tbl_bucket;
-  logic [4:0]           tbl_entry;
-  logic [63:0]          tbl_wdata;
+  logic [3:0]           tbl_write;
+  logic [3:0]           tbl_stash;
+  logic [1:0]           tbl_way [4];
+  logic [7:0]           tbl_bucket [4];
+  logic [4:0]           tbl_entry [4];
+  logic [63:0]          tbl_wdata [4];
   logic [3:0]           tbl_done;
 
   // next-hop stage
@@ -93,9 +101,10 @@ module ilm_top #(
   logic [31:0]  head_deep;
   logic [3:0]   miss_held;
   logic [255:0] head_row;
-  logic [3:0]   credit_ok;
+  logic [3:0]   credit_one;
+  logic [3:0]   credit_two;
+  logic [3:0]   started;
   logic [35:0]  select;
-  logic [3:0]   comp_valid;
   logic [479:0] bank_data;
   logic [3:0]   out_valid;
   logic [51:0]  out_data [4];
@@ -133,9 +142,31 @@ module ilm_top #(
     .rst_n       (reg_rst_sync_n)
   );
 
+  // local resets
+  // each region has its own reset flop one level below the synchronizer, so
+  // no reset net has to cross the block in the cycle it is used, and every
+  // region still enters and leaves reset on the same edge. The result ports
+  // have a copy of the egress reset of their own, placed at the pins, because
+  // the egress copy drives the whole buffer.
+  logic [3:0] ingress_rst_n;
+  logic [3:0] slot_rst_n;
+  logic [3:0] egress_rst_n;
+  logic [3:0] result_rst_n;
+  logic       nexthop_rst_n;
+  logic       reg_core_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    ingress_rst_n <= {4{core_rst_sync_n}};
+    slot_rst_n <= {4{core_rst_sync_n}};
+    egress_rst_n <= {4{core_rst_sync_n}};
+    result_rst_n <= {4{core_rst_sync_n}};
+    nexthop_rst_n <= core_rst_sync_n;
+    reg_core_rst_n <= core_rst_sync_n;
+  end
+
   // descriptors and register accesses wait for every table clear
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
+    if (!nexthop_rst_n) begin
       open <= 1'b0;
     end else begin
       open <= sweep_done & (&engine_ready);
@@ -164,13 +195,11 @@ module ilm_top #(
 
   // pipelines
   for (genvar p = 0; p < 4; p++) begin : g_pipe
-    assign comp_valid[p] = |select[9*p +: 9];
-
     ilm_ingress #(
       .SLOT_BITS (SLOT_BITS)
     ) u_ingress (
       .core_clk    (core_clk),
-      .rst_n       (core_rst_sync_n),
+      .rst_n       (ingress_rst_n[p]),
       .test_mode   (test_mode),
       .open        (open),
       .desc_valid  (desc_valid[p]),
@@ -193,7 +222,7 @@ module ilm_top #(
       .SLOT_BITS (SLOT_BITS)
     ) u_slot (
       .core_clk    (core_clk),
-      .rst_n       (core_rst_sync_n),
+      .rst_n       (slot_rst_n[p]),
       .test_mode   (test_mode),
       .handoff     (handoff[p]),
       .handoff_tag (handoff_tag[p]),
@@ -220,10 +249,12 @@ module ilm_top #(
       .DEPTH (EGRESS_DEPTH)
     ) u_egress (
       .core_clk   (core_clk),
-      .rst_n      (core_rst_sync_n),
+      .rst_n      (egress_rst_n[p]),
+      .port_rst_n (result_rst_n[p]),
       .test_mode  (test_mode),
-      .comp_start (comp_valid[p]),
-      .credit_ok  (credit_ok[p]),
+      .started    (started[p]),
+      .credit_one (credit_one[p]),
+      .credit_two (credit_two[p]),
       .in_valid   (out_valid[p]),
       .in_data    (out_data[p]),
       .in_bank    (out_bank[p]),
@@ -235,10 +266,36 @@ module ilm_top #(
     );
   end
 
+  // engine inputs
+  // the table bus and the engine reset are registered in a stage placed
+  // beside each engine, so that they reach its pins straight from flops
+  for (genvar e = 0; e < 4; e++) begin : g_engine_stage
+    ilm_engine_stage u_stage (
+      .core_clk     (core_clk),
+      .rst_n        (core_rst_sync_n),
+      .test_mode    (test_mode),
+      .bus_valid    (bus_valid[e]),
+      .bus_write    (bus_write),
+      .bus_stash    (bus_stash),
+      .bus_way      (bus_way),
+      .bus_bucket   (bus_bucket),
+      .bus_entry    (bus_entry),
+      .bus_wdata    (bus_wdata),
+      .engine_rst_n (engine_rst_n[e]),
+      .tbl_valid    (tbl_valid[e]),
+      .tbl_write    (tbl_write[e]),
+      .tbl_stash    (tbl_stash[e]),
+      .tbl_way      (tbl_way[e]),
+      .tbl_bucket   (tbl_bucket[e]),
+      .tbl_entry    (tbl_entry[e]),
+      .tbl_wdata    (tbl_wdata[e])
+    );
+  end
+
   // engines
   ilm_engine u_engine0 (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (engine_rst_n[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[1:0]),
@@ -251,12 +308,12 @@ module ilm_top #(
     .req_bottom  (req_bottom[0]),
     .req_context (req_context[0]),
     .tbl_valid   (tbl_valid[0]),
-    .tbl_write   (tbl_write),
-    .tbl_stash   (tbl_stash),
-    .tbl_way     (tbl_way),
-    .tbl_bucket  (tbl_bucket),
-    .tbl_entry   (tbl_entry),
-    .tbl_wdata   (tbl_wdata),
+    .tbl_write   (tbl_write[0]),
+    .tbl_stash   (tbl_stash[0]),
+    .tbl_way     (tbl_way[0]),
+    .tbl_bucket  (tbl_bucket[0]),
+    .tbl_entry   (tbl_entry[0]),
+    .tbl_wdata   (tbl_wdata[0]),
     .tbl_done    (tbl_done[0]),
     .res_valid   (engine_res_valid[0]),
     .res_read    (engine_res_read[0]),
@@ -266,7 +323,7 @@ module ilm_top #(
 
   ilm_engine u_engine1 (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (engine_rst_n[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[3:2]),
@@ -279,12 +336,12 @@ module ilm_top #(
     .req_bottom  (req_bottom[1]),
     .req_context (req_context[1]),
     .tbl_valid   (tbl_valid[1]),
-    .tbl_write   (tbl_write),
-    .tbl_stash   (tbl_stash),
-    .tbl_way     (tbl_way),
-    .tbl_bucket  (tbl_bucket),
-    .tbl_entry   (tbl_entry),
-    .tbl_wdata   (tbl_wdata),
+    .tbl_write   (tbl_write[1]),
+    .tbl_stash   (tbl_stash[1]),
+    .tbl_way     (tbl_way[1]),
+    .tbl_bucket  (tbl_bucket[1]),
+    .tbl_entry   (tbl_entry[1]),
+    .tbl_wdata   (tbl_wdata[1]),
     .tbl_done    (tbl_done[1]),
     .res_valid   (engine_res_valid[1]),
     .res_read    (engine_res_read[1]),
@@ -294,7 +351,7 @@ module ilm_top #(
 
   ilm_engine u_engine2 (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (engine_rst_n[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[5:4]),
@@ -307,12 +364,12 @@ module ilm_top #(
     .req_bottom  (req_bottom[2]),
     .req_context (req_context[2]),
     .tbl_valid   (tbl_valid[2]),
-    .tbl_write   (tbl_write),
-    .tbl_stash   (tbl_stash),
-    .tbl_way     (tbl_way),
-    .tbl_bucket  (tbl_bucket),
-    .tbl_entry   (tbl_entry),
-    .tbl_wdata   (tbl_wdata),
+    .tbl_write   (tbl_write[2]),
+    .tbl_stash   (tbl_stash[2]),
+    .tbl_way     (tbl_way[2]),
+    .tbl_bucket  (tbl_bucket[2]),
+    .tbl_entry   (tbl_entry[2]),
+    .tbl_wdata   (tbl_wdata[2]),
     .tbl_done    (tbl_done[2]),
     .res_valid   (engine_res_valid[2]),
     .res_read    (engine_res_read[2]),
@@ -322,7 +379,7 @@ module ilm_top #(
 
   ilm_engine u_engine3 (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (engine_rst_n[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[7:6]),
@@ -335,12 +392,12 @@ module ilm_top #(
     .req_bottom  (req_bottom[3]),
     .req_context (req_context[3]),
     .tbl_valid   (tbl_valid[3]),
-    .tbl_write   (tbl_write),
-    .tbl_stash   (tbl_stash),
-    .tbl_way     (tbl_way),
-    .tbl_bucket  (tbl_bucket),
-    .tbl_entry   (tbl_entry),
-    .tbl_wdata   (tbl_wdata),
+    .tbl_write   (tbl_write[3]),
+    .tbl_stash   (tbl_stash[3]),
+    .tbl_way     (tbl_way[3]),
+    .tbl_bucket  (tbl_bucket[3]),
+    .tbl_entry   (tbl_entry[3]),
+    .tbl_wdata   (tbl_wdata[3]),
     .tbl_done    (tbl_done[3]),
     .res_valid   (engine_res_valid[3]),
     .res_read    (engine_res_read[3]),
@@ -354,12 +411,15 @@ module ilm_top #(
   // next-hop stage
   ilm_nexthop u_nexthop (
     .core_clk   (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (nexthop_rst_n),
+    .test_mode  (test_mode),
     .head_valid (head_valid),
     .head_deep  (head_deep),
     .miss_held  (miss_held),
     .head_row   (head_row),
-    .credit_ok  (credit_ok),
+    .credit_one (credit_one),
+    .credit_two (credit_two),
+    .started    (started),
     .select     (select),
     .bank_data  (bank_data),
     .op_start   (op_start),
@@ -395,7 +455,7 @@ module ilm_top #(
     .STASH_DEPTH (STASH_DEPTH)
   ) u_reg_core (
     .core_clk         (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (reg_core_rst_n),
     .open             (open),
     .request          (fe_request),
     .hold_we          (hold_we),
@@ -404,13 +464,13 @@ module ilm_top #(
     .core_ack         (core_ack),
     .core_busy        (core_busy),
     .core_rdata       (core_rdata),
-    .tbl_valid        (tbl_valid),
-    .tbl_write        (tbl_write),
-    .tbl_stash        (tbl_stash),
-    .tbl_way          (tbl_way),
-    .tbl_bucket       (tbl_bucket),
-    .tbl_entry        (tbl_entry),
-    .tbl_wdata        (tbl_wdata),
+    .tbl_valid        (bus_valid),
+    .tbl_write        (bus_write),
+    .tbl_stash        (bus_stash),
+    .tbl_way          (bus_way),
+    .tbl_bucket       (bus_bucket),
+    .tbl_entry        (bus_entry),
+    .tbl_wdata        (bus_wdata),
     .tbl_done         (tbl_done),
     .engine_res_valid (engine_res_valid),
     .engine_res_read  (engine_res_read),
