@@ -1,8 +1,17 @@
 XCHECK := $(BUILD)/xcheck
 XCHECK_SEED ?= 1
 XCHECK_MODELS := $(XCHECK)/models/fakeram_256x128.v $(XCHECK)/models/fakeram_256x64.v $(XCHECK)/models/ICGx2_ASAP7_75t_L.v
-XCHECK_TOP_SOURCES := $(shell cat tests/xcheck/top.f)
-XCHECK_ENGINE_SOURCES := $(shell cat tests/xcheck/engine.f)
+XCHECK_TOP_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tests/xcheck/ilm_xcheck_tb.sv
+XCHECK_ENGINE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ilm_engine.json"))["files"]))') tests/xcheck/ilm_xcheck_engine_tb.sv
+
+# file lists from the design descriptions, so a new RTL file needs no edit here
+$(XCHECK)/top.f: design.json FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(XCHECK_TOP_SOURCES) > $@
+
+$(XCHECK)/engine.f: designs/ilm_engine.json FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(XCHECK_ENGINE_SOURCES) > $@
 
 # $(call xcheck_sim,FILE_LIST,BENCH,LOG,PLUSARGS)
 xcheck_sim = rm -f $(3); poppy sim -f $(1) $(XCHECK_MODELS) --top $(2) --seed $(XCHECK_SEED) \
@@ -34,15 +43,15 @@ $(XCHECK)/models/ICGx2_ASAP7_75t_L.v: tools/xcheck.mk
 
 xcheck: xcheck-top xcheck-engine
 
-xcheck-top: $(XCHECK_MODELS) $(XCHECK_TOP_SOURCES)
-	$(call xcheck_sim,tests/xcheck/top.f,ilm_xcheck_tb,$(XCHECK)/top.log)
+xcheck-top: $(XCHECK_MODELS) $(XCHECK)/top.f $(XCHECK_TOP_SOURCES)
+	$(call xcheck_sim,$(XCHECK)/top.f,ilm_xcheck_tb,$(XCHECK)/top.log)
 
-xcheck-engine: $(XCHECK_MODELS) $(XCHECK_ENGINE_SOURCES)
-	$(call xcheck_sim,tests/xcheck/engine.f,ilm_xcheck_engine_tb,$(XCHECK)/engine.log)
+xcheck-engine: $(XCHECK_MODELS) $(XCHECK)/engine.f $(XCHECK_ENGINE_SOURCES)
+	$(call xcheck_sim,$(XCHECK)/engine.f,ilm_xcheck_engine_tb,$(XCHECK)/engine.log)
 
 # no reset at all, which must leave outputs unknown
-xcheck-bad: $(XCHECK_MODELS) $(XCHECK_TOP_SOURCES)
-	$(call xcheck_sim,tests/xcheck/top.f,ilm_xcheck_tb,$(XCHECK)/bad.log,+reset_cycles=0)
+xcheck-bad: $(XCHECK_MODELS) $(XCHECK)/top.f $(XCHECK_TOP_SOURCES)
+	$(call xcheck_sim,$(XCHECK)/top.f,ilm_xcheck_tb,$(XCHECK)/bad.log,+reset_cycles=0)
 
 # the bad run must fail, and on unknown outputs rather than on anything else
 xcheck-selftest:
