@@ -67,23 +67,59 @@ $(eval $(call layout_stage,ilm_engine,2_floorplan,1_synth.v))
 $(eval $(call layout_stage,ilm_engine,3_pdn,2_floorplan.odb))
 $(eval $(call layout_stage,ilm_engine,4_scan,3_pdn.odb))
 $(eval $(call layout_stage,ilm_engine,5_gpl,4_scan.odb))
-$(eval $(call layout_stage,ilm_engine,6_dpl,5_gpl.odb))
+$(eval $(call layout_stage,ilm_engine,5_stitch,5_gpl.odb))
+$(eval $(call layout_stage,ilm_engine,6_dpl,5_stitch.odb))
+$(eval $(call layout_stage,ilm_engine,7_cts,6_dpl.odb))
+$(eval $(call layout_stage,ilm_engine,8_grt,7_cts.odb))
+$(eval $(call layout_stage,ilm_engine,9_drt,8_grt.odb))
+$(eval $(call layout_stage,ilm_engine,10_fill,9_drt.odb))
+$(eval $(call layout_stage,ilm_engine,11_final,10_fill.odb))
 
 $(eval $(call layout_stage,ilm_top,2_floorplan,1_synth.v,$(ENGINE_VIEWS)))
 $(eval $(call layout_stage,ilm_top,3_pdn,2_floorplan.odb))
 $(eval $(call layout_stage,ilm_top,4_scan,3_pdn.odb))
 $(eval $(call layout_stage,ilm_top,5_gpl,4_scan.odb))
-$(eval $(call layout_stage,ilm_top,6_dpl,5_gpl.odb))
+$(eval $(call layout_stage,ilm_top,5_stitch,5_gpl.odb))
+$(eval $(call layout_stage,ilm_top,6_dpl,5_stitch.odb))
+$(eval $(call layout_stage,ilm_top,7_cts,6_dpl.odb,$(ENGINE_VIEWS)))
+$(eval $(call layout_stage,ilm_top,8_grt,7_cts.odb))
+$(eval $(call layout_stage,ilm_top,9_drt,8_grt.odb))
+$(eval $(call layout_stage,ilm_top,10_fill,9_drt.odb))
+$(eval $(call layout_stage,ilm_top,11_final,10_fill.odb))
+
+# the final stage writes the level's DEF, netlist and parasitics beside its
+# database
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/11_final.odb
+	@test -f $@
+
+# GDS
+# the cells' drawn layouts are merged into the final DEF, with the block's
+# own GDS at the top; the memories have abstracts only and stay empty
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call stream,DEF,GDS,EXTRA_LEFS,BLOCK_GDS)
+stream = klayout -zz -rd def=$(1) -rd gds=$(2) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  -rd lefs='$(KIT_LEFS) $(3)' -rd cells='$(KIT_GDS)' -rd blocks='$(4)' -rd empty='^fakeram' \
+  -r flow/gds.py > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+$(ENGINE)/final.gds: $(ENGINE)/final.def flow/gds.py
+	$(call stream,$<,$@)
+
+$(TOP)/final.gds: $(TOP)/final.def $(ENGINE)/final.gds $(ENGINE)/ilm_engine.lef flow/gds.py
+	$(call stream,$<,$@,$(ENGINE)/ilm_engine.lef,$(ENGINE)/final.gds)
 
 # a stage's database as DEF and netlist, for sign-off and equivalence
 $(BUILD)/%.def $(BUILD)/%.v &: $(BUILD)/%.odb
 	STAGE=$(notdir $*) $(call layout,$(firstword $(subst /, ,$*)),flow/export.tcl,$(BUILD)/$*.export.log)
 
-# engine views for the top, one corner a session
-VIEW_STAGE ?= 6_dpl
+# engine views for the top, one corner a session, from the routed database
+VIEW_STAGE ?= 11_final
 
 $(ENGINE)/views.sum: $(ENGINE)/$(VIEW_STAGE).odb FORCE
-	$(call checksum,$(ENGINE)/$(VIEW_STAGE).odb flow/views.tcl flow/common.tcl constraints/ilm_engine.func.sdc,$(VIEW_STAGE))
+	$(call checksum,$(ENGINE)/$(VIEW_STAGE).odb $(wildcard $(ENGINE)/final.spef) flow/views.tcl flow/common.tcl constraints/ilm_engine.func.sdc,$(VIEW_STAGE))
 
 $(ENGINE)/ilm_engine_SS.lib $(ENGINE)/ilm_engine.lef &: $(ENGINE)/views.sum
 	CORNER=slow VIEW_STAGE=$(VIEW_STAGE) $(call layout,ilm_engine,flow/views.tcl,$(ENGINE)/views_slow.log)
@@ -94,33 +130,37 @@ $(ENGINE)/ilm_engine_TT.lib: $(ENGINE)/views.sum
 $(ENGINE)/ilm_engine_FF.lib: $(ENGINE)/views.sum
 	CORNER=fast VIEW_STAGE=$(VIEW_STAGE) $(call layout,ilm_engine,flow/views.tcl,$(ENGINE)/views_fast.log)
 
-# picture of the placed top
-$(TOP)/ilm_top.png: $(TOP)/6_dpl.def
-	QT_QPA_PLATFORM=offscreen LEVEL=ilm_top DEF_FILE=$< IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
+# layout pictures
+$(BUILD)/%/picture.png: $(BUILD)/%/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* ENGINE_DIR=$(ENGINE) DEF_FILE=$< IMAGE=$@ \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 
 engine-place: $(ENGINE)/6_dpl.def
 engine-views: $(ENGINE_VIEWS)
+engine-final: $(ENGINE)/final.def $(ENGINE)/final.gds $(ENGINE)/final.v $(ENGINE)/final.spef $(ENGINE_VIEWS)
 top-place: $(TOP)/6_dpl.def
-picture: $(TOP)/ilm_top.png
+top-final: $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef
+picture: $(ENGINE)/picture.png $(TOP)/picture.png
 
 # equivalence
-# the latest netlist of each level against its RTL
+# the latest netlist of each level against its RTL, without the scan
+# outputs, which the chains drive only after stitching
 ENGINE_NETLIST ?= $(ENGINE)/6_dpl.v
 TOP_NETLIST ?= $(TOP)/1_synth.v
 
 equiv-engine: $(ENGINE_NETLIST)
 	rm -rf $(ENGINE)/equiv
 	mkdir -p $(ENGINE)/equiv/in
-	$(call reference,ilm_engine,$(ENGINE_RTL),$(ENGINE)/equiv/in/ref.v)
-	cp $(ENGINE_NETLIST) $(ENGINE)/equiv/in/net.v
+	$(call reference,ilm_engine,$(ENGINE_RTL),$(ENGINE)/equiv/in/ref.v,,scan_out)
+	python3 scripts/remove_ports.py $(ENGINE_NETLIST) $(ENGINE)/equiv/in/net.v --module ilm_engine --port scan_out
 	cp -r $(ENGINE)/1_synth.stages $(ENGINE)/equiv/in/stages
 	$(call equivalence,$(ENGINE)/equiv,ilm_engine,'core_clk',on,rst_n: 0,free)
 
 equiv-top: $(TOP_NETLIST)
 	rm -rf $(TOP)/equiv
 	mkdir -p $(TOP)/equiv/in
-	$(call reference,ilm_top,$(TOP_RTL),$(TOP)/equiv/in/ref.v,ilm_engine)
-	cp $(TOP_NETLIST) $(TOP)/equiv/in/net.v
+	$(call reference,ilm_top,$(TOP_RTL),$(TOP)/equiv/in/ref.v,ilm_engine,scan_out)
+	python3 scripts/remove_ports.py $(TOP_NETLIST) $(TOP)/equiv/in/net.v --module ilm_top --port scan_out
 	cp -r $(TOP)/1_synth.stages $(TOP)/equiv/in/stages
 	$(call equivalence,$(TOP)/equiv,ilm_top,'core_clk'$(comma) 'reg_clk',off,core_rst_n: 0$(comma) reg_rst_n: 0,dont_care)
 
@@ -150,4 +190,7 @@ ci: validate check-engine check-top equiv-engine early-engine early-top
 clean:
 	rm -rf $(ENGINE) $(TOP)
 
-.PHONY: all synth units engine-place engine-views top-place picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean
+.PHONY: all synth units engine-place engine-views engine-final top-place top-final picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean
+
+include tools/scan.mk
+include tools/xcheck.mk

@@ -19,6 +19,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set top_layer [dict get {ilm_engine M6 ilm_top M7} $level]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*DC*}
+set filler_masters [lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]
+set filler_masters [concat {*}$filler_masters]
 
 # corner names follow the kit's library file names
 array set corner_tag {slow SS fast FF typical TT}
@@ -27,9 +29,11 @@ proc liberty_files {corner} {
   global platform corner_tag sram_masters
   set tag $corner_tag($corner)
   set files {}
+  # the kit's later RVT FF release of the simple cells lacks some arcs, and
+  # sign-off reads the first release, so the file dates are named
   foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
     }
     lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
@@ -54,13 +58,23 @@ proc read_physical {} {
   }
 }
 
-proc read_timing {corner} {
+# with more than one corner, each library is read for its own corner
+proc read_timing {corners} {
   global level engine_build corner_tag
-  foreach lib [liberty_files $corner] {
-    read_liberty $lib
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  if {$level eq "ilm_top"} {
-    read_liberty $engine_build/ilm_engine_$corner_tag($corner).lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    foreach lib [liberty_files $corner] {
+      read_liberty {*}$options $lib
+    }
+    if {$level eq "ilm_top"} {
+      read_liberty {*}$options $engine_build/ilm_engine_$corner_tag($corner).lib
+    }
   }
 }
 
@@ -68,12 +82,18 @@ proc read_constraints {} {
   global platform sdc_file
   read_sdc $sdc_file
   source $platform/setRC.tcl
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
-proc load_stage {stage} {
+# the port budgets in the constraints count from the tree's mean arrival
+# once it is built, so every stage from the clock tree on reads them so
+proc load_stage {stage {corners slow}} {
   global build
+  set ::clock_tree_built [expr {[scan $stage %d] >= 7}]
   read_physical
-  read_timing slow
+  read_timing $corners
   read_db $build/$stage.odb
   read_constraints
 }

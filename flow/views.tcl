@@ -3,7 +3,7 @@
 source flow/common.tcl
 set start [clock milliseconds]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_dpl"}]
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "11_final"}]
 
 read_physical
 read_timing $corner
@@ -22,8 +22,13 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $copy
 set sdc_file $build/views_$corner.sdc
+set ::clock_tree_built [expr {[scan $stage %d] >= 7}]
 read_constraints
-estimate_parasitics -placement
+if {$stage eq "11_final"} {
+  read_spef $build/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ilm_engine_$corner_tag($corner) $build/ilm_engine_$corner_tag($corner).lib
 if {$corner eq "slow"} {

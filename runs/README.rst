@@ -37,3 +37,21 @@ typical-only memory views are estimates.
      - n/a
      - n/a
      - 6,651
+   * - :doc:`engine_route`
+     - ilm_engine
+     - sign-off, first full run
+     - +67
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 1,795
+   * - :doc:`engine_route`
+     - ilm_engine
+     - sign-off, after the fixes
+     - +124
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 1,917

@@ -253,15 +253,20 @@ def check_chains(design, scan, failures):
     scan_set = set(scan)
     driver = {}
     inputs = {}
+    clock_input = {}
+    port_of_net = {}
     for net, pairs in design["nets"].items():
         for inst, pin in pairs:
             if inst == "PIN":
+                port_of_net[net] = pin
                 if bus_base(pin) == "scan_in":
                     driver[net] = ("PIN", pin)
-            elif pin in ("Y", "QN"):
+            elif pin in ("Y", "QN", "GCLK"):
                 driver[net] = (inst, pin)
             elif pin == "A":
                 inputs[inst] = net
+            elif pin == "CLK":
+                clock_input[inst] = net
 
     # an SI is traced back through buffers and inverters to its source
     def source(net):
@@ -276,6 +281,7 @@ def check_chains(design, scan, failures):
 
     successor = {}
     unstitched = 0
+    forks = 0
     for net, pairs in design["nets"].items():
         for inst, pin in pairs:
             if inst not in scan_set or pin != "SI":
@@ -284,6 +290,7 @@ def check_chains(design, scan, failures):
             if origin == "PIN":
                 successor["PIN " + origin_pin] = inst
             elif origin in scan_set and origin != inst:
+                forks += origin in successor
                 successor[origin] = inst
             else:
                 unstitched += 1
@@ -292,18 +299,48 @@ def check_chains(design, scan, failures):
         print("scan chains not stitched yet: no scan input reaches a flop")
         return False
     failures.check(unstitched == 0, "%d scan flops take SI from no chain" % unstitched)
-    lengths = []
-    for head in heads:
+    failures.check(forks == 0, "%d scan flops shift into more than one scan input" % forks)
+
+    # a register's clock port, through buffers, inverters and clock gates
+    def clock_root(inst):
+        net = clock_input.get(inst)
+        for _ in range(64):
+            if net in port_of_net:
+                return port_of_net[net]
+            gate, pin = driver.get(net, (None, None))
+            if gate is None or gate == "PIN":
+                return None
+            net = clock_input.get(gate) if pin == "GCLK" else inputs.get(gate)
+        return None
+
+    # chains are balanced within each clock domain, which has chains of its own
+    lengths = {}
+    mixed = 0
+    for head in sorted(heads):
         length = 0
         node = successor.get(head)
+        clock = clock_root(node)
         while node and length <= len(scan_set):
             length += 1
+            mixed += clock_root(node) != clock
             node = successor.get(node)
-        lengths.append(length)
-    failures.check(sum(lengths) == len(scan_set), "chains hold %d of %d scan flops" % (sum(lengths), len(scan_set)))
-    failures.check(max(lengths) - min(lengths) <= max(1, 0.1 * max(lengths)),
-                   "chain lengths unbalanced: %s" % lengths)
-    print("scan chains %d, lengths %s" % (len(lengths), lengths))
+        lengths.setdefault(clock, []).append(length)
+    failures.check(mixed == 0, "%d scan flops on another clock than the head of their chain" % mixed)
+
+    # the sign-off crossing check holds scan_en low, so it does not see a
+    # first synchronizer stage that shifts into anything but its second
+    for flop in scan_set:
+        first = re.match(r"^(.*)\.stage1(\$.*)?$", flop)
+        if first:
+            second = "%s.stage2%s" % (first.group(1), first.group(2) or "")
+            failures.check(successor.get(flop) == second,
+                           "synchronizer stage %s shifts into %s, not its second stage" % (flop, successor.get(flop)))
+    total = sum(sum(domain) for domain in lengths.values())
+    failures.check(total == len(scan_set), "chains hold %d of %d scan flops" % (total, len(scan_set)))
+    for clock, domain in sorted(lengths.items(), key=lambda item: str(item[0])):
+        failures.check(max(domain) - min(domain) <= max(1, 0.1 * max(domain)),
+                       "chain lengths on %s unbalanced: %s" % (clock, domain))
+        print("scan chains on %s: %d, lengths %s" % (clock, len(domain), domain))
     return True
 
 

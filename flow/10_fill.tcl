@@ -1,0 +1,16 @@
+source flow/common.tcl
+set start [clock milliseconds]
+load_stage 9_drt
+
+# filler cells
+# the kit has no metal fill rules, so only the rows are filled. decap cells
+# are left out because, placed after routing, their M1 can break spacing to
+# the wires already there.
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+detailed_route -check_only -output_drc $build/10_fill.drc.rpt
+
+save_stage 10_fill
+stage_time 10_fill $start

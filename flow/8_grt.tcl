@@ -1,0 +1,53 @@
+source flow/common.tcl
+set start [clock milliseconds]
+load_stage 7_cts {slow fast}
+set_dont_use $dont_use
+
+# routing layers
+# the 0.25 adjustment is the one that the band's height is sized against,
+# and it leaves the detailed router room beside the M2 rails and the SRAM pins
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+global_route -congestion_report_file $build/8_grt.congestion.rpt -verbose
+
+# antennas
+# the kit's technology LEF states no antenna rules and has no diode cell, so
+# the check is run to show that nothing is left to repair
+set antenna_violations [check_antennas]
+puts "antenna violations: $antenna_violations"
+
+
+# timing repair on the global routes at both corners
+estimate_parasitics -global_routing
+report_clock_latency -corner slow
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -hold -hold_margin 20 -setup_margin 5
+
+# hold buffers on long wires can break the slew limit once the wires are
+# routed, so slews keep a margin after the repair
+repair_design -case_ports -slew_margin 15 -cap_margin 10
+
+# routes again for the cells that the repair moved or added
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/8_grt.congestion.rpt
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_clock_latency -corner slow
+report_clock_latency -corner fast
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+report_design_area
+
+save_stage 8_grt
+stage_time 8_grt $start

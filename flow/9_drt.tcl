@@ -1,0 +1,19 @@
+source flow/common.tcl
+set start [clock milliseconds]
+load_stage 8_grt {slow fast}
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+detailed_route -output_drc $build/9_drt.drc.rpt -droute_end_iter 64 -verbose 1
+set violations [finish_route]
+puts "router violations left: $violations"
+
+# timing on the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage 9_drt
+stage_time 9_drt $start
