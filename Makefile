@@ -185,11 +185,27 @@ validate:
 	signoff validate signoff/ilm_engine.toml
 	signoff validate signoff/ilm_top.toml
 
-ci: validate check-engine check-top equiv-engine early-engine early-top
+# checks of the project's own scripts, each seen to fail on a bad input
+model-test:
+	python3 -m model.test_model
+
+floorplan-check: $(ENGINE)/6_dpl.def
+	python3 scripts/check_floorplan.py --level ilm_engine --def $< --chains
+
+floorplan-selftest:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py --level ilm_engine --def tests/cases/floorplan_bad_engine.def > $(BUILD)/floorplan_bad.log 2>&1; then \
+	  echo 'FAIL the floorplan check passed the bad floorplan'; exit 1; fi
+	@grep -q 'FAIL' $(BUILD)/floorplan_bad.log
+	@echo 'PASS the floorplan check failed on the bad floorplan'
+
+ci: validate check-engine check-top model-test floorplan-selftest floorplan-check equiv-engine early-engine early-top xcheck xcheck-selftest scan-engine scan-selftest
+	@echo 'ci: $(words $^) passed, 0 failed'
 
 clean:
 	rm -rf $(ENGINE) $(TOP)
 
+.PHONY: model-test floorplan-check floorplan-selftest
 .PHONY: all synth units engine-place engine-views engine-final top-place top-final picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean
 
 include tools/scan.mk
