@@ -15,6 +15,10 @@ results, hang a port or miss a limit of the specification, and minor where
 the fault lies in a budget, a format or a flow step that a later stage would
 have caught.
 
+The cover names the testbench runs by their ``+test`` argument, the run
+records in runs/ and the project's own checks. A cover that a run has not
+yet given is marked "see runs/README.rst".
+
 The plan's review
 =================
 
@@ -38,9 +42,8 @@ The plan's review
        freed only when its result is accepted at the result port. The
        pending next-hop request lives in its slot, so there are no bank
        queues, and nothing behind the engine is ever stalled.
-     - Bench run with long random result backpressure on every pipeline,
-       checking that every tag returns exactly once, and an assertion that
-       no engine result arrives without a slot.
+     - ``+test=backpressure``, which holds every result port in long
+       random bursts and checks that every tag returns exactly once.
    * - 2
      - Every label points to one next hop. All four pipelines request the
        same bank, its arbiter grants one of them a cycle, and each engine
@@ -50,8 +53,9 @@ The plan's review
        pending slot at that bank waits for the same index. The remaining
        limit, different hot indices in one bank, is stated in the
        specification.
-     - Bench run with one next hop shared by all traffic, which must deliver
-       1000 results per 1000 cycles on every pipeline.
+     - ``+test=nexthop``, whose first part shares one next hop between all
+       traffic and fails below 1000 results per 1000 cycles on any
+       pipeline.
    * - 3
      - The east-west band between the engine rows was 22 um high. Top wires
        can cross there only on M2, M4 and M6, which gave about 525 tracks
@@ -63,8 +67,9 @@ The plan's review
        stays in the top. The band holds real top logic, and its height is
        set from its wire count with at most 60% of the tracks used (about
        30 um).
-     - Global route of the top with no overflow in the band, and the
-       floorplan check of band and channel widths.
+     - The floorplan check of band height against its wire count and of
+       the channel width, and the top's global route without overflow in
+       the band (see runs/README.rst).
    * - 4
      - A next-hop read finishes and the acknowledge is raised. A core reset
        arrives while the acknowledge is still in the ``reg_clk``
@@ -76,9 +81,10 @@ The plan's review
      - The held address, write data and read data of the crossing have no
        reset. They are loaded only while the handshake is idle and are
        captured on the synchronized level.
-     - Bench run asserting each reset alone in every cycle of a register
-       transfer, in which every access either completes correctly or is
-       not acknowledged.
+     - ``+test=reset_core`` and ``+test=reset_reg``, which pulse each
+       reset alone at every ``reg_clk`` cycle of a register access and
+       accept only a correct completion or no acknowledge, and
+       ``+test=reset_both``.
    * - 5
      - Stash entries, skid buffers and slots sit behind clock gates enabled
        only by their load. A synchronous reset loads nothing, so the gates
@@ -87,9 +93,10 @@ The plan's review
        descriptor, and a stale stash entry hits after reset.
      - serious
      - The enable of every such gate includes the synchronized reset.
-     - Gate-level bench runs of sign-off from all ones and from random
-       state, and a bench run with a stash lookup right after reset that
-       must miss.
+     - The gate-level bench runs of sign-off from all ones and from random
+       state, the four-state reset check of both levels, and
+       ``+test=reset_core``, which checks the lookups after every core reset
+       against the cleared tables.
    * - 6
      - ``desc0_valid`` is high and the ready flop is set. Reset was asserted
        asynchronously into a synchronizer while the logic behind the port
@@ -99,10 +106,10 @@ The plan's review
      - Each reset is synchronized for assertion as well as release, and
        every port is closed by the same synchronized reset flop that resets
        the logic behind it.
-     - Bench run asserting each reset in every phase of a descriptor
-       transfer, checking that no transfer is accepted while the logic
-       behind the port is in reset, and an access in the first cycle after
-       each reset ends.
+     - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``,
+       whose port monitors reject a transfer while the logic behind the
+       port is in reset, with an access in the first cycle after each reset
+       ends.
    * - 7
      - A four-entry stack without a bottom-of-stack bit, every entry a pop.
        The fourth pop recirculated with nothing left, the fill bits could
@@ -111,9 +118,9 @@ The plan's review
      - serious
      - Each level carries a level count. A fourth pop that is not the bottom
        of the stack ends with the status "stack deeper than four".
-     - Bench run with such stacks during a bucket-write burst, checking the
-       status and that every register access is acknowledged within its
-       bound.
+     - ``+test=deep``, with such stacks during a bucket-write burst,
+       checking the status and the acknowledge bound of every register
+       access.
    * - 8
      - Independent bank arbiters can send up to eight completions to one
        pipeline in a cycle, so every slot bit needs an eight-way input.
@@ -124,7 +131,7 @@ The plan's review
        matching. The top's estimate was corrected to about 20,000 placed
        cells, and the stash depth is set to bring the whole block nearest
        104,000.
-     - Cell counts by unit at the first synthesis, recorded in runs/.
+     - Cell counts by unit in runs/first_synthesis.rst.
    * - 9
      - Tag, action, outgoing label, next-hop index and a 64-bit next-hop
        word already came to 111 bits, before status and labels popped, in a
@@ -132,20 +139,15 @@ The plan's review
      - minor
      - The result layout is tabulated in the specification, and a result
        carries 60 bits of the next-hop word.
-     - The result layout of the interface specification and the field
-       checks of the bench.
+     - The result layout of the interface specification, and the field
+       checks of every bench run, ``+test=single`` first.
    * - 10
      - A lookup waiting at a busy bank is overtaken by a next-hop write to
        its entry and returns the new next hop with the old outgoing label.
      - minor
-     - The first fix made the write wait for the slots pending at its bank.
-       The second review (case 14) showed that this wait can hang the
-       register port, so the outcome is now specified instead. A lookup
-       waiting when the write arrives may return either entry, and an
-       index is reused only after a drain.
-     - Bench run with a next-hop write while requests for that entry wait
-       at a congested bank, accepting either entry for the waiting lookups
-       and only the new one after the drain.
+     - Replaced by the fix of case 14. The first fix made the write wait
+       for the slots pending at its bank, which can hang the register port.
+     - As for case 14.
    * - 11
      - An acknowledge lost to a register-domain reset makes the master
        repeat a write. A bucket committed on its fourth write by count then
@@ -154,14 +156,20 @@ The plan's review
      - The write to entry 3 commits only when a mask tagged with the
        bucket's address is full, and a write to another bucket discards a
        partial fill.
-     - Bench run with a register-domain reset during a bucket fill.
+     - ``+test=reset_reg``, which cuts a bucket fill with a
+       register-domain reset and refills it.
    * - 12
      - Scan stitching by location linked the first stage of a synchronizer
-       to an unrelated flop, which the crossing check of sign-off fails.
+       to an unrelated flop, so that in shift mode the first stage feeds
+       other logic.
      - minor
      - The two stages of each synchronizer are stitched next to each other,
        first stage then second.
-     - Crossing check of sign-off after scan insertion.
+     - The chain test of the floorplan check (``check_floorplan.py
+       --chains``) on the top's stitched placement, where the
+       synchronizers are (see runs/README.rst). Sign-off's crossing check
+       holds ``scan_en`` at 0 and does not search shift mode, so it does
+       not cover this case.
    * - 13
      - The SRAM views of the kit ask for 50 ps of hold at every corner. About
        1,100 SRAM inputs an engine driven straight from flops would need two
@@ -169,7 +177,7 @@ The plan's review
      - minor
      - The SRAM clock pins are one buffer level above the flops, and the
        stash depth is set from the placed count with hold and scan cells.
-     - Placed and routed hold figures and cell counts in runs/.
+     - Routed hold and placed cell count in runs/engine_route.rst.
 
 Second review of the plan
 =========================
@@ -198,10 +206,11 @@ Second review of the plan
        pending at that bank may return the old or the new entry. A drain
        register tells software when every lookup that was in the block at
        its write has left, so that an index can be reused safely.
-     - Bench run with ``res0_ready`` held low while a next-hop write goes to
-       the bank that pipeline 0 waits for, checking that ``reg_ack`` comes
-       within its bound, that pipelines 1 to 3 keep their full rate, and
-       that the drain bit stays clear until pipeline 0 drains.
+     - ``+test=nexthop``, whose second part rewrites indices at a congested
+       bank and accepts either entry for the lookups then waiting, and
+       ``+test=single``, whose drain part holds every result port low and
+       checks the drain bit before and after. Every access is held to the
+       acknowledge bound.
    * - 15
      - Pipeline 0 completes a result every cycle and then ``res0_ready``
        falls. Up to four next-hop reads are already between allocation and
@@ -216,9 +225,7 @@ Second review of the plan
        loop from allocation to the freeing of an entry. The allocator
        grants a pipeline, or lets it share a read, only when a buffer entry
        is free, counting the reads in flight as used credits.
-     - Bench run with long random result backpressure on every pipeline
-       (every tag returned exactly once), and an assertion that the egress
-       buffer never receives a result while full.
+     - ``+test=backpressure`` (every tag returned exactly once).
    * - 16
      - Sign-off feeds each level at its supply pins. With the engine's whole
        M6 straps as its pins, the engine run treats every point of M6 as
@@ -232,9 +239,10 @@ Second review of the plan
      - The engine's supply pins are only the M6 areas under the top's M7
        vias, at the same positions in all four placements. The engine's
        share then includes the drop along M6.
-     - Static IR analysis of sign-off on the engine within its share and on
-       the top within its share, and the floorplan check of the engine pin
-       shapes against the M7 via positions of every placement.
+     - Sign-off's static IR of the engine, 0.46% against its 0.6% share
+       (runs/engine_route.rst), and of the top within its share (see
+       runs/README.rst). The floorplan check holds the engine's supply pin
+       shapes to the width of the top's M7 straps.
    * - 17
      - A slot is held for at least ten cycles (five in the engine, four in
        the next-hop stage, one at egress). At full rate only about six or
@@ -245,8 +253,8 @@ Second review of the plan
        The estimate was about 997 results per 1000 cycles against 1000.
      - serious
      - The slot count is set from a cycle model of the allocator with the
-       slot return delay (model/nexthop_cycles.py, recorded in
-       runs/slots.rst), before the floorplan is sized. The added slot cells
-       are offset with the stash depth.
-     - The cycle model's sweep, and the sustained bench workload, which
-       prints ``FIGURE levels_per_kcycle``.
+       slot return delay. The allocator serves the deeper per-bank lists
+       first, and each pipeline has 24 slots.
+     - The cycle model's sweep in runs/slots.rst, and ``+test=workload``,
+       which gave 999.0 results per 1000 cycles on the slowest pipeline,
+       an open item in signoff/pending.

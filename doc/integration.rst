@@ -13,41 +13,52 @@ chip integration needs on top of those.
 Views
 =====
 
-Every view is built by make from the repository, for the top and for the
-engine. The chip only needs the top's views, since the engines are inside it.
+Every view is built by make from the repository. The chip needs only the
+top's views, since the engines are inside it. The engine's views are built
+from its routed database and are what the top reads.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
-     - Status
+     - Engine (``make engine-final``)
+     - Top (``make top-final``)
    * - GDS
-     - Merged layout of the top with the engines and the SRAM macros
-     - pending, first routed top
+     - ``final.gds``, the cells merged into the routed engine, with the
+       SRAMs left as abstracts
+     - ``final.gds``, with the engine's GDS placed four times (see
+       runs/README.rst)
    * - LEF
-     - Abstract with the signal pins and the M9 bump landing shapes as
-       supply pins
-     - pending, first routed top
+     - ``ilm_engine.lef``, an abstract with the signal pins and the M6
+       supply pin areas, mirrorable about x and y
+     - not yet built, with the M9 bump landing shapes as its supply pins
    * - Liberty
-     - Timing views at SS and FF, each written in a session of its own
-     - pending, first routed top
+     - ``ilm_engine_SS.lib``, ``ilm_engine_TT.lib`` and
+       ``ilm_engine_FF.lib``, each written in a session of its own from the
+       routed database and its SPEF
+     - not yet built
    * - Netlist
-     - Verilog of the routed top, the engine as a module
-     - pending, first routed top
+     - ``final.v`` of the routed engine
+     - ``final.v`` of the routed top, the engine as a module (see
+       runs/README.rst)
    * - SPEF
-     - Parasitics of the top, with each engine's own SPEF for flat timing
-     - pending, first routed top
+     - ``final.spef`` of the routed engine
+     - ``final.spef`` of the top, read with each engine's own SPEF for flat
+       timing (see runs/README.rst)
    * - SDC
-     - Constraints of the functional and the shift mode
-     - with the RTL
+     - ``constraints/ilm_engine.func.sdc`` and ``.shift.sdc``
+     - ``constraints/ilm_top.func.sdc`` and ``.shift.sdc``
    * - Bump and grid plan
-     - Bump positions and nets, and the strap layers and pitches
-     - pending, power grid of the top
+     - M6 pin areas under the top's M7 straps
+     - Bump positions and nets, strap layers and pitches, in the ILM lookup
+       block plan
    * - IR maps
-     - Static drop at the workload's peak power and at 1.25 times that
-     - pending, static IR of the top
+     - Static drop from sign-off, 0.46% of 0.6%
+     - At the workload's peak power and at 1.25 times that (see
+       runs/README.rst)
 
+The engine's timing model is written without the driving cells of its
+constraints, because the top drives the engine pins from its own cells.
 Timing and power figures that rest on the SRAMs' typical-only views are
 estimates.
 
@@ -82,6 +93,24 @@ inside the block, so the chip needs no reset synchronizer of its own. The
 resets may be asserted in either order and released in either order, each
 for at least the minimum length in the interface specification.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length at the pin
+     - Takes effect after the pin
+     - Ends
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - 3 or 4 ``core_clk`` cycles
+     - After the table clear, about 260 cycles, when every ``descN_ready``
+       rises and register accesses are acknowledged again
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - 2 or 3 ``reg_clk`` cycles
+     - At release, and the front end takes a new access once a core access
+       cut short by the reset has finished
+
 Port timing
 ===========
 
@@ -108,6 +137,13 @@ Every descriptor and result port is registered at the block's edge, and the
 ready outputs come from flip-flops. The neighbours can therefore register
 their own side without any combinational path through the block.
 
+A single-level lookup without a bank conflict takes 12 cycles from the edge
+that accepts its descriptor to the edge at which its result is first offered,
+one inside the specification's bound of 13, and each further level adds the
+five-cycle engine loop. The bench's measured figures are in runs/README.rst.
+A lookup behind bank conflicts has no bound on its latency, and results may
+leave in any order.
+
 Register port and table loads
 =============================
 
@@ -123,7 +159,8 @@ Tables are loaded as follows after a core reset:
 
 #. Start the first access at any time after the reset. It is acknowledged
    once the table clear has ended.
-#. Read the configuration register for the stash depth and the slot count.
+#. Read the configuration register for the stash depth and the slot count
+   (0x1818 in this design, 24 of each).
 #. Write the next-hop entries that the buckets will name.
 #. Write each bucket as four writes to its entries 0 to 3, entry 3 last. The
    write to entry 3 commits the whole bucket. Use target 4 to write the same
@@ -159,10 +196,10 @@ over the block on that pitch and route no signal across the block, which uses
 M1 to M7 for its own signals.
 
 The static drop inside the block, from bump to cell pin, is signed off
-within the specification's limit at 1.25 times the peak workload power. Drop in
-the package, ahead of the bumps, is the chip's. The
-block draws about 230 mW at the peak workload (estimate, pending static IR
-of the top).
+within the specification's limit at 1.25 times the peak workload power. Drop
+in the package, ahead of the bumps, is the chip's. Each engine draws 26.8 mW
+at its sign-off (estimate, typical-only SRAM views), and the block's power at
+the peak workload comes from the top's static IR run (see runs/README.rst).
 
 What the block expects of its neighbours
 ========================================
@@ -197,7 +234,8 @@ Scan
 ====
 
 The block has 13 scan chains on ``scan_in`` and ``scan_out``, with one clock
-domain in each. Chain 12 holds the ``reg_clk`` registers and the others the
-``core_clk`` registers. The chain lengths come with the routed netlist
-(pending, scan stitching). The chip's test controller drives ``scan_en`` and
-``test_mode`` and shifts at the shift period of the plan.
+domain in each. Chains 0 to 7 run through the engines, two each, and hold
+1,408 and 1,407 flops. Chains 8 to 11 hold the top's ``core_clk`` registers
+and chain 12 its ``reg_clk`` registers (see runs/README.rst for their
+lengths). The chip's test controller drives ``scan_en`` and ``test_mode`` at 1
+and shifts both clocks at 10 ns.

@@ -5,16 +5,15 @@ ILM lookup block plan
 The ILM lookup block resolves the MPLS incoming label stacks of the four
 packet pipelines of the router ASIC. Each pipeline has its own lookup engine,
 a hardened partition that is placed four times. The top level adds the
-descriptor ingress, the shared next-hop table with its allocator, the result
-egress and the register port. The block is built in ASAP7 and signed off at
-the SS corner (0.63 V, 100 C) with 5% OCV, with hold also checked at FF.
+descriptor ingress, the slots that follow each lookup, the shared next-hop
+table with its allocator, the result egress and the register port. The block
+is built in ASAP7 and signed off at the SS corner (0.63 V, 100 C) with 5% OCV,
+with hold also checked at FF.
 
-This plan gives the structure of the block, its floorplan, clocking and power
-grid, and derives the main sizes and margins. Everything that can be seen at
-the ports and registers is specified in the ILM lookup block interface, which
-this plan does not repeat. Figures that rest on cell estimates or on the
-typical-only SRAM views are marked as estimates. A figure that a run must
-still give is marked pending, with the run that gives it.
+Everything that can be seen at the ports and registers is specified in the
+ILM lookup block interface and is not repeated here. Figures that rest on
+cell estimates or on the typical-only SRAM views are marked as estimates.
+A figure that a later run gives is marked "see runs/README.rst".
 
 Levels and names
 ================
@@ -29,8 +28,8 @@ Levels and names
    * - Top
      - ``ilm_top``
      - one
-     - Ingress skids, the four engines, slots, allocator, next-hop banks,
-       egress buffers, register port
+     - Ingress skids, the four engines with a stage module beside each,
+       slots, allocator, next-hop banks, egress buffers, register port
    * - Partition
      - ``ilm_engine``
      - ``u_engine0`` to ``u_engine3``
@@ -41,7 +40,33 @@ Engine n serves pipeline n. The engines are written out as four instances of
 one partition, with one abstract, one set of timing views and one GDS. The
 SRAMs are kit macros behind wrappers.
 
-.. list-table::
+.. list-table:: Top-level units
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Function
+   * - ``ilm_ingress``
+     - one a pipeline
+     - Two-entry descriptor skid and hand-off to the engine
+   * - ``ilm_slot``
+     - one a pipeline
+     - Slots, per-bank lists of pending slots, the miss list and the drain
+       marks
+   * - ``ilm_nexthop``, ``ilm_alloc``
+     - one
+     - Next-hop banks, allocator, register access to the banks, clear sweep
+   * - ``ilm_egress``
+     - one a pipeline
+     - Six-entry egress buffer and result port register
+   * - ``ilm_engine_stage``
+     - one an engine
+     - Local reset flop of the engine and registers of the table bus
+   * - ``ilm_reg_front``, ``ilm_reg_core``
+     - one each
+     - Register port in the ``reg_clk`` domain and its core side
+
+.. list-table:: Memories
    :header-rows: 1
 
    * - Memory
@@ -75,58 +100,83 @@ Clocks and modes
    * - ``reg_clk``
      - 4.0 ns
      - 10 ns
-     - South edge beside the register port, asynchronous to ``core_clk``
+     - South edge under the register front end, asynchronous to ``core_clk``
 
 The functional mode (``func``) and the scan shift mode (``shift``) are
 constrained separately. ``scan_en`` and ``test_mode`` are set to 0 by case
 analysis in ``func`` and to 1 in ``shift``. Every clock has an uncertainty
 of 30 ps for setup and 8 ps for hold in both modes. The two clocks are
 asynchronous in both modes. Paths between them pass only through the register
-crossing and are bounded by a maximum delay instead of being timed as
-synchronous paths.
+crossing and are bounded by a maximum delay of one ``core_clk`` period
+instead of being timed as synchronous paths.
 
 Clock gates are ICG cells behind a wrapper, with ``test_mode`` on their test
 enable so that every gated register shifts in scan. They gate the stash
-entries, the bucket staging register, the ingress skids, the slots and the
-egress buffers. LVT is the main threshold flavour, and SLVT is limited to
-25% of the cells.
+entries, the bucket staging register, the held table access of each engine,
+the ingress skids, the slots, the egress buffers, the table bus registers of
+each engine stage and the port registers beside each next-hop bank. LVT is
+the main threshold flavour, and SLVT is limited to 25% of the cells.
 
 Resets
 ======
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins.
 Each is synchronized into its own domain by two flip-flops, for assertion as
-well as release, so every register of a domain enters and leaves reset on the
-same edge. The ASAP7 scan flops have no asynchronous reset, so every register
-other than the synchronizer stages has a synchronous reset. The engines get
-the top's synchronized core reset on ``rst_n`` and time it as data.
+well as release. The ASAP7 scan flops have no asynchronous reset, so every
+register other than the synchronizer stages has a synchronous reset.
 
-A reset held for four cycles of its clock at the pin stays asserted at the
-synchronizer output for at least three edges, since only the first sampling
-edge can be lost to metastability. A register behind a clock gate needs two
-of them, one for the gate to open and one to load its reset value, because
-the enable of each such gate includes the synchronized reset. This gives one
-edge of margin on the minimum lengths that the interface specification
-states.
+The synchronized core reset does not drive the block directly. It is
+registered once more by a local reset flop in each region, and every register
+of a region takes its reset from that flop. No reset net then has to cross
+the block in the cycle in which it is used, and every region still enters and
+leaves reset on the same edge.
 
-Every port that takes transfers is closed by the same synchronized reset flop
-that resets the logic behind it. The ready outputs and the result valid
-outputs are therefore low in every cycle in which that logic is in reset,
-including the first.
+.. list-table:: Local core reset flops
+   :header-rows: 1
+
+   * - Flop
+     - Resets
+   * - ingress, one a pipeline
+     - The skid, the hand-off and ``descN_ready``
+   * - slots, one a pipeline
+     - Slot storage, lists and drain marks
+   * - egress, one a pipeline
+     - The egress buffer
+   * - result port, one a pipeline
+     - ``resN_valid``, placed at the result pins because the egress copy
+       drives the whole buffer
+   * - next-hop stage
+     - Allocator, banks, clear sweep and the port opening
+   * - register core
+     - The core side of the register port
+   * - engine stage, one an engine
+     - The engine's ``rst_n`` and the table bus valid
+
+The core reset therefore takes effect three or four ``core_clk`` cycles after
+the pin changes, two or three in the synchronizer and one in the local flop.
+The register front end takes the synchronized register-domain reset directly,
+so it takes effect two or three ``reg_clk`` cycles after the pin.
+
+A reset held at the pin for the specification's minimum of four cycles of its
+clock stays asserted at the synchronizer output, and so at every local flop,
+for at least three edges, since only the first sampling edge can be lost to
+metastability. A register behind a clock gate needs two of them, one for the
+gate to open and one to load its reset value, because the enable of each such
+gate includes the reset. This leaves one edge of margin.
+
+Every port that takes transfers is closed by the local reset flop of the
+logic behind it. ``descN_ready`` and ``resN_valid`` are therefore low in
+every cycle in which that logic is in reset, including the first. ``reg_ack``
+is gated by the synchronized register-domain reset in the same way.
 
 After a core reset each engine writes zero to all 256 rows of its eight
 bucket SRAMs, and the top does the same for its eight next-hop banks, one row
 a cycle in every SRAM at once. An engine raises ``ready`` when its sweep has
-ended. The top opens the descriptor ports and the register acknowledge once
-all four engines and its own sweep are done.
+ended. The top opens the descriptor ports and the register core once all
+four engines and its own sweep are done.
 
-A register-domain reset clears only the register front end. The crossing uses
-a four-phase level handshake, so either side recovers from a reset of the
-other alone. The held address, write data and read data have no reset. They
-are loaded only while the handshake is idle and captured on the synchronized
-request or acknowledge level, so a reset of either domain cannot change them
-inside a capture window. After its own reset the front end starts a new
-access only once the core side's busy level has crossed and is seen low.
+A register-domain reset clears only the register front end. The register
+crossing and its behaviour across resets are described under Register port.
 
 Engine pipeline
 ===============
@@ -151,7 +201,7 @@ with the stash.
        compares the key with every stash entry
    * - E2 read
      - Reads the SRAMs, and each way compares its four keys beside its
-       macros
+       macros and registers its hit and winning entry
    * - E3 select
      - Chooses the winning entry by way, entry and stash priority, and
        registers it
@@ -160,29 +210,31 @@ with the stash.
        bottom of the stack back to E0 with the context from the entry
 
 A level goes from E0 back to E0 in five cycles, one inside the limit of six.
-The spare stage is kept for a register at the SRAM outputs, should the read
-and compare not fit one cycle after placement. Each level carries a level
-count, and a fourth pop above the bottom of the stack ends the lookup, so a
-lookup holds a loop position for at most four passes.
+Each level carries a level count, and a fourth pop above the bottom of the
+stack ends the lookup, so a lookup holds a loop position for at most four
+passes.
 
-Table accesses from the register port take an issue slot. Because new
-descriptors yield to a waiting access, every loop position has emptied within
-three further passes, so an access waits at most 15 cycles for its slot.
-Bucket writes fill a staging register of 256 bits with a mask tagged by way
-and bucket, and a full mask commits in one SRAM cycle on the write to entry
-3. A broadcast write is staged and committed in each engine on its own. Table
-read data returns on the engine's result bus, which is never stalled.
+Table accesses from the register port take an issue slot. New descriptors
+yield to a waiting access, so every loop position has emptied within three
+further passes and an access waits at most 15 cycles for its slot. Bucket
+writes fill a staging register of 256 bits with a mask tagged by way and
+bucket, and a full mask commits in one SRAM cycle on the write to entry 3.
+A broadcast write is staged and committed in each engine on its own. Table
+read data return on the engine's result bus, which is never stalled.
 
-The stash holds ``STASH_DEPTH`` entries in flip-flops. It is the sizing
-parameter of the block (see Cell budget).
+The stash holds ``STASH_DEPTH`` entries in flip-flops. The depth is 24, set
+in the package ``ilm_pkg`` that the engine, the register core and the
+configuration register all read (see Cell budget).
 
 Engine partition ports
 ======================
 
-``ilm_engine`` has the parameters ``STASH_DEPTH`` (8 to 24) and
-``SLOT_BITS`` (5). It is instantiated with neither overridden. All inputs and
-outputs are synchronous to ``core_clk``, and every output comes from a
-flip-flop except ``req_ready``, which is the AND of two flip-flops.
+``ilm_engine`` has the parameters ``STASH_DEPTH`` (8 to 24, default from
+``ilm_pkg``) and ``SLOT_BITS`` (5). It is instantiated with neither
+overridden. All inputs and outputs are synchronous to ``core_clk``, and every
+output comes straight from a flip-flop. ``req_ready`` is a single flop that
+is computed one cycle ahead from the clear sweep, a pending table access and
+a recirculation, and ``ready`` is a flop set when the sweep ends.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +250,8 @@ flip-flop except ``req_ready``, which is the AND of two flip-flops.
    * - ``rst_n``
      - in
      - 1
-     - The top's synchronized core reset, active low, used as a synchronous reset
+     - Local core reset from the engine stage, active low, used as a
+       synchronous reset
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -206,7 +259,7 @@ flip-flop except ``req_ready``, which is the AND of two flip-flops.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2
-     - Scan chains; outputs tied low in the RTL
+     - Scan chains, outputs tied low in the RTL and driven after stitching
    * - ``ready``
      - out
      - 1
@@ -295,76 +348,115 @@ follows its wire length.
      - Left inside the engine
      - Reason
    * - ``rst_n``, ``req_*`` (inputs), ``tbl_*`` (inputs)
-     - 350 ps
-     - 563 ps
-     - The drivers are the ingress registers and the register core side,
-       placed beside the engine's band edge, so the top needs little more
-       than clock-to-output and a short wire. The engine keeps the longer
-       share for the issue multiplexer and the fan-out of the reset.
+     - 400 ps
+     - 513 ps
+     - The reset and the table bus come from the engine stage beside the
+       engine's pins, and the requests from the ingress hand-off registers.
+       The engine keeps the larger share for the issue multiplexer and the
+       fan-out of the reset.
    * - ``ready``, ``req_ready``, ``tbl_done``, ``res_*``
      - 450 ps
      - 463 ps
-     - The results of engines 0 and 1 cross the band to the slots in the east
-       column, about 330 um. Every engine output except ``req_ready`` comes
-       straight from a flip-flop.
+     - The results of engines 0 and 1 cross the band to the slots in the
+       east, where they are registered as they enter. Every output leaves a
+       flip-flop.
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 40% of the period
-     - 60% of the period
+     - 378 ps (40% of the period)
+     - 535 ps
      - ``scan_en`` and ``test_mode`` are constant in functional mode, and the
-       scan data matters only at the shift period.
+       scan data matter only at the shift period.
 
 Every minimum external delay is 0, since the registers on both sides share
-the balanced clock. The budgets are estimates until the top's first placed
-timing (pending, top global placement, see runs/).
+the balanced clock. The engine meets these budgets at sign-off with +124 ps
+of setup slack (runs/engine_route.rst). Whether the top meets its side is
+shown by the top's placed timing (see runs/README.rst).
 
 Next-hop stage
 ==============
 
+Slots and lists
+---------------
+
 The 2,048 next-hop entries are 64-bit words in eight 256x64 SRAMs, with bank
-b holding the indices whose three low bits are b. Each pipeline has a pool of
-slots. A slot is taken when the top hands a descriptor to the engine, holds
-the tag, follows the lookup through every recirculation and receives the
-engine's result. It then waits in its pipeline's list for the result's bank,
-or in a separate list when the result needs no bank read (a miss or a stack
-deeper than four). The slot is freed when its result is written into the
-egress buffer. The top hands a descriptor to an engine only when a slot is
-free, so nothing behind the engine ever stalls and no result can be lost.
+b holding the indices whose three low bits are b. Each pipeline has 24 slots.
+A slot is taken when the top hands a descriptor to the engine, holds the tag,
+follows the lookup through every recirculation and receives the engine's
+result, which is registered as it enters the slots. The slot then waits in
+its pipeline's list for the result's bank, or in a separate miss list when
+the result needs no bank read (a miss or a stack deeper than four). The slot
+is freed when its result is written into the egress buffer. The top hands a
+descriptor to an engine only when a slot is free, so nothing behind the
+engine ever stalls and no result can be lost.
 
-Every cycle a four-by-eight wavefront allocator with rotating priority
-matches pipelines to banks, at most one bank for each pipeline and one
-pipeline for each bank. A matched bank reads the row of the oldest slot
-waiting there for that pipeline. The same read also completes every
-unmatched pipeline whose oldest slot at that bank waits for the same index,
-so one next hop shared by all traffic still gives every pipeline one result
-a cycle. A result without a bank read takes its pipeline's completion in a
-cycle without a grant, and after a short wait it takes precedence, so that
-neither kind can hold off the other for long.
+Allocator
+---------
 
-A pipeline is granted, or joins a shared read, only while its egress buffer
+Every cycle the allocator matches pipelines to banks, at most one bank for
+each pipeline and one pipeline for each bank, in two wavefront passes:
+
+#. The first pass covers only the banks in which a pipeline has two or more
+   pending slots. Because two passes in series do not fit one cycle, this
+   pass is built one cycle ahead, in the next cycle's priority frame. A bank that
+   held two pending slots still holds one after the grant of the cycle in
+   between. Only the pipeline's credit and the bank's block are checked
+   when the grant is used.
+#. The second pass fills the rows and columns left free with every bank in
+   which a pipeline has a pending slot.
+
+The diagonal start of the wavefront rotates every cycle and the pipeline
+order every eight cycles. The four pipeline orders form a Latin square, so
+the turn of a pipeline without credit is spread over the other three.
+Serving the deeper per-bank lists first keeps each pipeline's backlog spread
+over the banks. The plain wavefront let the backlog gather in banks that the
+other pipelines held and lost completions at every slot count up to 32
+(runs/slots.rst).
+
+A matched bank reads the row of the oldest slot waiting there for that
+pipeline. The same read also completes every unmatched pipeline whose oldest
+slot at that bank waits for the same index, so one next hop shared by all
+traffic still gives every pipeline one result a cycle. A result in the miss
+list takes its pipeline's completion in a cycle without a grant. After four
+cycles it is forced, and it yields only to the leading diagonal until it is
+twelve cycles old, so that neither kind can hold off the other for ever.
+
+Egress and credits
+------------------
+
+Each pipeline has an egress buffer of six entries, followed by the result
+port register. A pipeline is granted, or joins a shared read, only while it
 has a credit. A credit is taken at the grant and returned when the result
-leaves the buffer. The grant registers the bank address, the SRAM is read in
-the second cycle after the grant and the result is written into the buffer in
-the third. With the result port ready, a credit therefore comes back five
-cycles after it was taken, so five entries sustain one result a cycle. The
-buffer has six entries, one more than that loop, and the result port register
-follows it.
+leaves the buffer. The cycle model holds the full rate with six entries as
+long as this credit loop is at most six cycles, and four entries cap a
+pipeline at 800 results per 1000 cycles (runs/slots.rst).
 
-A slot is held from hand-off to the egress write for at least nine cycles,
-and its return to the west ingress takes two more. A pipeline at full rate
-therefore has about eleven slots in transit, and only the rest can wait at
-the allocator to ride out bank conflicts. With random indices a pipeline
-finds all of its waiting banks taken now and then and loses that cycle for
-good, because it completes at most one result a cycle. The slot count is set
-from the cycle model of the next-hop stage (model/nexthop_cycles.py) with
-uniform random indices and the return delay included. It is 32 slots a
-pipeline (pending, cycle model sweep, see runs/slots.rst).
+Slot count
+----------
 
-A next-hop write from the register port closes its bank to new grants for one
-cycle and takes the bank in the next, which no read can then hold. It is
-performed within two cycles whatever the slots are waiting for. For the drain
-register every slot has a mark bit. A write to the drain register marks every
-busy slot, a slot's mark clears when it is freed, and the register reads 1 when
-no mark is left.
+A slot is in transit for the slot loop, which is the sum of the hand-off
+(1 cycle), the engine (5), the result register (1), allocation to the egress
+write (4) and the return of the freed slot to the west ingress (1 or 2).
+That is 12 or 13 cycles, and only the remaining slots can wait at the
+allocator to ride out bank conflicts. The cycle model with uniform random
+indices (runs/slots.rst) gives no ingress stall with the deep-first
+allocator at 24 slots for every slot loop from 11 to 14 cycles, while 20
+slots stall once at 13 cycles and 22 times at 14. The block has 24 slots a
+pipeline, which keeps one cycle of margin above the built loop.
+
+Next-hop writes and drain
+-------------------------
+
+A next-hop write from the register port registers a block on its bank, which
+closes the bank to new grants for one cycle. In that cycle the row, write data
+and write enable are loaded into registers beside the bank, and in the next
+cycle the write takes the bank, which no read can then hold. The write is
+therefore performed in the next cycle in which no read has been granted at its
+bank, whatever the slots are waiting for. The clear sweep after a core reset
+uses the same registers.
+
+For the drain register every slot has a mark bit. A write to the drain
+register marks every slot that holds a lookup, a mark clears when its slot
+has completed its next-hop read, and the register reads 1 when no mark is
+left.
 
 Register port
 =============
@@ -373,35 +465,57 @@ The register front end runs on ``reg_clk`` at the south end of the east
 column. When the handshake is idle it loads the address, write enable and
 write data from the pins into its held registers, then raises a request
 level. The request crosses into ``core_clk`` through a two-flop synchronizer.
-The core side, in the band, decodes the address and sends the access to one
-engine or all four over the table bus, to the next-hop bank, or to its own
-configuration and drain registers. It loads the read data into its held
-register and raises the acknowledge level, which crosses back through a
-two-flop synchronizer. The front end captures the read data, raises
-``reg_ack`` and completes the four-phase handshake with the master.
+The core side decodes the address and sends the access to one engine or all
+four over the table bus, to the next-hop bank, or to its own configuration
+and drain registers. It loads the read data into its held register and
+raises the acknowledge level, which crosses back through a two-flop
+synchronizer. The front end captures the read data, raises ``reg_ack`` and
+completes the four-phase handshake with the master.
+
+The core side also drives a busy level, which rises when it takes a request
+and falls with the acknowledge once the request has fallen. It crosses into
+``reg_clk`` through a third synchronizer. After each access the front end
+returns to idle only when both the acknowledge and the busy level are seen
+low.
+
+The held address, write data and read data have no reset. They are loaded
+only while the handshake is idle and captured on the synchronized request or
+acknowledge level, so a reset of either domain cannot change them inside a
+capture window. A register-domain reset drops the request, but the core side
+can still take the withdrawn request and finish that access. The
+acknowledge level alone does not show an access between its start and its
+acknowledge, so after its own reset the front end first waits three
+``reg_clk`` cycles, enough for a busy level raised by the withdrawn request to
+cross, and then until busy and acknowledge are both low. A new access thus
+never meets the acknowledge of an old one.
 
 .. list-table:: Acknowledge time of a bucket access (estimate)
    :header-rows: 1
 
    * - Step
      - Time
-   * - Front end load and request
-     - 1 ``reg_clk`` cycle
-   * - Request synchronizer and decode
-     - 5 ``core_clk`` cycles
+   * - Request registered and raised by the front end
+     - 2 ``reg_clk`` cycles
+   * - Request synchronizer
+     - 3 ``core_clk`` cycles at most
+   * - Decode, issue and engine stage register
+     - 4 ``core_clk`` cycles
    * - Wait for an issue slot
      - 15 ``core_clk`` cycles at most
    * - Engine access and return on the result bus
      - 6 ``core_clk`` cycles
    * - Acknowledge synchronizer and ``reg_ack``
-     - 4 ``reg_clk`` cycles
+     - 4 ``reg_clk`` cycles at most
    * - Total
-     - about 11 ``reg_clk`` cycles
+     - about 13 ``reg_clk`` cycles
 
-The core cycles (26, or 24.5 ns) amount to just over six ``reg_clk``
-cycles.
-The total leaves about five cycles of margin against the acknowledge bound of
-the interface specification. Next-hop and local accesses are shorter.
+The 28 core cycles (26.4 ns) come to just under seven ``reg_clk`` cycles.
+An access started as soon as the previous ``reg_ack`` has fallen also waits
+for the front end's return to idle, which adds about two ``reg_clk`` cycles
+and brings the sum of the worst cases to about 15 cycles, against the
+specification's bound of 16. The bench's deep run reports the longest acknowledge it saw during a
+bucket-write burst with every loop position busy (see runs/README.rst).
+Next-hop and local accesses are shorter.
 
 Floorplan
 =========
@@ -417,15 +531,17 @@ top, with a top-level band between the two engine rows.
    * - Region
      - Contents
    * - West column
-     - Descriptor pins, ingress skids of pipelines 0 and 1, clock entry and
-       reset synchronizers at the southwest corner
+     - Descriptor pins, ingress of pipelines 0 and 1, clock entry and the
+       core reset synchronizer at the southwest corner
    * - Band
-     - Ingress registers of pipelines 2 and 3 and the register core side.
-       It carries the requests of engines 2 and 3, the results of engines 0
-       and 1, the tags, the table bus and the clock trunk.
+     - The engine stages, and the ingress of pipelines 2 and 3 and the
+       register core, which have no region of their own. It carries the
+       requests of engines 2 and 3, the results of engines 0 and 1, the
+       table bus and the clock trunk.
    * - East column
-     - The eight next-hop SRAMs, slots, allocator, egress buffers and result
-       pins, with the register front end at its south end
+     - The eight next-hop SRAMs with the bank registers between them, slots,
+       allocator, egress buffers and result pins, with the register front
+       end at its south end
    * - Engines
      - ``u_engine0`` northwest, ``u_engine1`` southwest, ``u_engine2``
        northeast, ``u_engine3`` southeast
@@ -436,71 +552,123 @@ Engine outline
 Each engine keeps its eight SRAMs in one row along its outer edge. The two
 SRAMs of a way face each other across a channel that holds that way's
 compare logic, because the macros have all their pins on one side edge on
-M4. The first SRAM of each way is therefore mirrored (MY) and the second is
-in R0. The logic strip and every pin face the band.
+M4. The logic strip and every signal pin face the band.
 
 The width follows from the SRAM row. Eight macros of 16.72 um and four
 compare channels of at least 18 um (14 um of rows, which get taps, plus a
 2 um halo on each side) need 205.8 um. Rounded up to a multiple of the top's
 12 um M7 supply period, so that every placement meets the top's straps at
-the same points, this gives 216 um, and each compare channel is then 20.56 um
-wide.
+the same points, this gives 216 um, and each compare channel is then
+20.56 um wide.
 
 The height follows from 54% utilization, counted as standard cells and
-macros over the core area. The eight SRAMs take 11,236 um2 and the cells an
-estimated 2,900 um2, counted with their scan flops. The engine then needs
-26,180 um2, or 121.2 um of height at 216 um (estimate, pending first
-floorplan, see runs/). The SRAMs take 84 um of it and leave about 37 um for
-the logic strip.
+macros over the core area, with every flop counted at the area of its scan
+twin because the scan flops are swapped in after the floorplan. The eight
+SRAMs take 11,236 um2 and the synthesized cells about 1,580 um2, which
+makes the engine 216 x 109.89 um (23,736 um2). The SRAMs take 84 um of the height
+and leave about 26 um for the logic strip. Placed with its hold and repair
+buffers the engine comes to 55.4% (runs/engine_route.rst).
+
+SRAM orientation
+----------------
+
+Each macro's pins lie on one of its long edges, with the clock, enables and
+address at one end. In R0 that end is the north end, on the engine's outer
+edge, about 100 um from the flops of the logic strip. This put the memory
+clock late and cost most of the engine's hold buffers (runs/engine_route.rst).
+The row is therefore flipped about the x axis so that this end faces the
+logic strip. The first SRAM of each way is placed in R180 and the second in
+MX, so that both pin edges still face the way's channel. Flipped, the pins
+would sit 0.024 um off the M4 tracks, and the row therefore stands half a
+track pitch off the 0.048 um grid. The engine's figures after the flip are given by its
+next routed run (see runs/README.rst).
+
+Top outline and columns
+-----------------------
+
+The top's floorplan script derives the outline from the engine abstract and
+the cells of each column:
+
+- The west column is as wide as its cells need at 50% fill, and at least
+  18 um. Its width is rounded to 0.432 um so that the engine pins fall on
+  the top's M5 tracks and the site grid.
+- The east column holds two stacks of four next-hop SRAMs facing each other
+  across an 18 um channel, with a logic strip on each side sized for the
+  slots, egress, next-hop and register front logic at 50% fill.
+- The channel between the engine columns is 12 um, the specification's limit
+  for a plain channel. The east engines must stand on the same phase of the
+  12 um M7 period as the west engines, so only 0 or 12 um is possible, and
+  12 um leaves room for taps and repeaters. The engine pitch is 228 um.
+- The height is the larger of two engine heights plus the minimum band and
+  half the width, and the width is then twice the height.
+
+Two engine rows and the minimum band need about 244 um of height, but the
+two engine columns, the channel and the two top columns already make the
+outline about 550 um wide. The 2:1 rule then sets the height at about
+275 um, and the band takes the extra height, about 55 um. The outline is
+fixed at RTL freeze from the placed figures (see runs/README.rst).
 
 Band
 ----
 
 The top cannot cross an engine east-west, because M7 is vertical and M8 and
 M9 carry power, so every east-west wire of the top runs in the band. Its
-busiest point is the gap between the engine columns.
+busiest point is the cut beside the channel between the engine columns.
 
-.. list-table:: Band wires at the gap between the engine columns (estimate)
+.. list-table:: Band wires at the channel between the engine columns
    :header-rows: 1
 
    * - Group
      - Wires
-   * - Requests of engines 2 and 3
-     - 202
-   * - Results of engines 0 and 1
-     - 142
-   * - Table bus to engines 0 and 1
-     - 85
-   * - Tags and slot numbers of the four pipelines
-     - 84
-   * - Resets, ready and scan of engines 2 and 3
-     - 16
+   * - Descriptor ports of pipelines 2 and 3
+     - 308
+   * - Outputs of engines 0 and 1, except ``req_ready`` and ``scan_out``
+     - 146
+   * - Table bus, one copy
+     - 82
+   * - Clock trunk, slot hand-off and scan, one tenth of the above
+     - 54
    * - Total
-     - about 530
+     - 590
 
-The band's cell rows use M2 for their own pins and rails, so the crossing
-wires are counted against M4 and M6 alone. These give 20.8 and 15.6 tracks
-per um of height, 27.3 after the router's layer adjustment of 0.25. At 60%
-use that is 16.4 wires per um, and 530 wires need a band of 32.3 um. The band
-is 33 um high (estimate, pending first top floorplan, see runs/). Counted
-over M2, M4 and M6 together the same wires use about a third of the adjusted
-tracks. The band holds real top logic, so it is not a plain channel.
+M2, M4 and M6 give 27.8, 20.8 and 15.6 tracks per um of height, 64.2 in
+all. After the router's layer adjustment of 0.25 and at 60% use that is
+28.9 wires per um, and 590 wires need 20.4 um, or 24.4 um with the halos.
+The band as placed is more than twice that. Because it holds real top logic,
+it is not a plain channel.
 
-Top outline
------------
+Placement regions
+-----------------
 
-Two engine rows and the band give a height of about 276 um, so the 2:1
-outline is about 552 x 276 um (estimate). The outline is fixed at RTL freeze
-from the first placed figures (pending, RTL freeze).
+Each unit that must stay beside its pins or macros is placed in a region.
+A region holds the unit's registers, the gates on its port nets and the
+logic in the fan-in of those registers back to the next register. Synthesis
+leaves that logic without the unit's name. It is found by connectivity,
+and a gate in the fan-in of two regions joins neither.
 
-The plain channel between the engine columns is 12 um. The east engines must
-stand on the same phase of the 12 um M7 supply period as the west engines,
-so the channel is either 0 or 12 um, the specification's limit. It is 12 um,
-which leaves room for the top's taps and repeaters between the engine
-columns.
-The two engine columns and the channel take 444 um, and the remaining 108 um
-is shared by the east column (about 60 um, two SRAM widths, the allocator
-channel and halos) and the west column (about 48 um).
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+   * - West column
+     - Ingress of pipelines 0 and 1 and the core reset synchronizer
+   * - Egress of each pipeline
+     - A quarter of the east edge beside its result pins, east of the SRAM
+       stacks
+   * - Slots and allocator
+     - West of and below the SRAM stacks, and the east end of the band
+       where the engines' results arrive
+   * - Register front end
+     - South end of the east column, over its pins
+   * - Bank registers
+     - The channel between the SRAM stacks, level with their banks
+   * - Engine stages
+     - Beside each engine's request and table pins, west of the middle of
+       its band edge
+
+A soft blockage keeps the placer's logic out of the channel between the
+engine columns outside the band, and leaves it to taps and repeaters.
 
 Macro placement
 ---------------
@@ -517,15 +685,14 @@ a 2 um halo.
    * - Bucket SRAMs
      - One row flush with the engine's outer edge, way w in columns 2w and
        2w+1 from the west
-     - First of a way MY, second R0, inside the engine
+     - First of a way R180, second MX, inside the engine
    * - Engines
      - 2x2 array on the 12 um supply period, outer edges on the outline
      - ``u_engine0`` and ``u_engine2`` R0, ``u_engine1`` and ``u_engine3``
        MX
    * - Next-hop SRAMs
-     - Two stacks of four in the east column, pin edges facing a channel
-       that holds the bank address registers and the read-data fan-out to
-       the egress buffers
+     - Two stacks of four at the north end of the east column, pin edges
+       facing the channel that holds the bank registers
      - West stack MY, east stack R0
 
 Pins by edge
@@ -536,64 +703,78 @@ Pins by edge
 
    * - Edge
      - Pins
-     - Layers
+     - Layer
    * - West
-     - ``desc0`` to ``desc3``, with pipelines 0 and 1 facing their engines
-       and 2 and 3 at the band
-     - M4, M6
+     - ``desc0`` beside engine 0, ``desc2`` and ``desc3`` in the band,
+       ``desc1`` beside engine 1
+     - M4
    * - East
-     - ``res0`` to ``res3``
-     - M4, M6
+     - ``res0``, ``res2``, ``res3`` and ``res1`` from north to south, a
+       quarter of the edge each
+     - M4
    * - South
-     - ``core_clk`` and ``core_rst_n`` at the west end, the scan and test
-       ports next to them, and the register port with ``reg_clk`` and
-       ``reg_rst_n`` at the east end under the register front end
-     - M5, M7
+     - ``core_clk`` and ``core_rst_n`` at the southwest corner, the scan and
+       test ports along the west column, and the register port with
+       ``reg_clk`` and ``reg_rst_n`` under the register front end
+     - M5
    * - North
      - none
      -
 
-The engine has every pin on its band edge (south in R0) on M5. Requests and
-table accesses lie to the west of the centre, the clock and controls in the
-middle and the results to the east.
+The engine has every signal pin on its band edge (south in R0) on M5.
+Requests and table accesses lie west of the centre, the clock, reset, scan
+and ``ready`` in the middle 10 um, and the results and ``tbl_done`` east of
+it.
 
 Clock structure
 ===============
 
 The clock enters at the southwest corner and runs as a buffered trunk north
-through the west column and east along the band to its centre. There it
-splits into balanced branches to the four engine clock pins, each at the
-middle of an engine's band edge, and to the west and east columns. Each
-engine's own tree is balanced to the latency that its timing views give the
-top. The SRAM clock pins hang one buffer level above the flops on their
-branch, which eases hold at the SRAM inputs and gives the read path more
-time.
+through the west column and east along the band. It splits into branches to
+the four engine clock pins, each at the middle of an engine's band edge, and
+to the west and east columns. Each engine's own tree is built as a balanced
+tree from its clock pin with a skew bound of 25 ps, so that the builder does
+not spend skew on data paths, since the port budgets assume the registers at
+the ports sit at the mean arrival.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the builder would otherwise give the memories a tree of their own,
+clocked well apart from the flops. After the tree is built each pin gets a
+buffer of its own beside it, fed from the input net of the nearest leaf
+buffer or from the net above it, whichever brings it nearer the leaf's input
+arrival. The memories are then clocked about one buffer delay ahead of their
+flops, which eases hold at the SRAM inputs.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
      - Budget
+     - Measured
    * - Top trunk and branch, port to engine clock pin
      - 300 ps
+     - see runs/README.rst
    * - Engine tree, clock pin to register
      - 250 ps
+     - 165 ps at SS, skew 31 ps (runs/engine_route.rst)
    * - Insertion delay
      - 550 ps, limit 595 ps
+     - see runs/README.rst
    * - Skew across the hierarchy
      - limit 100 ps
+     - see runs/README.rst
 
-The budget leaves 45 ps of insertion delay in reserve. Insertion delay and
-skew are measured on the flat routed design at SS and FF in both modes
-(pending, clock tree, see runs/). ``reg_clk`` has a small tree of its own in
-the east column.
+Insertion delay and skew are measured on the flat routed design at SS and FF
+in both modes. ``reg_clk`` has a small tree of its own in the east column.
 
 Power grid
 ==========
 
 Supply comes only from flip-chip bumps at a 50 um pitch over the whole
-outline, alternating VDD and VSS, which gives about eleven by five bumps on
-the outline above.
+outline, alternating VDD and VSS. The array is centred on the outline, with
+as many bumps as fit at that pitch. The latest floorplan, at 549.7 um wide,
+gives ten by five, and an outline of 550 um or more gives eleven columns
+(see runs/README.rst).
 
 .. list-table::
    :header-rows: 1
@@ -601,31 +782,38 @@ the outline above.
    * - Layer
      - Top
      - Engine
-   * - M9, M8
-     - Power only, from the bump landing shapes on M9
+   * - M9
+     - A VDD and a VSS strap, 6 um wide and 2 um apart, along each bump
+       column, so that each bump lands on its own net's strap
+     - not used
+   * - M8
+     - A VDD and a VSS strap, 1.6 um wide, every 10 um
      - not used
    * - M7
-     - One VDD and one VSS strap every 12 um, crossing each engine at 3 um
-       and 9 um of every period from its west edge, down to the engines' M6
-       pins and the top's M5 and M6
+     - VDD and VSS straps 0.544 um wide, one of each every 12 um, crossing
+       each engine at 3 um (VDD) and 9 um (VSS) of every period from its
+       west edge
      - not used
    * - M6
-     - Straps in the top's own areas
+     - Straps every 5.4 um in the top's own areas
      - Straps every 5.4 um, with the supply pins only under the top's M7
        straps
    * - M5
-     - Straps in the top's own areas and over the next-hop SRAMs
+     - Straps every 5.4 um in the top's own areas and over the next-hop
+       SRAMs
      - Straps every 5.4 um, also over the SRAMs to reach their M4 supply
        bars
    * - M1, M2
      - Rails
      - Rails
 
-The top's supply pins are its bump landing shapes, so sign-off feeds the top
-grid there. The engine's supply pins are only the M6 areas under the top's
-M7 straps, at the same positions in all four placements. Sign-off then feeds
-each engine where current really enters it, and the drop along M6 between
-two M7 vias falls within the engine's own share.
+The top's supply pins are 16 um pieces of its M9 straps under each bump, so
+sign-off feeds the top grid where the bumps land. The engine's supply pins
+are cut to the M6 areas under the top's M7 straps, 0.544 um wide at the same
+positions in all four placements. Sign-off then feeds each engine where
+current really enters it, and the drop along M6 between two M7 vias falls
+within the engine's own share. This is the fix of the second review's third
+case (see the ILM lookup block design review).
 
 IR-drop shares
 --------------
@@ -657,42 +845,50 @@ the levels, since their drops add.
 
 The top takes the larger share because its current flows through the bumps,
 M9, M8 and M7 to four engines and its own cells, while an engine's path from
-its pins is short. The drop along an engine's M6 between M7 vias grows with
-the square of the via spacing. At the 12 um spacing of each rail it is below
-0.1 mV at 1.5 W/mm2 and 0.4 ohm/um (estimate), a small part of the engine's
-share.
+its pins is short. The engine's static drop at sign-off is 0.46%
+(runs/engine_route.rst).
 
 IR analysis counts each 256x128 SRAM at 3.5 mW and each 256x64 SRAM at
 2.0 mW at full read rate, where the kit's Liberty gives less. The SRAMs then
-draw 128 mW at the peak workload. At an estimated 1.5 W/mm2 over the outline
-the block draws about 230 mW in all, or 0.36 A at 0.63 V (estimate, pending
-static IR at the workload power, see runs/). The grid is fixed once it
-passes IR, and routing and timing are closed under it.
+draw 128 mW at the peak workload. The engine draws 26.8 mW at sign-off
+(estimate, typical-only SRAM views). The top's drop and the block's power
+come from the top's static IR run (see runs/README.rst). The grid is fixed
+once it passes IR, and routing and timing are closed under it.
 
 Scan
 ====
 
 The block has full scan with one clock domain in each chain. The scan flops
 are swapped in after the floorplan, and the chains are stitched by location
-after a first global placement with balanced lengths. The two stages of
-every synchronizer are stitched next to each other, first stage then second,
-so that the first stage feeds only the second.
+after a first global placement.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Registers
+     - Length
    * - 0 to 7
      - Two in each engine, linked to the top's scan ports
+     - 1,408 and 1,407 flops
    * - 8 to 11
      - The top's ``core_clk`` registers
+     - see runs/README.rst
    * - 12
      - The ``reg_clk`` registers
+     - see runs/README.rst
 
-The chain lengths follow from the placed register counts (pending, scan
-stitching, see runs/). A scan shift simulation flushes a pattern through
-every chain of the routed netlist.
+Within a clock domain the flops are ordered along a Hilbert curve over the
+placed die. The curve keeps neighbours together in every direction, where a
+snake over rows would cross the engines on every row of the top's west and
+east columns. The two stages of each synchronizer travel as one unit, first
+stage then second, so that the first stage feeds only the second, and a
+chain is never cut between them. The ordered list is cut into chains of
+balanced length. Each chain is entered at the end nearer its scan ports,
+and its last flop drives ``scan_out`` through a buffer beside it.
+
+A scan shift simulation flushes a pattern and a lone one through every chain
+of the stitched netlist and checks its length and polarity.
 
 Budgets
 =======
@@ -700,38 +896,45 @@ Budgets
 Cell budget
 -----------
 
-The whole block is planned at about 104,000 placed cells, hold and scan
-cells included, with 40 SRAM macros. The stash depth, 8 to 24 entries at
-about 200 cells each, is set after the first synthesis so that the block
-comes nearest that count.
+The block was planned at about 104,000 placed cells with 40 SRAM macros, and
+the stash depth, 8 to 24 entries, was to be set from the first synthesis so
+that the block comes nearest that count.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Estimate (placed cells)
-     - First synthesis
-   * - Engine with a stash of 16
+     - Plan (placed)
+     - Synthesized
+     - Placed
+   * - Engine, stash of 24
      - about 21,000
-     - pending, see runs/
-   * - Top with 16 slots and two-entry egress skids
+     - about 7,500
+     - 11,478, hold and scan cells included
+   * - Top, 24 slots and six-entry egress buffers
      - about 20,000
-     - not built
-   * - Top with 32 slots and six-entry egress buffers
-     - about 28,000
-     - pending, see runs/
+     - about 38,000
+     - see runs/README.rst
    * - Whole block
      - 104,000
-     - pending, see runs/
+     - about 68,000
+     - see runs/README.rst
 
-The two fixes of the second review add to the top. Sixteen more slots a
-pipeline at about 69 flip-flops add about 4,400 flip-flops, and four more
-egress entries a pipeline at 112 bits about 1,800. With their multiplexers
-and gates that is about 8,000 cells. An engine would then have to come down
-to about 19,000 cells, which would take the stash below its lower bound of 8
-entries. At a depth of 8 the block comes to about 105,600 cells by these
-estimates. The depth is set from the first synthesis counts by unit (pending,
-first synthesis, see runs/).
+The whole block is far under the plan's count. Raising the stash from 16 to
+24 entries added about 1,050 synthesized cells an engine, about 130 cells an
+entry against the 200 planned, and four engines with the top still come to
+about 84,000 cells before the top's own hold and repair buffers. The stash
+depth is therefore 24, the largest that the specification allows. No logic
+is added to reach a size.
+
+The split between the levels is far from the plan's. An engine places at
+about 11,500 cells, 55% of its estimate, because its logic is small beside
+its SRAMs. The top synthesizes at about 38,000 cells, nearly twice its
+estimate, because the 96 slots with their per-bank lists and the 24 egress
+entries of 112 bits are all flip-flops. At the first synthesis the slots and
+egress buffers held about 12,900 of the top's 14,200 flops
+(runs/first_synthesis.rst). The top is therefore about 45% of the block's
+cells, against 19% in the plan.
 
 Latency and loop
 ----------------
@@ -745,33 +948,35 @@ Latency and loop
      - 1
    * - Engine, E0 to E4
      - 5
+   * - Engine result registered into the slots
+     - 1
    * - Allocation, bank read and egress write
      - 4
    * - Egress buffer to result port
      - 1
    * - Total
-     - 11
+     - 12
 
-The total is two cycles inside the interface's bound. The bench's no-conflict
-run gives the measured figure (pending, ``FIGURE latency_cycles``, see runs/),
-and its multi-level run the loop (pending, ``FIGURE loop_cycles``, see
-runs/).
+The total is one cycle inside the specification's bound of 13. A further
+level adds the five-cycle engine loop. The bench's latency run gives the
+measured latency (``FIGURE latency_cycles``) and its multilevel run the loop
+(``FIGURE loop_cycles``), see runs/README.rst.
 
 Throughput
 ----------
 
 Each engine issues one level a cycle, 1.06 billion levels a second. The
-sustained bench workload gives the lowest pipeline's results per 1000 cycles
-over a window without writes (pending, ``FIGURE levels_per_kcycle``, see
-runs/). The cycle model gives the figure for each slot count and egress depth
-before the RTL does (pending, see runs/slots.rst).
+bench's sustained workload gives the lowest pipeline's results per 1000
+cycles over a window without writes (``FIGURE levels_per_kcycle``, see
+runs/README.rst). The cycle model's figures for each slot count and egress
+depth are in runs/slots.rst.
 
 Timing
 ------
 
-The worst engine path is planned as the SRAM read into the way compare and
+The worst engine path was planned as the SRAM read into the way compare and
 the select. The SRAM clock-to-output is 218 ps, or 240 ps with the 10% derate
 of a typical-only view, and the path comes to about 550 ps of the 943 ps
-period (estimate). Placed timing at SS with scan flops, clock gates, OCV and
-uncertainty is recorded for both levels (pending, engine and top global
-placement, see runs/).
+period (estimate). The routed engine signs off with +124 ps of setup slack
+and +15.6 ps of hold slack (runs/engine_route.rst). The top's placed and
+routed timing is recorded as its runs give it (see runs/README.rst).
