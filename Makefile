@@ -145,7 +145,7 @@ picture: $(ENGINE)/picture.png $(TOP)/picture.png
 # equivalence
 # the latest netlist of each level against its RTL, without the scan
 # outputs, which the chains drive only after stitching
-ENGINE_NETLIST ?= $(ENGINE)/6_dpl.v
+ENGINE_NETLIST ?= $(ENGINE)/final.v
 TOP_NETLIST ?= $(TOP)/1_synth.v
 
 equiv-engine: $(ENGINE_NETLIST)

@@ -47,10 +47,14 @@ initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area 
 source $platform/openRoad/make_tracks.tcl
 
 # bucket SRAMs
-# the lower SRAM of a way is mirrored so that both pin edges face the way's
-# channel. the row sits on the M4 pitch, so that the pins are on track.
+# the macros' pins lie on one side edge, with the clock, enables and
+# address at its north end. the row is flipped about x so that this end
+# faces the logic strip, and the lower SRAM of a way is turned 180 degrees
+# so that both pin edges face the way's channel. flipped, the pins sit
+# 0.024 um off the M4 tracks unless the row stands half a pitch off the
+# 0.048 um grid.
 set sram_pattern {g_way\W*([0-3])\W.*u_(lower|upper)}
-set sram_y [expr {floor(($height - $sram_height) / 0.048) * 0.048}]
+set sram_y [expr {floor(($height - $sram_height - 0.024) / 0.048) * 0.048 + 0.024}]
 set placed 0
 foreach inst [find_macros fakeram_256x128] {
   if {![regexp $sram_pattern [$inst getName] -> way half]} {
@@ -58,7 +62,7 @@ foreach inst [find_macros fakeram_256x128] {
   }
   set second [expr {$half eq "upper"}]
   set x [expr {$way * ($width / 4) + $second * ($sram_width + $channel)}]
-  set orientation [expr {$second ? "R0" : "MY"}]
+  set orientation [expr {$second ? "MX" : "R180"}]
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst [microns $halo] [microns $halo] [microns $halo] [microns $halo]

@@ -90,6 +90,7 @@ initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area 
 source $platform/openRoad/make_tracks.tcl
 
 # engines
+set north_y [expr {$height - $engine_height}]
 set engine_place {
   u_engine0 {0 north R0}
   u_engine1 {0 south MX}
@@ -134,47 +135,167 @@ if {$found != 8} {
   error "expected 8 next-hop SRAMs, found $found"
 }
 
-# port register fences
-# without them the placer pulls the ingress and egress registers into the
-# band, away from their pins, and the port budgets leave no time for that
-# wire. the netlist names only registers by unit, not the gates between
-# them, so whole units cannot be fenced: a fenced register whose logic is
-# left free is pulled apart from it.
-proc fence {name box pattern ports} {
+# placement regions
+# each region holds the registers of one unit, the gates on its port nets
+# and the logic in the fan-in of those registers back to the next register.
+# synthesis leaves that logic without the unit's name, so it is found by
+# connectivity, and a gate in the fan-in of two regions stays free.
+proc sequential {master} {
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TAPCELL)} [$master getName]]}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc fan_in {seeds depth} {
+  set found {}
+  set front $seeds
+  for {set level 0} {$level < $depth && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [sequential [$driver getMaster]] || [dict exists $found [$driver getName]]} {
+          continue
+        }
+        dict set found [$driver getName] $driver
+        lappend next $driver
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+set regions {}
+set regions_extra {}
+proc region {name box registers ports} {
+  global regions
   set block [ord::get_db_block]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $registers [$inst getName]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  if {[dict size $members] == 0} {
+    error "region $name matches no register"
+  }
+  if {$ports ne ""} {
+    foreach bterm [$block getBTerms] {
+      if {![regexp $ports [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+          dict set members [$inst getName] $inst
+        }
+      }
+    }
+  }
+  dict set regions $name [list $box $members [fan_in [dict values $members] 12]]
+}
+
+# west column: ingress of pipelines 0 and 1 and the core reset
+region west_column [list 0 0 [expr {$west_width - $halo}] $height] \
+  {^(g_pipe\W*[01]\W+u_ingress|u_core_reset)} {^(desc[01]_|core_rst_n)}
+
+# egress of each pipeline beside its result pins, east of the SRAM stacks
+set quarter [expr {($height - 2) / 4}]
+set result_order {res0 res2 res3 res1}
+foreach result $result_order {
+  set pipe [string index $result 3]
+  set top [expr {$height - 1 - [lsearch $result_order $result] * $quarter}]
+  region egress_$pipe [list [expr {$width - $strip + $halo}] [expr {$top - $quarter}] $width $top] \
+    "^g_pipe\\W*$pipe\\W+u_egress" "^${result}_"
+}
+
+# slots and the next-hop stage's own registers in the east column, west of
+# the SRAM stacks and below them
+set sram_bottom [expr {$height - $halo - 4 * $sram_height}]
+set channel_x [expr {$width - $strip - $sram_width - $sram_channel}]
+set west_stack_x [expr {$channel_x - $sram_width}]
+region slots [list [expr {$east_x + $halo}] [expr {$sram_bottom - $halo}] [expr {$west_stack_x - $halo}] $height] \
+  {^(g_pipe\W*[0-3]\W+u_slot|u_nexthop\W+(?!g_bank))} ""
+lappend regions_extra slots [list [expr {$east_x + $halo}] 24.0 [expr {$width - $strip}] [expr {$sram_bottom - $halo}]]
+
+# register front end at the south end of the east column, over its pins
+region register_front [list [expr {$east_x + $halo}] 0 [expr {$width - $strip}] 24.0] \
+  {^(u_reg_front|u_reg_reset)} {^reg_}
+
+# bank ports in the channel between the SRAM stacks, level with their banks
+for {set level 0} {$level < 4} {incr level} {
+  set y [expr {floor(($height - $halo - (1 + $level) * $sram_height) / 0.048) * 0.048}]
+  region banks_$level [list [expr {$channel_x + $halo}] $y [expr {$channel_x + $sram_channel - $halo}] [expr {$y + $sram_height}]] \
+    "^u_nexthop\\W+g_bank\\W*($level|[expr {$level + 4}])\\W" ""
+}
+
+# engine input stages at the engines' request and table pins, west of the
+# middle of each band edge
+foreach inst [find_macros ilm_engine] {
+  regexp {([0-3])$} [$inst getName] -> engine
+  set x [expr {[lindex [$inst getLocation] 0] / 1000.0}]
+  set y [expr {$engine % 2 == 0 ? $north_y - $halo - 6.0 : $engine_height + $halo}]
+  region engine_stage_$engine [list [expr {$x + 2.0}] $y [expr {$x + $engine_width / 2 - 8.0}] [expr {$y + 6.0}]] \
+    "^g_engine_stage\\W*$engine\\W+u_stage" ""
+}
+
+# a gate in the fan-in of two regions joins neither
+set claims {}
+dict for {name record} $regions {
+  foreach cell [dict keys [lindex $record 2]] {
+    dict lappend claims $cell $name
+  }
+}
+dict for {name record} $regions {
+  lassign $record box members cone
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   lassign $box x0 y0 x1 y1
   odb::dbBox_create $region [microns $x0] [microns $y0] [microns $x1] [microns $y1]
+  set box_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  foreach {extra_name extra_box} $regions_extra {
+    if {$extra_name eq $name} {
+      lassign $extra_box x0 y0 x1 y1
+      odb::dbBox_create $region [microns $x0] [microns $y0] [microns $x1] [microns $y1]
+      set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
   set group [odb::dbGroup_create $region $name]
-  set members {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
-      dict set members [$inst getName] $inst
+  dict for {cell inst} $cone {
+    if {[llength [dict get $claims $cell]] == 1 && ![dict exists $members $cell]} {
+      dict set members $cell $inst
     }
   }
-
-  # gates on the port nets
-  foreach bterm [$block getBTerms] {
-    if {![regexp $ports [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {![[$inst getMaster] isBlock]} {
-        dict set members [$inst getName] $inst
-      }
-    }
-  }
+  set area 0.0
   foreach inst [dict values $members] {
     $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
   }
-  puts "fence $name: [dict size $members] cells"
+  puts [format "region %s: %d cells, %.0f um2 in %.0f um2" $name [dict size $members] $area $box_area]
 }
-fence west_column [list 0 0 [expr {$west_width - $halo}] $height] \
-  {^(g_pipe\W*[01]\W+u_ingress|u_core_reset)} {^(desc[01]_|core_rst_n)}
-fence east_column [list [expr {$east_x + $halo}] 0 $width $height] \
-  {^(g_pipe\W*[0-3]\W+u_egress|u_reg_front|u_reg_reset)} {^(res[0-3]_|reg_)}
+
+# channel between the engine columns
+# a soft blockage keeps the placer's logic out of the channel beside the
+# engines, and leaves it to the repeaters and taps that legalization puts
+# there
+foreach {y0 y1} [list 0 [expr {$engine_height + $halo}] [expr {$north_y - $halo}] $height] {
+  set blockage [odb::dbBlockage_create $block [microns [expr {$west_width + $engine_width}]] [microns $y0] \
+    [microns [expr {$west_width + $engine_width + $channel}]] [microns $y1]]
+  $blockage setSoft
+}
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -183,14 +304,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # pins
 # descriptors enter beside the engine they feed, those of pipelines 2 and 3
 # at the band
-set north_y [expr {$height - $engine_height}]
 place_edge_pins [port_pins {desc0_valid desc0_ready desc0_data}] left [expr {$height - 1}] [expr {$north_y + 1}] M4
 place_edge_pins [port_pins {desc2_valid desc2_ready desc2_data}] left [expr {$north_y - 1}] [expr {$height / 2 + 0.5}] M4
 place_edge_pins [port_pins {desc3_valid desc3_ready desc3_data}] left [expr {$height / 2 - 0.5}] [expr {$engine_height + 1}] M4
 place_edge_pins [port_pins {desc1_valid desc1_ready desc1_data}] left [expr {$engine_height - 1}] 1.0 M4
-set quarter [expr {($height - 2) / 4}]
 set pipe 0
-foreach result {res0 res2 res3 res1} {
+foreach result $result_order {
   set top [expr {$height - 1 - $pipe * $quarter}]
   place_edge_pins [port_pins [list ${result}_valid ${result}_ready ${result}_data]] right $top [expr {$top - $quarter + 0.5}] M4
   incr pipe

@@ -18,6 +18,7 @@ repair_design -case_ports
 
 # legal placement
 set_placement_padding -global -left 1 -right 1
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -188,6 +188,7 @@ repair_design -case_ports -slew_margin 15 -cap_margin 10
 
 # legal placement
 set_placement_padding -global -left 1 -right 1
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -33,6 +33,7 @@ repair_design -case_ports -slew_margin 15 -cap_margin 10
 # routes again for the cells that the repair moved or added
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
+join_regions
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/8_grt.congestion.rpt

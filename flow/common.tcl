@@ -209,3 +209,39 @@ proc place_edge_pins {names edge from to layer} {
     incr index
   }
 }
+
+# legalization keeps every cell outside a region's group out of its boxes,
+# so the buffers that repair and the clock tree add join the region that
+# they stand in before each legalization
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    return
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "cells joined to regions: $joined"
+}

@@ -55,3 +55,12 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 1,917
+   * - :doc:`engine_sram_orientation`
+     - ilm_engine
+     - final database, memory row flipped
+     - +128
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 1,883

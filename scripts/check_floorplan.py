@@ -373,7 +373,7 @@ def check_engine(design, macros, failures, flow_dir):
         box = footprint(sram, macros)
         ways.setdefault(int(match.group(1)), {})[match.group(2)] = (sram, box)
         failures.check(abs(box[3] - die[3]) < 0.05, "SRAM %s is not on the north edge" % name)
-        wanted = "FN" if match.group(2) == "lower" else "N"
+        wanted = "S" if match.group(2) == "lower" else "FS"
         failures.check(sram["orient"] == wanted, "SRAM %s is %s, not %s" % (name, sram["orient"], wanted))
     for way, pair in sorted(ways.items()):
         if len(pair) != 2:
