@@ -64,3 +64,21 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 1,883
+   * - :doc:`top_placement`
+     - ilm_top
+     - detailed placement, first RTL
+     - -592
+     - -70,370
+     - not timed
+     - not routed
+     - n/a
+     - see record
+   * - :doc:`top_placement`
+     - ilm_top
+     - detailed placement, regional resets and registered engine interfaces
+     - -484 (scan ports), -255 (functional)
+     - -43,808
+     - not timed
+     - not routed
+     - n/a
+     - see record
