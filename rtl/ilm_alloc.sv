@@ -1,4 +1,6 @@
-module ilm_alloc (
+module ilm_alloc #(
+  parameter int EGRESS_DEPTH = 6
+) (
   input  logic         core_clk,
   input  logic         rst_n,
 
@@ -6,10 +8,10 @@ module ilm_alloc (
   input  logic [31:0]  head_deep,
   input  logic [3:0]   miss_held,
   input  logic [255:0] head_row,
-  input  logic [3:0]   credit_one,
-  input  logic [3:0]   credit_two,
+  input  logic [31:0]  next_nonempty,
+  input  logic [31:0]  next_several,
+  input  logic [3:0]   freed,
   input  logic [7:0]   bank_block,
-  output logic [3:0]   started,
 
   output logic [35:0]  select,
   output logic [7:0]   bank_read,
@@ -19,17 +21,33 @@ module ilm_alloc (
   localparam int FORCE_AGE = 4;
   localparam int OVERRIDE_AGE = 12;
   localparam int FRAMES = 32;
+  localparam int CREDIT_BITS = $clog2(EGRESS_DEPTH + 1);
+
+  // row r of the wavefront in group g serves pipeline ROW_PIPE[g][r]. The
+  // four orders form a Latin square that is not a plain rotation, so that
+  // the turn of a pipeline without credit is spread over the other three
+  // instead of falling to its successor.
+  localparam int ROW_PIPE [4][4] = '{'{0, 1, 2, 3}, '{1, 3, 0, 2}, '{2, 0, 3, 1}, '{3, 2, 1, 0}};
+  localparam int PIPE_ROW [4][4] = '{'{0, 1, 2, 3}, '{2, 0, 3, 1}, '{1, 3, 0, 2}, '{3, 2, 1, 0}};
 
   logic [FRAMES-1:0] frame;
   logic [FRAMES-1:0] frame_next;
   logic [FRAMES-1:0] frame_in;
   logic [FRAMES-1:0] frame_out;
   logic [3:0]        rotation;
+  logic [3:0]        rotation_next;
+  logic              group_start;
   logic [3:0]        miss_age [4];
   logic [3:0]        miss_age_now [4];
   logic [3:0]        miss_done_q;
 
+  logic [CREDIT_BITS-1:0] credit [4];
+  logic [CREDIT_BITS-1:0] credit_next [4];
+  logic [3:0] credit_one;
+  logic [3:0] credit_two;
+  logic [3:0] started;
   logic [3:0] credit_ok;
+
   logic [7:0] want [4];
   logic [7:0] deep [4];
   logic [7:0] row [4][8];
@@ -41,12 +59,22 @@ module ilm_alloc (
   logic [3:0] force_miss;
   logic [3:0] row_ok_rotated;
   logic [7:0] column_ok_rotated;
+  logic [7:0] nonempty_rotated [4];
+  logic [7:0] several_rotated [4];
+  logic [7:0] pop_rotated [4];
+  logic [7:0] pop_rotated_next [4];
+  logic [7:0] popped [4];
+  logic [7:0] regrouped [4];
+  logic [7:0] moved [4];
   logic [7:0] want_rotated [4];
+  logic [7:0] held_rotated [4];
   logic [7:0] deep_rotated [4];
   logic [7:0] first_pass_next [4];
   logic [7:0] first_pass_q [4];
   logic [7:0] first_pass [4];
   logic [7:0] rotated_grant [4];
+  logic [7:0] column_granted;
+  logic [3:0] row_matched;
   logic [7:0] grant [4];
   logic [3:0] matched;
   logic [7:0] share [4];
@@ -66,15 +94,30 @@ module ilm_alloc (
   end
 
   // egress credits
-  // a completion started in the last cycle is taken off the egress credits
-  // one cycle late, so it is counted here from a local flop, and the egress
-  // gives its credit compares from flops
+  // each pipeline's credits are counted here, beside the wavefront, from
+  // the freed pulses that the egress registers as results leave. A
+  // completion started in the last cycle is taken off one cycle late, so
+  // that the select only reaches the started flops.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      credit_next[p] = credit[p] - CREDIT_BITS'(started[p]) + CREDIT_BITS'(freed[p]);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       started <= '0;
+      credit_one <= '1;
+      credit_two <= '1;
+      for (int p = 0; p < 4; p++) begin
+        credit[p] <= CREDIT_BITS'(EGRESS_DEPTH);
+      end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        started[p] <= |select[9*p +: 9];
+        started[p] <= matched[p] | shared[p] | miss_done[p];
+        credit[p] <= credit_next[p];
+        credit_one[p] <= credit_next[p] != '0;
+        credit_two[p] <= credit_next[p] >= CREDIT_BITS'(2);
       end
     end
   end
@@ -83,11 +126,19 @@ module ilm_alloc (
 
   // priority frames
   // frame f is a one-hot ring: the wavefront starts its diagonals at bank
-  // f mod 8 and its rows at pipeline f / 8, so the diagonal start moves every
-  // cycle and the pipeline order every eight cycles. The rotation register
-  // holds f / 8 as one-hot, and the copies of the ring split its fan-out
-  // between the request and the grant multiplexers.
+  // f mod 8 and takes its row order from group f / 8, so the diagonal start
+  // moves every cycle and the row order every eight cycles. The rotation
+  // register holds f / 8 as one-hot, and the copies of the ring split its
+  // fan-out between the request and the grant multiplexers.
   assign frame_next = {frame[FRAMES-2:0], frame[FRAMES-1]};
+
+  always_comb begin
+    group_start = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      rotation_next[j] = |frame_next[8*j +: 8];
+      group_start = group_start | frame_next[8*j];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -99,29 +150,88 @@ module ilm_alloc (
       frame <= frame_next;
       frame_in <= frame_next;
       frame_out <= frame_next;
-      for (int j = 0; j < 4; j++) begin
-        rotation[j] <= |frame_next[8*j +: 8];
+      rotation <= rotation_next;
+    end
+  end
+
+  // list state in the rotated frame
+  // the lists' next state is rotated into the next cycle's frame and
+  // registered, so the wavefront reads its requests straight from flops.
+  // The pops of the last cycle are kept rotated as well, moved by one
+  // column. They cover every pipeline that could have joined a shared
+  // read, whether it did or not (the row compare is left out), which can
+  // only hide a one-entry list from the wavefront for a cycle.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 4; r++) begin
+        nonempty_rotated[r] <= '0;
+        several_rotated[r] <= '0;
+        pop_rotated[r] <= '0;
+      end
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < 8; c++) begin
+          logic nonempty;
+          logic several;
+
+          nonempty = 1'b0;
+          several = 1'b0;
+          for (int f = 0; f < FRAMES; f++) begin
+            nonempty = nonempty | (frame_next[f] & next_nonempty[8*ROW_PIPE[f/8][r] + (c + f) % 8]);
+            several = several | (frame_next[f] & next_several[8*ROW_PIPE[f/8][r] + (c + f) % 8]);
+          end
+          nonempty_rotated[r][c] <= nonempty;
+          several_rotated[r][c] <= several;
+        end
+        pop_rotated[r] <= pop_rotated_next[r];
       end
     end
   end
 
-  // requests in the rotated frame
-  // row r of the wavefront is pipeline r + f / 8 and column c is bank c + f
+  always_comb begin
+    column_granted = rotated_grant[0] | rotated_grant[1] | rotated_grant[2] | rotated_grant[3];
+    for (int r = 0; r < 4; r++) begin
+      row_matched[r] = |rotated_grant[r];
+    end
+
+    for (int r = 0; r < 4; r++) begin
+      popped[r] = rotated_grant[r] | (column_granted & held_rotated[r] & {8{row_ok_rotated[r] & ~row_matched[r]}});
+    end
+
+    // at a group start each row takes the row that served the same
+    // pipeline in the last group
+    for (int r = 0; r < 4; r++) begin
+      regrouped[r] = '0;
+      for (int j = 0; j < 4; j++) begin
+        regrouped[r] = regrouped[r] | ({8{rotation[j]}} & popped[PIPE_ROW[j][ROW_PIPE[(j + 1) % 4][r]]]);
+      end
+      moved[r] = group_start ? regrouped[r] : popped[r];
+      pop_rotated_next[r] = {moved[r][0], moved[r][7:1]};
+    end
+
+    for (int r = 0; r < 4; r++) begin
+      want_rotated[r] = (pop_rotated[r] & several_rotated[r]) | (~pop_rotated[r] & nonempty_rotated[r]);
+    end
+  end
+
+  // held lists, deep requests and bank blocks in the rotated frame
+  // the held lists only mark the pipelines that may join a shared read, so
+  // they are off the wavefront's path
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       for (int c = 0; c < 8; c++) begin
-        want_rotated[r][c] = 1'b0;
+        held_rotated[r][c] = 1'b0;
         deep_rotated[r][c] = 1'b0;
         for (int f = 0; f < FRAMES; f++) begin
-          want_rotated[r][c] = want_rotated[r][c] | (frame_in[f] & want[(r + f / 8) % 4][(c + f) % 8]);
-          deep_rotated[r][c] = deep_rotated[r][c] | (frame_next[f] & deep[(r + f / 8) % 4][(c + f) % 8]);
+          held_rotated[r][c] = held_rotated[r][c] | (frame_in[f] & want[ROW_PIPE[f/8][r]][(c + f) % 8]);
+          deep_rotated[r][c] = deep_rotated[r][c] | (frame_next[f] & deep[ROW_PIPE[f/8][r]][(c + f) % 8]);
         end
       end
     end
     for (int c = 0; c < 8; c++) begin
       column_ok_rotated[c] = 1'b0;
       for (int f = 0; f < FRAMES; f++) begin
-        column_ok_rotated[c] = column_ok_rotated[c] | (frame[f] & ~bank_block[(c + f) % 8]);
+        column_ok_rotated[c] = column_ok_rotated[c] | (frame_in[f] & ~bank_block[(c + f) % 8]);
       end
     end
   end
@@ -139,7 +249,7 @@ module ilm_alloc (
 
         wanted = 1'b0;
         for (int f = 0; f < FRAMES; f++) begin
-          wanted = wanted | (frame_next[f] & want[(r + f / 8) % 4][(r + f) % 8]);
+          wanted = wanted | (frame_next[f] & want[ROW_PIPE[f/8][r]][(r + f) % 8]);
         end
         lead_want[r] <= wanted;
       end
@@ -160,24 +270,24 @@ module ilm_alloc (
     for (int r = 0; r < 4; r++) begin
       logic waiting;
       logic override;
-      logic credit;
+      logic credit_row;
 
       waiting = 1'b0;
       override = 1'b0;
-      credit = 1'b0;
+      credit_row = 1'b0;
       for (int j = 0; j < 4; j++) begin
-        waiting = waiting | (rotation[j] & miss_waiting[(r + j) % 4]);
-        override = override | (rotation[j] & miss_override[(r + j) % 4]);
-        credit = credit | (rotation[j] & credit_ok[(r + j) % 4]);
+        waiting = waiting | (rotation[j] & miss_waiting[ROW_PIPE[j][r]]);
+        override = override | (rotation[j] & miss_override[ROW_PIPE[j][r]]);
+        credit_row = credit_row | (rotation[j] & credit_ok[ROW_PIPE[j][r]]);
       end
       force_rotated[r] = waiting & (~lead_want[r] | override);
-      row_ok_rotated[r] = credit & ~force_rotated[r];
+      row_ok_rotated[r] = credit_row & ~force_rotated[r];
     end
 
     for (int p = 0; p < 4; p++) begin
       force_miss[p] = 1'b0;
       for (int j = 0; j < 4; j++) begin
-        force_miss[p] = force_miss[p] | (rotation[j] & force_rotated[(p - j + 4) % 4]);
+        force_miss[p] = force_miss[p] | (rotation[j] & force_rotated[PIPE_ROW[j][p]]);
       end
     end
   end
@@ -259,7 +369,7 @@ module ilm_alloc (
       for (int b = 0; b < 8; b++) begin
         grant[p][b] = 1'b0;
         for (int f = 0; f < FRAMES; f++) begin
-          grant[p][b] = grant[p][b] | (frame_out[f] & rotated_grant[(p - f / 8 + 4) % 4][(b - f % 8 + 8) % 8]);
+          grant[p][b] = grant[p][b] | (frame_out[f] & rotated_grant[PIPE_ROW[f/8][p]][(b - f % 8 + 8) % 8]);
         end
       end
     end

@@ -6,9 +6,7 @@ module ilm_egress #(
   input  logic         port_rst_n,
   input  logic         test_mode,
 
-  input  logic         started,
-  output logic         credit_one,
-  output logic         credit_two,
+  output logic         freed,
 
   input  logic         in_valid,
   input  logic [51:0]  in_data,
@@ -22,14 +20,14 @@ module ilm_egress #(
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int COPIES = 8;
+  localparam int SLICE = 112 / COPIES;
 
   logic [111:0]            entry [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [DEPTH-1:0]        read_select;
-  logic [COUNT_BITS-1:0]   count;
-  logic [COUNT_BITS-1:0]   credit;
-  logic [COUNT_BITS-1:0]   credit_next;
+  logic [DEPTH-1:0]        read_pointer [COPIES];
+  logic [DEPTH-1:0]        read_select [COPIES];
+  logic [DEPTH-1:0]        filled;
   logic                    port_valid;
   logic                    leave;
   logic [59:0]             nexthop_entry;
@@ -37,31 +35,44 @@ module ilm_egress #(
   logic [111:0]            head_entry;
   logic                    port_clk;
 
-  assign leave = (count != '0) & (~port_valid | res_ready);
-
-  // credits count the free entries, and a completion started in the last
-  // cycle is taken off them one cycle late to keep it out of the allocator
-  assign credit_next = credit - COUNT_BITS'(started) + COUNT_BITS'(leave);
+  // fill level as a thermometer code, so that a leave only shifts it
+  assign leave = filled[0] & (~port_valid | res_ready);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      credit <= COUNT_BITS'(DEPTH);
-      credit_one <= 1'b1;
-      credit_two <= 1'b1;
-      count <= '0;
+      filled <= '0;
+    end else if (in_valid && !leave) begin
+      filled <= {filled[DEPTH-2:0], 1'b1};
+    end else if (leave && !in_valid) begin
+      filled <= {1'b0, filled[DEPTH-1:1]};
+    end
+  end
+
+  // read pointer
+  // the pointer copies advance on the registered leave, one cycle late, and
+  // the head select adds that last step back from flops, which keeps the
+  // result port's ready input away from the wide head multiplexer
+  always_comb begin
+    for (int k = 0; k < COPIES; k++) begin
+      read_select[k] = freed ? {read_pointer[k][DEPTH-2:0], read_pointer[k][DEPTH-1]} : read_pointer[k];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      freed <= 1'b0;
       write_pointer <= '0;
-      read_select <= DEPTH'(1);
+      for (int k = 0; k < COPIES; k++) begin
+        read_pointer[k] <= DEPTH'(1);
+      end
       port_valid <= 1'b0;
     end else begin
-      credit <= credit_next;
-      credit_one <= credit_next != '0;
-      credit_two <= credit_next >= COUNT_BITS'(2);
-      count <= count + COUNT_BITS'(in_valid) - COUNT_BITS'(leave);
+      freed <= leave;
       if (in_valid) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (leave) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      for (int k = 0; k < COPIES; k++) begin
+        read_pointer[k] <= read_select[k];
       end
       port_valid <= leave | (port_valid & ~res_ready);
     end
@@ -90,11 +101,15 @@ module ilm_egress #(
   end
 
   // result port register
-  // the read pointer is one-hot, so the head select needs no decode
+  // the read pointer is one-hot, so the head select needs no decode. It is
+  // kept in one copy for each slice of the result, because the entries
+  // spread along the result pins and one copy cannot reach every bit.
   always_comb begin
     head_entry = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      head_entry = head_entry | ({112{read_select[e]}} & entry[e]);
+    for (int k = 0; k < COPIES; k++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        head_entry[SLICE*k +: SLICE] = head_entry[SLICE*k +: SLICE] | ({SLICE{read_select[k][e]}} & entry[e][SLICE*k +: SLICE]);
+      end
     end
   end
 

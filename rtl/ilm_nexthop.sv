@@ -1,4 +1,6 @@
-module ilm_nexthop (
+module ilm_nexthop #(
+  parameter int EGRESS_DEPTH = 6
+) (
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -7,9 +9,9 @@ module ilm_nexthop (
   input  logic [31:0]  head_deep,
   input  logic [3:0]   miss_held,
   input  logic [255:0] head_row,
-  input  logic [3:0]   credit_one,
-  input  logic [3:0]   credit_two,
-  output logic [3:0]   started,
+  input  logic [31:0]  next_nonempty,
+  input  logic [31:0]  next_several,
+  input  logic [3:0]   freed,
   output logic [35:0]  select,
   output logic [479:0] bank_data,
 
@@ -29,15 +31,18 @@ module ilm_nexthop (
   logic [7:0]  read_q;
   logic [7:0]  row_q [8];
   logic [63:0] rdata [8];
+  logic [63:0] rdata_q [8];
 
   logic        sweep_active;
   logic [7:0]  sweep_row;
   logic        op_block_q;
   logic        op_exec_q;
   logic        op_capture_q;
+  logic        op_fetch_q;
   logic        op_return_q;
   logic [63:0] op_rdata_q;
   logic [2:0]  op_bank;
+  logic [63:0] op_wdata_q;
 
   assign op_bank = op_index[2:0];
 
@@ -55,16 +60,18 @@ module ilm_nexthop (
     end
   end
 
-  ilm_alloc u_alloc (
+  ilm_alloc #(
+    .EGRESS_DEPTH (EGRESS_DEPTH)
+  ) u_alloc (
     .core_clk   (core_clk),
     .rst_n      (rst_n),
     .head_valid (head_valid),
     .head_deep  (head_deep),
     .miss_held  (miss_held),
     .head_row   (head_row),
-    .credit_one (credit_one),
-    .credit_two (credit_two),
-    .started    (started),
+    .next_nonempty (next_nonempty),
+    .next_several  (next_several),
+    .freed      (freed),
     .bank_block (bank_block),
     .select     (select),
     .bank_read  (bank_read),
@@ -94,18 +101,20 @@ module ilm_nexthop (
       op_block_q <= 1'b0;
       op_exec_q <= 1'b0;
       op_capture_q <= 1'b0;
+      op_fetch_q <= 1'b0;
       op_return_q <= 1'b0;
     end else begin
       op_block_q <= op_start;
       op_exec_q <= op_block_q;
       op_capture_q <= op_exec_q & ~op_write;
-      op_return_q <= op_capture_q;
+      op_fetch_q <= op_capture_q;
+      op_return_q <= op_fetch_q;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (op_capture_q) begin
-      op_rdata_q <= rdata[op_bank];
+    if (op_fetch_q) begin
+      op_rdata_q <= rdata_q[op_bank];
     end
   end
 
@@ -125,6 +134,14 @@ module ilm_nexthop (
         sweep_done <= 1'b1;
       end
     end
+  end
+
+  // write data stage
+  // the write data are held from the decode on, three cycles before a bank
+  // loads them, so one register beside the banks takes the long wire from
+  // the register core
+  always_ff @(posedge core_clk) begin
+    op_wdata_q <= op_wdata;
   end
 
   // banks
@@ -162,7 +179,7 @@ module ilm_nexthop (
     always_ff @(posedge port_clk) begin
       port_write_q <= sweep_active | op_write;
       port_row_q <= sweep_active ? sweep_row : op_index[10:3];
-      port_data_q <= sweep_active ? 64'd0 : op_wdata;
+      port_data_q <= sweep_active ? 64'd0 : op_wdata_q;
     end
 
     assign enable = read_q[b] | port_q;
@@ -177,7 +194,19 @@ module ilm_nexthop (
       .rdata    (rdata[b])
     );
 
-    assign bank_data[60*b +: 60] = rdata[b][59:0];
+  end
+
+  // read data
+  // every bank's read data are registered beside it, because the banks and
+  // the egress buffers lie at opposite ends of the east column
+  always_ff @(posedge core_clk) begin
+    for (int b = 0; b < 8; b++) begin
+      rdata_q[b] <= rdata[b];
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_data
+    assign bank_data[60*b +: 60] = rdata_q[b][59:0];
   end
 
 endmodule

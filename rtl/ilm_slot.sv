@@ -20,6 +20,8 @@ module ilm_slot #(
   output logic [7:0]           head_deep,
   output logic                 miss_held,
   output logic [63:0]          head_row,
+  output logic [7:0]           next_nonempty,
+  output logic [7:0]           next_several,
   input  logic [8:0]           select,
 
   output logic                 out_valid,
@@ -72,7 +74,12 @@ module ilm_slot #(
   logic [SLOT_BITS-1:0] popped_third;
   logic [SLOT_BITS-1:0] fourth;
   logic [7:0]           fourth_row;
+  logic                 handoff_q;
+  logic [SLOT_BITS-1:0] handoff_slot_q;
+  logic [13:0]          handoff_tag_q;
   logic [SLOTS-1:0]     take_mask;
+  logic [SLOTS-1:0]     offer_mask;
+  logic [SLOTS-1:0]     unavailable;
   logic [SLOTS-1:0]     free_mask;
   logic [SLOTS-1:0]     busy_next;
   logic [SLOTS-1:0]     marked_next;
@@ -81,6 +88,10 @@ module ilm_slot #(
 
   logic                 c1_valid;
   logic [SLOT_BITS-1:0] c1_slot;
+  logic                 chosen_valid;
+  logic [SLOT_BITS-1:0] chosen_slot;
+  logic [2:0]           chosen_bank;
+  logic                 chosen_read;
   logic [SLOT_BITS-1:0] out_slot;
   logic [51:0]          slot_data;
 
@@ -99,11 +110,9 @@ module ilm_slot #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (res_valid) begin
-      res_read_q <= res_read;
-      res_slot_q <= res_slot;
-      res_data_q <= res_data;
-    end
+    res_read_q <= res_read;
+    res_slot_q <= res_slot;
+    res_data_q <= res_data;
   end
 
   // list entry of the result
@@ -111,21 +120,43 @@ module ilm_slot #(
   assign res_list = (res_data_q[37:36] == 2'd0) ? {1'b0, res_data_q[2:0]} : 4'(MISS_LIST);
   assign res_row = res_data_q[10:3];
 
+  // hand-off, registered as it enters the slots
+  // the slot is taken and its tag written one cycle after the hand-off, so
+  // that the hand-off, which waits for the engine and the ports, only
+  // reaches flops here; its engine result comes back five cycles later
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      handoff_q <= 1'b0;
+    end else begin
+      handoff_q <= handoff;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    handoff_slot_q <= slot_number;
+    handoff_tag_q <= handoff_tag;
+  end
+
   // allocation of free slots
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      take_mask[s] = handoff & (slot_number == SLOT_BITS'(s));
+      take_mask[s] = handoff_q & (handoff_slot_q == SLOT_BITS'(s));
+      offer_mask[s] = slot_free & (slot_number == SLOT_BITS'(s));
       free_mask[s] = out_valid & (out_slot == SLOT_BITS'(s));
     end
     busy_next = (busy | take_mask) & ~free_mask;
-    marked_next = (drain_mark ? busy : marked) & ~free_mask;
+    marked_next = (drain_mark ? busy | take_mask : marked) & ~free_mask;
   end
 
+  // the next free slot skips the one on offer whether or not it is taken,
+  // so that the hand-off stays out of the search. A slot offered and not
+  // taken is found again one cycle later.
   always_comb begin
+    unavailable = (busy | take_mask | offer_mask) & ~free_mask;
     free_any = 1'b0;
     free_first = '0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (!busy_next[i]) begin
+      if (!unavailable[i]) begin
         free_any = 1'b1;
         free_first = SLOT_BITS'(i);
       end
@@ -157,7 +188,7 @@ module ilm_slot #(
 
     ilm_clock_gate u_tag_gate (
       .clk         (core_clk),
-      .enable      ((handoff & (slot_number == SLOT_BITS'(s))) | ~rst_n),
+      .enable      (take_mask[s] | ~rst_n),
       .test_enable (test_mode),
       .gated_clk   (tag_clk)
     );
@@ -170,7 +201,7 @@ module ilm_slot #(
     );
 
     always_ff @(posedge tag_clk) begin
-      tag <= handoff_tag;
+      tag <= handoff_tag_q;
     end
 
     always_ff @(posedge result_clk) begin
@@ -311,6 +342,13 @@ module ilm_slot #(
   assign miss_held = at_least_one[MISS_LIST];
 
   always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      next_nonempty[b] = count_next[b] >= COUNT_BITS'(1);
+      next_several[b] = count_next[b] >= COUNT_BITS'(2);
+    end
+  end
+
+  always_comb begin
     for (int l = 0; l < LISTS; l++) begin
       head_valid[l] = pop[l] ? at_least_two[l] : at_least_one[l];
     end
@@ -320,10 +358,11 @@ module ilm_slot #(
     end
   end
 
-  // completion, two stages to the egress buffer
+  // completion, three stages to the egress buffer
   // a list granted in the last cycle has its chosen slot at the head now,
   // so the slot is taken from the pop flops and the heads instead of
-  // registering the select
+  // registering the select. The stage after it waits for the next-hop read
+  // data, which are registered beside the banks.
   always_comb begin
     c1_valid = |pop;
     c1_slot = '0;
@@ -332,15 +371,17 @@ module ilm_slot #(
     end
     slot_data = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      slot_data = slot_data | ({52{c1_slot == SLOT_BITS'(s)}} & {tag_mem[s], result_mem[s]});
+      slot_data = slot_data | ({52{chosen_slot == SLOT_BITS'(s)}} & {tag_mem[s], result_mem[s]});
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      chosen_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      out_valid <= c1_valid;
+      chosen_valid <= c1_valid;
+      out_valid <= chosen_valid;
     end
   end
 
@@ -352,10 +393,21 @@ module ilm_slot #(
       bank = bank | ({3{pop[b]}} & 3'(b));
     end
 
-    out_slot <= c1_slot;
-    out_bank <= bank;
-    out_read <= ~pop[MISS_LIST];
+    chosen_slot <= c1_slot;
+    chosen_bank <= bank;
+    chosen_read <= ~pop[MISS_LIST];
+    out_slot <= chosen_slot;
+    out_bank <= chosen_bank;
+    out_read <= chosen_read;
     out_data <= slot_data;
+  end
+
+  // an engine result must land in a slot that is held
+  always_ff @(posedge core_clk) begin
+    if (rst_n && res_write) begin
+      assert (busy[res_slot_q])
+        else $error("engine result for slot %0d, which is free", res_slot_q);
+    end
   end
 
 endmodule

@@ -101,9 +101,9 @@ module ilm_top #(
   logic [31:0]  head_deep;
   logic [3:0]   miss_held;
   logic [255:0] head_row;
-  logic [3:0]   credit_one;
-  logic [3:0]   credit_two;
-  logic [3:0]   started;
+  logic [31:0]  next_nonempty;
+  logic [31:0]  next_several;
+  logic [3:0]   freed;
   logic [35:0]  select;
   logic [479:0] bank_data;
   logic [3:0]   out_valid;
@@ -236,6 +236,8 @@ module ilm_top #(
       .head_deep   (head_deep[8*p +: 8]),
       .miss_held   (miss_held[p]),
       .head_row    (head_row[64*p +: 64]),
+      .next_nonempty (next_nonempty[8*p +: 8]),
+      .next_several  (next_several[8*p +: 8]),
       .select      (select[9*p +: 9]),
       .out_valid   (out_valid[p]),
       .out_data    (out_data[p]),
@@ -252,9 +254,7 @@ module ilm_top #(
       .rst_n      (egress_rst_n[p]),
       .port_rst_n (result_rst_n[p]),
       .test_mode  (test_mode),
-      .started    (started[p]),
-      .credit_one (credit_one[p]),
-      .credit_two (credit_two[p]),
+      .freed      (freed[p]),
       .in_valid   (out_valid[p]),
       .in_data    (out_data[p]),
       .in_bank    (out_bank[p]),
@@ -409,7 +409,9 @@ module ilm_top #(
   assign scan_out[12:8] = '0;
 
   // next-hop stage
-  ilm_nexthop u_nexthop (
+  ilm_nexthop #(
+    .EGRESS_DEPTH (EGRESS_DEPTH)
+  ) u_nexthop (
     .core_clk   (core_clk),
     .rst_n      (nexthop_rst_n),
     .test_mode  (test_mode),
@@ -417,9 +419,9 @@ module ilm_top #(
     .head_deep  (head_deep),
     .miss_held  (miss_held),
     .head_row   (head_row),
-    .credit_one (credit_one),
-    .credit_two (credit_two),
-    .started    (started),
+    .next_nonempty (next_nonempty),
+    .next_several  (next_several),
+    .freed      (freed),
     .select     (select),
     .bank_data  (bank_data),
     .op_start   (op_start),
