@@ -16,6 +16,11 @@ module ilm_tb;
   localparam int TAGS = 16384;
   localparam int WORKLOAD_SETTLE_CYCLES = 45000;
   localparam int WORKLOAD_WINDOW_CYCLES = 4000;
+  // a waiting miss takes its pipeline's completion within twelve cycles, and a pipeline completes one result a
+  // cycle, so no more later lookups can leave ahead of a lone miss
+  localparam int MISS_WAIT_LIMIT = 12;
+  localparam int LATENCY_LIMIT = 13;
+  localparam int LEVEL_LIMIT = 6;
 
   // ports
   logic core_clk;
@@ -510,6 +515,9 @@ module ilm_tb;
   longint window_start;
   longint window_end;
   int window_count [4];
+  longint miss_watch_from = NEVER;
+  longint offered_order [4][$];
+  int overtaken_max;
 
   function automatic void core_reset_entered();
     in_flight.delete();
@@ -608,6 +616,21 @@ module ilm_tb;
     end
     if (cycle >= window_start && cycle < window_end)
       window_count[pipeline]++;
+    if (in_flight[key].accepted >= miss_watch_from) begin
+      if (seen.status != STATUS_HIT) begin
+        int overtaken;
+        overtaken = 0;
+        foreach (offered_order[pipeline][item])
+          if (offered_order[pipeline][item] > in_flight[key].accepted)
+            overtaken++;
+        if (overtaken > overtaken_max)
+          overtaken_max = overtaken;
+        if (overtaken > MISS_WAIT_LIMIT)
+          fail($sformatf("res%0d tag %0d: %0d lookups accepted after this lone miss left before it", pipeline,
+                         res_data[pipeline][111:98], overtaken));
+      end
+      offered_order[pipeline].push_back(in_flight[key].accepted);
+    end
     in_flight.delete(key);
     left_at[key] = cycle;
     returned[key] = 1;
@@ -1416,6 +1439,7 @@ module ilm_tb;
   int reg_reset_asked = 0;
   int reg_reset_given = 0;
   real reg_reset_delay = 0.0;
+  bit reg_reset_in_cycle = 0;
 
   initial begin
     forever begin
@@ -1437,8 +1461,12 @@ module ilm_tb;
     forever begin
       wait (reg_reset_asked > reg_reset_given);
       #(reg_reset_delay);
-      @(posedge reg_clk);
-      #(REG_PERIOD_NS * (0.2 + 0.6 * real'(below(100)) / 100.0));
+      if (reg_reset_in_cycle) begin
+        #(REG_PERIOD_NS * (0.05 + 0.8 * real'(below(100)) / 100.0));
+      end else begin
+        @(posedge reg_clk);
+        #(REG_PERIOD_NS * (0.2 + 0.6 * real'(below(100)) / 100.0));
+      end
       reg_rst_n = 1'b0;
       last_reset_change = $realtime;
       #(REG_PERIOD_NS * REG_RESET_CYCLES);
@@ -1801,6 +1829,8 @@ module ilm_tb;
       fail("bench: no single-level latency was measured");
     $display("single-level latency: %0d to %0d cycles", latency_min[1], latency_max[1]);
     $display("FIGURE latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      fail($sformatf("a single-level lookup without a bank conflict took %0d cycles, above the limit of %0d", worst, LATENCY_LIMIT));
   endtask
 
   // multilevel: four-label stacks, recirculation against new descriptors
@@ -1828,6 +1858,10 @@ module ilm_tb;
     end
     if (latency_max[4] == 0)
       fail("bench: no four-level lookup was measured");
+    for (int levels = 1; levels <= 4; levels++)
+      if (latency_max[levels] > LATENCY_LIMIT + LEVEL_LIMIT * (levels - 1))
+        fail($sformatf("a lookup of %0d levels took %0d cycles, above the limit of %0d", levels, latency_max[levels],
+                       LATENCY_LIMIT + LEVEL_LIMIT * (levels - 1)));
     $display("FIGURE loop_cycles %0d", loop);
     all_ready(READY_RANDOM, 85);
     all_traffic(250, 1, 4, 8, 0);
@@ -2005,6 +2039,19 @@ module ilm_tb;
     for (int pipeline = 0; pipeline < 4; pipeline++)
       if (accepted_count[pipeline] != returned_count[pipeline])
         fail($sformatf("pipeline %0d: %0d descriptors accepted, %0d results", pipeline, accepted_count[pipeline], returned_count[pipeline]));
+
+    // a backlog of hits on pipeline 0 that full-rate traffic keeps up, with a lone miss now and then
+    all_ready(READY_ALWAYS, 100);
+    set_ready(0, READY_NEVER, 0);
+    for (int item = 0; item < 1200; item++)
+      desc_queue[0].push_back(make_descriptor(0, 1, item % 30 == 29 ? 100 : 0));
+    wait_core(120);
+    set_ready(0, READY_ALWAYS, 100);
+    miss_watch_from = cycle;
+    overtaken_max = 0;
+    wait_quiet(20000);
+    miss_watch_from = NEVER;
+    $display("misses behind a backlog: at most %0d later lookups left first", overtaken_max);
   endtask
 
   // nexthop: one index shared by all traffic, then a write to a congested bank
@@ -2040,6 +2087,40 @@ module ilm_tb;
     if (lowest < 1000)
       fail($sformatf("one shared next hop gave only %0d results in 1000 cycles on the slowest pipeline", lowest));
     wait_quiet(5000);
+
+    // the same in every other bank, where a shared read has no bank conflict and keeps the latency limit
+    for (int step = 1; step < 8; step++) begin
+      shared = {8'(random32()), shared[2:0] + 3'd1};
+      next_hop_pool.delete();
+      next_hop_pool.push_back(shared);
+      soft_put_next_hop(int'(shared), random64());
+      catalog.delete();
+      catalog_engines.delete();
+      plan_group(TARGET_ALL, 1, 6, 0);
+      soft_flush();
+      for (int levels = 0; levels < 5; levels++)
+        latency_max[levels] = 0;
+      measuring = 1;
+      all_traffic(700, 1, 1, 0, 0);
+      wait_core(300);
+      window_start = cycle + 10;
+      window_end = window_start + 300;
+      for (int pipeline = 0; pipeline < 4; pipeline++)
+        window_count[pipeline] = 0;
+      wait_core(320);
+      lowest = 1000000;
+      for (int pipeline = 0; pipeline < 4; pipeline++)
+        if (window_count[pipeline] < lowest)
+          lowest = window_count[pipeline];
+      wait_quiet(5000);
+      measuring = 0;
+      $display("shared next hop in bank %0d: %0d %0d %0d %0d results in 300 cycles, latency up to %0d cycles",
+               shared[2:0], window_count[0], window_count[1], window_count[2], window_count[3], latency_max[1]);
+      if (lowest < 300)
+        fail($sformatf("one shared next hop in bank %0d gave only %0d results in 300 cycles", shared[2:0], lowest));
+      if (latency_max[1] > LATENCY_LIMIT)
+        fail($sformatf("one shared next hop in bank %0d took %0d cycles, above the limit of %0d", shared[2:0], latency_max[1], LATENCY_LIMIT));
+    end
 
     // different indices in one bank, one of them rewritten while requests wait
     bank = (int'(shared[2:0]) + 1 + below(7)) % 8;
@@ -2329,6 +2410,47 @@ module ilm_tb;
           check_read(address);
         end
       endcase
+    end
+
+    // a reset that falls in the cycle that raises a bucket read, with every engine loop full, and the next
+    // access queued so that it starts in the first cycle after the reset
+    all_traffic(100000, 4, 5, 0, 0);
+    wait_core(100);
+    for (int round = 0; round < 24; round++) begin
+      int pick;
+      int kind;
+      int location;
+      int slot;
+      int first;
+      int second;
+      logic [15:0] address;
+      logic [63:0] ignored;
+      pick = below(catalog.size());
+      if (!place_of(0, key_of(catalog[pick]), kind, location, slot) || kind != KIND_BUCKET)
+        continue;
+      wait_reg(4);
+      first = reg_post(1'b0, bucket_address(below(4), location / BUCKETS, location % BUCKETS, slot), '0);
+      @(request_raised);
+      reg_reset_in_cycle = 1;
+      start_reg_reset(0.0);
+      if (round % 2 == 0) begin
+        address = next_hop_address(int'(next_hop_pool[below(next_hop_pool.size())]));
+        data = random64();
+        second = reg_post(1'b1, address, data);
+        reg_collect(first, ignored, outcome);
+        reg_collect(second, ignored, outcome);
+        soft_next_hop[int'(address[10:0])] = data;
+      end else begin
+        address = next_hop_address(int'(next_hop_pool[below(next_hop_pool.size())]));
+        second = reg_post(1'b0, address, '0);
+        reg_collect(first, ignored, outcome);
+        reg_collect(second, data, outcome);
+        if (outcome == ACCESS_DONE && data !== model_read(address))
+          fail($sformatf("read of %04h right after a register reset gave %016h, expected %016h", address, data, model_read(address)));
+      end
+      wait (reg_reset_given == reg_reset_asked);
+      reg_reset_in_cycle = 0;
+      check_read(address);
     end
     stop_traffic();
     wait_quiet(20000);
