@@ -436,7 +436,15 @@ With results taken at once, every pipeline completes one single-level lookup
 a cycle, also with a single next-hop index shared by all traffic. A
 single-level lookup without a bank conflict takes at most 13 cycles from the
 edge that accepts its descriptor to the edge at which its result is first
-offered, and each further level adds at most 6 cycles.
+offered, and each further level adds at most 6 cycles. A bank read shared by
+every pipeline waiting for one index counts as no conflict. The bound holds
+while the result port takes results at once and no earlier result of the
+pipeline is waiting; behind a stalled port or bank conflicts a lookup has no
+latency bound.
+
+A miss or a stack deeper than four needs no bank read. While its result
+port takes results, at most 12 lookups of the same pipeline accepted after
+it leave before it, however busy the banks are.
 
 Test mode
 =========
