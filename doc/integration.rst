@@ -137,10 +137,10 @@ Every descriptor and result port is registered at the block's edge, and the
 ready outputs come from flip-flops. The neighbours can therefore register
 their own side without any combinational path through the block.
 
-A single-level lookup without a bank conflict takes 12 cycles from the edge
+A single-level lookup without a bank conflict takes 13 cycles from the edge
 that accepts its descriptor to the edge at which its result is first offered,
-one inside the specification's bound of 13, and each further level adds the
-five-cycle engine loop. The bench's measured figures are in runs/README.rst.
+the specification's bound, and each further level adds the five-cycle engine
+loop. The bench's measured figures are in runs/README.rst.
 A lookup behind bank conflicts has no bound on its latency, and results may
 leave in any order.
 

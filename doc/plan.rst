@@ -425,8 +425,10 @@ Egress and credits
 Each pipeline has an egress buffer of six entries, followed by the result
 port register. A pipeline is granted, or joins a shared read, only while it
 has a credit. A credit is taken at the grant and returned when the result
-leaves the buffer. The cycle model holds the full rate with six entries as
-long as this credit loop is at most six cycles, and four entries cap a
+leaves the buffer. The credit counters sit in the allocator, fed by a
+registered pulse from each egress. The credit loop is six cycles, and the
+cycle model holds the full rate with six entries as long as it is at most
+six, and four entries cap a
 pipeline at 800 results per 1000 cycles (runs/slots.rst).
 
 Slot count
@@ -434,13 +436,15 @@ Slot count
 
 A slot is in transit for the slot loop, which is the sum of the hand-off
 (1 cycle), the engine (5), the result register (1), allocation to the egress
-write (4) and the return of the freed slot to the west ingress (1 or 2).
-That is 12 or 13 cycles, and only the remaining slots can wait at the
+write (5) and the return of the freed slot to the west ingress (1 or 2).
+That is 13 or 14 cycles, and only the remaining slots can wait at the
 allocator to ride out bank conflicts. The cycle model with uniform random
 indices (runs/slots.rst) gives no ingress stall with the deep-first
 allocator at 24 slots for every slot loop from 11 to 14 cycles, while 20
 slots stall once at 13 cycles and 22 times at 14. The block has 24 slots a
-pipeline, which keeps one cycle of margin above the built loop.
+pipeline. The built loop of 13 or 14 cycles is at the edge of what the
+model covers without a stall, so a further cycle in the loop needs more
+slots.
 
 Next-hop writes and drain
 -------------------------
@@ -950,14 +954,17 @@ Latency and loop
      - 5
    * - Engine result registered into the slots
      - 1
-   * - Allocation, bank read and egress write
-     - 4
+   * - Allocation, bank read, read data registered beside the banks, and
+       egress write
+     - 5
    * - Egress buffer to result port
      - 1
    * - Total
-     - 12
+     - 13
 
-The total is one cycle inside the specification's bound of 13. A further
+The total is the specification's bound of 13, with no cycle to spare. The
+read data register beside the banks was added when the read data's wire to
+the egress buffers failed at placement (runs/top_placement.rst). A further
 level adds the five-cycle engine loop. The bench's latency run gives the
 measured latency (``FIGURE latency_cycles``) and its multilevel run the loop
 (``FIGURE loop_cycles``), see runs/README.rst.
