@@ -402,9 +402,17 @@ module ilm_slot #(
     out_data <= slot_data;
   end
 
-  // an engine result must land in a slot that is held
+  // an engine result must land in a slot that is held; the check waits
+  // for the first reset, since the state before it is arbitrary
+  logic check_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n && res_write) begin
+    if (!rst_n)
+      check_armed <= 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (check_armed && rst_n && res_write) begin
       assert (busy[res_slot_q])
         else $error("engine result for slot %0d, which is free", res_slot_q);
     end
