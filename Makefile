@@ -176,14 +176,62 @@ early-top: $(TOP_EARLY)
 	signoff run signoff/ilm_top.toml --early $<
 
 check-engine:
-	signoff run signoff/ilm_engine.toml --only lock,design,bench
+	signoff run signoff/ilm_engine.toml --only lock,design,bench,mutants -j 8
 
 check-top:
-	signoff run signoff/ilm_top.toml --only lock,design,bench
+	signoff run signoff/ilm_top.toml --only lock,design,bench,mutants -j 8
 
 validate:
 	signoff validate signoff/ilm_engine.toml
 	signoff validate signoff/ilm_top.toml
+
+# checks across the hierarchy
+# flat timing, clock insertion and skew over both levels' registers, and
+# the SLVT share, from each level's routed netlist and parasitics, at each
+# corner and mode
+HIERARCHY := $(BUILD)/hierarchy
+HIERARCHY_RUNS := slow_func slow_shift fast_func fast_shift
+HIERARCHY_INPUTS := $(TOP)/final.v $(TOP)/final.spef $(ENGINE)/final.v $(ENGINE)/final.spef \
+  flow/hierarchy.tcl flow/common.tcl constraints/ilm_top.func.sdc constraints/ilm_top.shift.sdc
+
+$(HIERARCHY)/%.txt: $(HIERARCHY_INPUTS)
+	@mkdir -p $(@D)
+	CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) REPORT=$@.part \
+	  $(call layout,ilm_top,flow/hierarchy.tcl,$(HIERARCHY)/$*.log)
+	@mv $@.part $@
+
+hierarchy: $(foreach run,$(HIERARCHY_RUNS),$(HIERARCHY)/$(run).txt)
+	@cat $^
+
+# the bad input: every cell SLVT, a 300 ps period, the clock paths of one
+# engine three times slower and a hold uncertainty of 500 ps
+hierarchy-selftest: $(HIERARCHY_INPUTS)
+	@mkdir -p $(HIERARCHY)
+	sed -E 's/_ASAP7_75t_(L|R)\b/_ASAP7_75t_SL/g' $(TOP)/final.v > $(HIERARCHY)/bad.v
+	sed -e 's/-period 943/-period 300/' constraints/ilm_top.func.sdc > $(HIERARCHY)/bad.sdc
+	echo 'set_timing_derate -late 3.0 -cell_delay [get_cells u_engine0/*]' >> $(HIERARCHY)/bad.sdc
+	echo 'set_clock_uncertainty -hold 500 [get_clocks core_clk]' >> $(HIERARCHY)/bad.sdc
+	@if CORNER=slow MODE=func REPORT=$(HIERARCHY)/bad.txt HIER_NETLIST=$(HIERARCHY)/bad.v HIER_SDC=$(HIERARCHY)/bad.sdc \
+	  $(call layout_run,ilm_top,flow/hierarchy.tcl,$(HIERARCHY)/bad.log); then \
+	  echo 'FAIL the hierarchy check passed the bad input'; exit 1; fi
+	@cat $(HIERARCHY)/bad.txt
+	@test $$(grep -c '^FAIL' $(HIERARCHY)/bad.txt) -eq 5 || { echo 'FAIL the hierarchy check missed a fault of the bad input'; exit 1; }
+	@echo 'PASS the hierarchy check failed on each fault of the bad input'
+
+# utilization and floorplan of each level as routed
+utilization: $(ENGINE)/final.def $(TOP)/final.def
+	python3 scripts/check_floorplan.py --level ilm_engine --def $(ENGINE)/final.def --chains
+	python3 scripts/check_floorplan.py --level ilm_top --def $(TOP)/final.def --chains
+
+# every level from the sources to GDS, the sign-off command on each, one
+# at a time and the engine first, then the project's own checks. every step
+# runs, and any failure fails the target
+signoff: engine-final top-final
+	status=0; \
+	signoff run signoff/ilm_engine.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ilm_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k hierarchy utilization scan xcheck || status=1; \
+	exit $$status
 
 # checks of the project's own scripts, each seen to fail on a bad input
 model-test:
@@ -205,8 +253,9 @@ ci: validate check-engine check-top model-test floorplan-selftest floorplan-chec
 clean:
 	rm -rf $(ENGINE) $(TOP)
 
-.PHONY: model-test floorplan-check floorplan-selftest
+.PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff
 .PHONY: all synth units engine-place engine-views engine-final top-place top-final picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean
 
 include tools/scan.mk
 include tools/xcheck.mk
+include tools/hierarchy.mk

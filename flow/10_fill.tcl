@@ -6,6 +6,12 @@ load_stage 9_drt
 # the kit has no metal fill rules, so only the rows are filled. decap cells
 # are left out because, placed after routing, their M1 can break spacing to
 # the wires already there.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement $filler_masters
 global_connect
 check_placement -verbose

@@ -76,6 +76,32 @@ if {$placed != 8} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo
 
+# bottom row
+# its VSS rail lies on the die edge under the signal pins, where the grid
+# has no via down to it over about 75 um, and the input buffers that stood
+# there drew their current along the rail (0.81% drop against the engine's
+# share of 0.6%). the row is kept free of logic, and the fill stage lifts
+# the blockage
+set block [ord::get_db_block]
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] && [$box yMin] < [microns $row_height]} {
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+}
+set x 0
+foreach span [lsort -integer -index 0 $taken] {
+  lassign $span x0 x1
+  if {$x0 > $x} {
+    odb::dbBlockage_create $block $x 0 $x0 [microns $row_height]
+  }
+  set x [expr {max($x, $x1)}]
+}
+if {$x < [microns $width]} {
+  odb::dbBlockage_create $block $x 0 [microns $width] [microns $row_height]
+}
+
 # pins
 set west {req_valid req_ready req_slot req_labels req_bottom req_context
   tbl_valid tbl_write tbl_stash tbl_way tbl_bucket tbl_entry tbl_wdata}

@@ -15,6 +15,7 @@ set channel 12.0
 set column_fill 0.5
 set sram_width 16.720
 set sram_height 42.000
+set sram_gap 1.008
 set sram_channel 18.0
 
 # engine size from its abstract
@@ -113,7 +114,9 @@ if {$found != 4} {
 
 # next-hop SRAMs
 # two stacks of four face each other across the bank logic, at the north
-# end of the east column, which leaves the south end to the register front
+# end of the east column, which leaves the south end to the register front.
+# the SRAMs of a stack stand 1.008 um apart, 21 M4 pitches, because a wire
+# onto the lowest pin of a SRAM that abuts the next broke M4 spacing to it
 if {$east_width - 2 * $sram_width - $sram_channel - $strip < $strip_min} {
   error "east column of $east_width um leaves too little west of the SRAMs"
 }
@@ -124,7 +127,7 @@ foreach inst [find_macros fakeram_256x64] {
   }
   set stack [expr {$bank / 4}]
   set x [expr {$width - $strip - $sram_width - (1 - $stack) * ($sram_width + $sram_channel)}]
-  set y [expr {floor(($height - $halo - (1 + $bank % 4) * $sram_height) / 0.048) * 0.048}]
+  set y [expr {floor(($height - $halo - (1 + $bank % 4) * $sram_height - ($bank % 4) * $sram_gap) / 0.048) * 0.048}]
   set orientation [expr {$stack == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -221,14 +224,17 @@ foreach result $result_order {
     "^g_pipe\\W*$pipe\\W+u_egress" "^${result}_"
 }
 
-# slots and the next-hop stage's own registers in the east column, west of
-# the SRAM stacks and below them
-set sram_bottom [expr {$height - $halo - 4 * $sram_height}]
-set channel_x [expr {$width - $strip - $sram_width - $sram_channel}]
-set west_stack_x [expr {$channel_x - $sram_width}]
-region slots [list [expr {$east_x + $halo}] [expr {$sram_bottom - $halo}] [expr {$west_stack_x - $halo}] $height] \
+# slots and the next-hop stage's own registers at the east end of the band,
+# where the engines' results arrive, and below the SRAM stacks, beside the
+# banks and the egress. the band has about twice the height its wires need.
+# the slot logic is packed at about 45%, since it spread over the whole
+# east half of the band when given room there
+set sram_bottom [expr {$height - $halo - 4 * $sram_height - 3 * $sram_gap}]
+set slots_west [expr {$east_x - 100.0}]
+region slots [list $slots_west [expr {$engine_height + $halo}] $east_x [expr {$north_y - $halo}]] \
   {^(g_pipe\W*[0-3]\W+u_slot|u_nexthop\W+(?!g_bank))} ""
 lappend regions_extra slots [list [expr {$east_x + $halo}] 24.0 [expr {$width - $strip}] [expr {$sram_bottom - $halo}]]
+set channel_x [expr {$width - $strip - $sram_width - $sram_channel}]
 
 # register front end at the south end of the east column, over its pins
 region register_front [list [expr {$east_x + $halo}] 0 [expr {$width - $strip}] 24.0] \
@@ -236,7 +242,7 @@ region register_front [list [expr {$east_x + $halo}] 0 [expr {$width - $strip}] 
 
 # bank ports in the channel between the SRAM stacks, level with their banks
 for {set level 0} {$level < 4} {incr level} {
-  set y [expr {floor(($height - $halo - (1 + $level) * $sram_height) / 0.048) * 0.048}]
+  set y [expr {floor(($height - $halo - (1 + $level) * $sram_height - $level * $sram_gap) / 0.048) * 0.048}]
   region banks_$level [list [expr {$channel_x + $halo}] $y [expr {$channel_x + $sram_channel - $halo}] [expr {$y + $sram_height}]] \
     "^u_nexthop\\W+g_bank\\W*($level|[expr {$level + 4}])\\W" ""
 }
@@ -316,6 +322,21 @@ foreach result $result_order {
 }
 place_edge_pins [port_pins {core_clk core_rst_n}] bottom 1.0 1.5 M5
 place_edge_pins [port_pins {scan_en test_mode scan_in scan_out}] bottom 3.0 [expr {$west_width - 3}] M5
+
+# the engines' chains have their ports on the outer edge beside each
+# engine's scan pins, and the top's own chains get theirs at stitching
+foreach inst [find_macros ilm_engine] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![regexp {^scan_(in|out)} [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$iterm getAvgXY] found x y
+      place_scan_pin [$bterm getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]
+    }
+  }
+}
 place_edge_pins [port_pins {reg_clk reg_rst_n reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata}] \
   bottom [expr {$east_x + 2}] [expr {$width - 2}] M5
 

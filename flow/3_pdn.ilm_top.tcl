@@ -63,6 +63,28 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# M9 straps end on the die edge
+# the generator lets some run 9 nm past it, which the router counts as
+# shapes outside the die
+set die [$block getDieArea]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      if {[$sbox yMin] < [$die yMin] || [$sbox yMax] > [$die yMax]} {
+        set layer [$sbox getTechLayer]
+        set box [list [$sbox xMin] [expr {max([$sbox yMin], [$die yMin])}] \
+          [$sbox xMax] [expr {min([$sbox yMax], [$die yMax])}]]
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $layer {*}$box $shape
+      }
+    }
+  }
+}
+
 # supply pins
 # the top is fed only where the bumps land, on a pad-sized piece of its own
 # net's M9 strap under each bump

@@ -245,6 +245,15 @@ foreach clock [dict keys $chains_by_clock] {
     set scan_in_bterm [bterm_of "scan_in\[$index\]"]
     set scan_out_bterm [bterm_of "scan_out\[$index\]"]
 
+    # the top's own chains get their ports on the die edge nearest each end
+    if {$level eq "ilm_top"} {
+      set unit [expr {double([$block getDbUnitsPerMicron])}]
+      lassign [centre [lindex $flops_in_order 0]] x y
+      place_scan_pin "scan_in\[$index\]" [expr {$x / $unit}] [expr {$y / $unit}]
+      lassign [centre [lindex $flops_in_order end]] x y
+      place_scan_pin "scan_out\[$index\]" [expr {$x / $unit}] [expr {$y / $unit}]
+    }
+
     # enter the chain at the end nearer its ports
     set first [centre [lindex $flops_in_order 0]]
     set last [centre [lindex $flops_in_order end]]

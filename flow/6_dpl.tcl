@@ -9,6 +9,92 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # drives one known load and the port's wire ends at one cell
 buffer_ports
 
+# a port wired to a hardened block's pin through buffers alone, such as an
+# engine's scan port on the edge beside it, runs over the block on M7. the
+# port buffer could stand only beside the block, and repair would then
+# string more round it, so those buffers go and one buffer stands beside
+# the block's pin instead, with the long wire on the port's side
+proc buffers_to_block {bterm} {
+  set net [$bterm getNet]
+  set buffers {}
+  set previous NULL
+  while {$net ne "NULL"} {
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $previous} {
+        lappend iterms $iterm
+      }
+    }
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] > 1} {
+      return NULL
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set previous $inst
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return $buffers
+    }
+    if {![string match BUF* [$master getName]]} {
+      return NULL
+    }
+    lappend buffers $inst
+    set pin [expr {[[lindex $iterms 0] isInputSignal] ? "Y" : "A"}]
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      return NULL
+    }
+  }
+  return NULL
+}
+
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set feedthroughs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set buffers [buffers_to_block $bterm]
+  if {$buffers eq "NULL"} {
+    continue
+  }
+  foreach inst $buffers {
+    # an empty list would strip every buffer of the design
+    set cells [get_cells -quiet [$inst getName]]
+    if {[llength $cells] == 1} {
+      remove_buffers $cells
+    }
+  }
+
+  # the new buffer stands just outside the halo, in front of the pin
+  set port_net [$bterm getNet]
+  set pin [lindex [$port_net getITerms] 0]
+  set box [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] found x y
+  set step [microns 3.0]
+  set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? $y + $step : $y - $step}]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$feedthroughs]
+  set block_net [odb::dbNet_create $block port_buffer_net_$feedthroughs]
+  $pin disconnect
+  $pin connect $block_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $block_net
+  } else {
+    [$buffer findITerm A] connect $block_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  # the short net into the block stays free for hold repair, since the
+  # engine's first scan flop sits right behind its pin
+  set_dont_touch [get_nets [$port_net getName]]
+  set_dont_touch [get_cells [$buffer getName]]
+  incr feedthroughs
+}
+global_connect
+puts "ports wired to a block through one buffer beside its pin: $feedthroughs"
+
 # electrical repair with ideal clocks
 # scan_en and test_mode are constant under case analysis in the functional
 # constraints, and the repair would leave their nets unbuffered without

@@ -245,3 +245,55 @@ proc join_regions {} {
   }
   puts "cells joined to regions: $joined"
 }
+
+# a scan pin on the north or south edge, whichever is nearer the point.
+# over an engine column the top has only M7, so the pin goes there, midway
+# between two M7 straps; elsewhere it is on M5, midway between M5 straps
+proc edge_taken {name edge_y x} {
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq $name || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {abs(([$box yMin] + [$box yMax]) / 2 / $unit - $edge_y) < 0.5 &&
+        abs(([$box xMin] + [$box xMax]) / 2 / $unit - $x) < 0.2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_scan_pin {name x y} {
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set width [expr {[[$block getDieArea] dx] / $unit}]
+  set height [expr {[[$block getDieArea] dy] / $unit}]
+  set edge [expr {$y > $height / 2 ? "north" : "south"}]
+  set edge_y [expr {$edge eq "north" ? $height : 0.0}]
+  set layer M5
+  set low 1.0
+  set high [expr {$width - 1.0}]
+  set phase 2.55
+  set step 2.7
+  foreach inst [find_macros ilm_engine] {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / $unit}]
+    set x1 [expr {[$box xMax] / $unit}]
+    if {$x > $x0 - 2.0 && $x < $x1 + 2.0} {
+      set layer M7
+      set low [expr {$x0 + 6.0}]
+      set high [expr {$x1 - 6.0}]
+      set phase $x0
+      set step 6.0
+    }
+  }
+  set x [expr {min($high, max($low, $x))}]
+  set x [expr {$phase + $step * round(($x - $phase) / $step)}]
+  for {set try 0} {[edge_taken $name $edge_y $x]} {incr try} {
+    set x [expr {$x + ($try % 2 == 0 ? 1 : -1) * ($try + 1) * $step}]
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $edge_y] -force_to_die_boundary
+  return [list $edge $layer $x]
+}

@@ -32,7 +32,11 @@ if {$stage eq "11_final"} {
 
 write_timing_model -library_name ilm_engine_$corner_tag($corner) $build/ilm_engine_$corner_tag($corner).lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/ilm_engine.lef
+  # the abstract keeps the engine's own shapes within 1 um of its edge and
+  # closes the rest. with every layer closed over the whole block, the top's
+  # vias onto the M5 pins at the band edge landed their M6 in the
+  # obstruction, which gave about 1,000 shorts in the first routed top
+  write_abstract_lef -edge_detail 1.0 $build/ilm_engine.lef
 
   # the abstract states no symmetry, which would allow only R0, and the
   # south row of engines is placed mirrored about x

@@ -454,12 +454,31 @@ def check_top(design, macros, layers, failures):
         failures.check(footprint(sram, macros)[0] >= east_edge, "SRAM %s is not in the east column" % name)
 
     # pins by edge
-    groups = {"left": r"desc\d_", "right": r"res\d_", "bottom": r"(reg_|scan_|test_mode|core_clk|core_rst_n)"}
+    groups = {"left": r"desc\d_", "right": r"res\d_", "bottom": r"(reg_|scan_en|test_mode|core_clk|core_rst_n)"}
     for edge, pattern in groups.items():
         names = [n for n in design["pins"] if re.match(pattern, n)]
         failures.check(names, "no pins match %s" % pattern)
         wrong = pins_on_edge(design, names, edge)
         failures.check(not wrong, "%d pins off the %s edge, such as %s" % (len(wrong), edge, wrong[:3]))
+
+    # each chain's scan ports on the north or south edge, nearest its ends;
+    # an engine chain's ports within 40 um of that engine's scan pins
+    names = [n for n in design["pins"] if re.match(r"scan_(in|out)\[", n)]
+    failures.check(names, "no scan chain ports")
+    wrong = set(pins_on_edge(design, names, "bottom")) & set(pins_on_edge(design, names, "top"))
+    failures.check(not wrong, "%d scan ports off the north and south edges, such as %s" % (len(wrong), sorted(wrong)[:3]))
+    scan_pins = [n for n, d in engine_pins.items() if re.match(r"scan_(in|out)\[", n)]
+    for name, engine in engines.items():
+        index = int(name[-1])
+        box = boxes[name]
+        centre = (box[0] + box[2]) / 2
+        for pin in scan_pins:
+            port = "%s[%d]" % (pin.split("[")[0], 2 * index + int(pin.split("[")[1].rstrip("]")))
+            shapes = design["pins"].get(port, {}).get("shapes")
+            if failures.check(shapes, "no port %s" % port):
+                x = (shapes[0][1][0] + shapes[0][1][2]) / 2
+                failures.check(abs(x - centre) < 40.0 and box[0] <= x <= box[2],
+                               "%s at x %.1f um is not beside %s's scan pins" % (port, x, name))
     clock = design["pins"].get("core_clk")
     if failures.check(clock and clock["shapes"], "no core_clk pin"):
         box = clock["shapes"][0][1]
