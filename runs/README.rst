@@ -82,3 +82,21 @@ typical-only memory views are estimates.
      - not routed
      - n/a
      - see record
+   * - :doc:`top_route`
+     - ilm_engine
+     - final database, bottom row kept free
+     - +173
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 1,880
+   * - :doc:`top_route`
+     - ilm_top
+     - final database and GDS, first routed run
+     - -95.8
+     - -677
+     - -15.3
+     - 0
+     - 6
+     - 11,321

@@ -1,0 +1,48 @@
+==============
+Top sign-off
+==============
+
+First run
+=========
+
+The whole sign-off command was first run on the top's first routed
+database (``signoff run signoff/ilm_top.toml -j 8``). It was stopped after
+44 minutes, once the layout had been rebuilt with the fixes below, with
+drc, ir, clocks and levels not yet reported. What it had found:
+
+.. code-block:: text
+
+   FAIL  lvs          1 of 3 items passed, 631 s
+     fail gds/cells: 4 cells differ between the GDS and the database: u_engine1 (ilm_engine)
+     is not at its place in the GDS, u_engine3 (ilm_engine) is not at its place in the GDS, ...
+   FAIL  electrical   11 of 13 items passed, 1973 s
+     fail slew/func/SS: 83 pins over; worst g_pipe[0].u_slot.g_slot[4].tag[5]$_DFF_P_/SE
+     0.3591 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed, 1979 s
+     fail setup/func/SS: -0.087755 ns (at least 0), u_nexthop.g_bank[2].port_q$_DFF_P_/QN to
+     u_nexthop.g_bank[2].u_bank.u_sram/addr_in[3]; 14 of 30952 endpoints miss
+     fail hold/func/SS: -0.001012 ns (at least 0), scan_in[5] to u_engine2/scan_in[1]
+
+Every other check that had reported passed: lock, size, structure, design,
+coverage, bench, equiv, placement, crossings, rtl, gatesim, mutants, grid,
+power, corners and macros.
+
+Causes and fixes
+================
+
+- The GDS merge placed the two mirrored engines (FS) by their origin, so
+  they stood below the die. The merge now places every hardened block again
+  from the DEF, with its LEF outline at the DEF location, and writes no
+  timestamps, so that an unchanged layout streams to the same file.
+- Both modes hold ``scan_en`` constant, so no repair saw the slew on the
+  enable's tree. After the routed repair, one more round runs with the
+  enable free and without hold repair.
+- The paths into the next-hop SRAMs carry the hold buffers for the
+  memories' 50 ps hold. Repair on the routed and extracted layout now closes
+  them.
+- The hold miss at the engines' scan inputs lay on nets that the flow had
+  marked as not to be touched. Only the long port wire over the engine is
+  marked now, and the short net into the engine takes hold buffers.
+- Six router violations at the abutment of stacked next-hop SRAMs (M4
+  spacing at each upper SRAM's lowest pin) were removed by standing the
+  SRAMs of a stack 1.008 um apart.
