@@ -259,3 +259,9 @@ clean:
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/hierarchy.mk
+
+# the pictures committed under doc/, scaled down from each level's picture
+doc/layout_%.png: $(BUILD)/ilm_%/picture.png
+	convert $< -resize 800x -colors 96 $@
+
+doc-pictures: doc/layout_top.png doc/layout_engine.png
