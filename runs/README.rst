@@ -93,10 +93,19 @@ typical-only memory views are estimates.
      - 1,880
    * - :doc:`top_route`
      - ilm_top
-     - final database and GDS, first routed run
-     - -95.8
-     - -677
-     - -15.3
+     - final database and GDS, routed repair
+     - -0.6
+     - -0.6
+     - +18.0
      - 0
-     - 6
-     - 11,321
+     - 0
+     - 10,869
+   * - :doc:`signoff_engine`
+     - ilm_engine
+     - whole sign-off, PASS
+     - +173
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 1,880

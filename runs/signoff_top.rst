@@ -46,3 +46,22 @@ Causes and fixes
 - Six router violations at the abutment of stacked next-hop SRAMs (M4
   spacing at each upper SRAM's lowest pin) were removed by standing the
   SRAMs of a stack 1.008 um apart.
+
+Second run
+==========
+
+The second whole run, on the rebuilt top (``--record``), was still going
+after 32 minutes, with drc, ir, clocks, levels and record not yet reported.
+Every check reported so far passed except one item:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 1691 s
+     fail setup/func/SS: -0.016799 ns (at least 0), core_rst_n to
+     u_core_reset.stage1$_DFF_P_/D; 1 of 30952 endpoints miss
+
+That path is the core reset's input, whose ``set_max_delay 943
+-ignore_clock_latency`` bound loses the tree's mean latency through the
+input delay's reference (see :doc:`top_route`). Passed: lock, size, design,
+structure, bench, coverage, equiv, crossings, rtl, placement, gatesim, lvs,
+grid, mutants, electrical, parasitics, corners, power and macros.

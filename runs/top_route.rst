@@ -3,8 +3,8 @@ Top level to GDS
 ==========================
 
 The top was taken from the floorplan to a routed, filled database and GDS
-for the first time. Both levels were rebuilt from the committed RTL of the
-allocator change (top 1_synth checksum unchanged from that commit). Slacks
+for the first time. Both levels were rebuilt from the committed RTL, with
+the slot check armed after the first reset. Slacks
 are at SS for setup and FF for hold, in ps, from the router's extraction
 unless marked as placed estimates.
 
@@ -81,30 +81,30 @@ of the top's.
    * - Top registers (ps)
      - 328 to 812
      - 528 to 554 (placed)
-     - 471 to 550 with the engines
+     - 477 to 540 with the engines
    * - Engine clock pins (ps)
      - 304 to 314
      - 332 to 344 (placed)
-     - 378 to 388 (placed)
+     - 392 to 400 (placed)
    * - Skew across the hierarchy (ps)
      - about 550
      - about 90 (placed)
-     - 79.4 (limit 100)
+     - 63.2 (limit 100)
    * - Insertion across the hierarchy (ps)
      - 812 plus the engines
      - 554 (placed)
-     - 550.1 (limit 595)
+     - 540.2 (limit 595)
    * - Hold buffers
      - 13,134
      - 10,343
-     - 10,387
+     - 9,596
    * - Setup after the tree (placed)
      - not recorded
      - -166.7
      - -36.0
 
-At FF the registers of both levels lie between 292 and 341 ps, a skew of
-48 ps. Figures across the hierarchy come from the flat run of both routed
+At FF the registers of both levels lie between 295 and 338 ps, a skew of
+43 ps. Figures across the hierarchy come from the flat run of both routed
 netlists (``make hierarchy``).
 
 Routing
@@ -124,17 +124,61 @@ The engine's abstract closed every layer over the whole block, 23 nm past
 its edge. The top's vias onto the engine's M5 pins at the band edge landed
 their M6 inside that obstruction. The abstract now keeps the engine's own
 shapes within 1 um of its edge and closes the rest. The M9 straps ran 9 nm
-past the die and are now cut at its edge. The second route left 6
-violations after its rounds:
+past the die and are now cut at its edge. The second route left six
+violations, M4 spacing at the lowest pin of each next-hop SRAM that abutted
+the SRAM below it:
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 6.
-   [WARNING DRT-9910] 6 violations are left after 4 rounds; this layout does not close.
+   Metal Spacing  net:_15051_ inst:u_nexthop.g_bank\[2\].u_bank.u_sram
+   bbox = (496.9760, 188.8320) - (497.0000, 188.8800) on Layer M4
 
+The SRAMs of a stack now stand 1.008 um apart, and the route is clean.
 Global routing had no overflow on real capacity. The tightest place, at
 (480, 113) um, is where the slots' band box meets the west SRAM stack (134%
 of what detailed routing can fill, 1.0% of the die over 100%).
+
+Repair on the routed layout
+===========================
+
+After the second route, setup missed by 96 ps at the next-hop SRAM inputs,
+whose paths carry the hold buffers for the memories' 50 ps hold, and hold
+missed by 15 ps at the engines' scan inputs, on nets that the flow had
+marked as not to be touched. Only the long port wire over the engine is now
+marked, and repair on the routed and extracted layout follows the route. A
+first sign-off run also found 83 scan enable pins over the 320 ps slew
+limit, which no repair had seen because both modes hold ``scan_en``
+constant. One more round of the routed repair therefore runs with the enable
+free and without hold repair, and a last one with the constraints as they
+are wins back the 43 ps of functional slack that it spent.
+
+.. list-table:: Top after the route
+   :header-rows: 1
+
+   * - Figure
+     - Route only
+     - Routed repair
+     - Enable free, then last round
+   * - Setup slack, SS (ps)
+     - -95.8
+     - -0.6
+     - -0.6 (flat +3.7)
+   * - Hold slack, FF (ps)
+     - -15.3
+     - +18.0
+     - +18.0 (flat +17.5)
+   * - TNS, SS (ps)
+     - -677
+     - -0.6
+     - -0.6
+   * - Scan enable pins over 320 ps
+     - 83
+     - 83
+     - 0
+   * - Router violations
+     - 6
+     - 0
+     - 0
 
 Engine bottom row
 =================
@@ -158,34 +202,33 @@ fill, and the engine passes IR.
      - ilm_top
    * - Setup slack, SS (ps)
      - +173
-     - -95.8
+     - -0.6 (flat, both levels: +3.7)
    * - Hold slack, FF (ps)
      - +15.1
-     - -15.3
+     - +18.0 (flat: +17.5)
    * - TNS, SS (ps)
      - 0
-     - -677
+     - -0.6
    * - Router violations
      - 0
-     - 6
+     - 0
    * - Cell area without taps and fill (um2)
      - 1,880
-     - 11,321
+     - 10,869
    * - Utilization, cells and macros over the core
      - 55.3%
-     - 74.0%
+     - 73.7%
    * - SLVT share, both levels with four engines
-     - 5.3%
+     - 5.7%
      -
 
 Open points
 ===========
 
-The top's worst setup paths end at the next-hop SRAM inputs, where hold
-buffers for the memories' 50 ps hold (typical view, 10% derate) stand on
-paths that their early clock already shortens (-95.8 ps at
-``u_nexthop.g_bank[2].u_bank.u_sram/addr_in[3]``). The core reset's input
-path is bounded by ``set_max_delay 943 -ignore_clock_latency``, but its
-input delay counts from the mean clock arrival, so the tree's latency comes
-off the bound (-36 ps after the tree, +3.3 ps routed). The six router
-violations lie at the junction of the band and the east column.
+The top misses setup by 0.6 ps in the router's final extraction, on the
+next-hop read data into the egress, and meets it by 3.7 ps in the flat run
+of both levels. The core reset's input path is bounded by
+``set_max_delay 943 -ignore_clock_latency``, but its input delay counts from
+the mean clock arrival, so the tree's latency comes off the bound (-36 ps
+after the tree, met after the route). The routed repair with the enable
+free is a workaround for constraints that time the enable in no mode.
