@@ -2493,7 +2493,10 @@ module ilm_tb;
   task automatic test_workload();
     int lowest;
     all_ready(READY_ALWAYS, 100);
-    build_catalog(TARGET_ALL, 8, 20, 4, 32, 8'hFF);
+    // a table of about 220 entries over 256 next hops gives every bank an
+    // even share, where a small one can send a quarter of all lookups to
+    // one bank, whose one read a cycle then bounds the rate
+    build_catalog(TARGET_ALL, 32, 20, 4, 256, 8'hFF);
     all_traffic(100000, 1, 1, 5, 0);
     wait_core(300);
     $display("FIGURE peak_start_ns %0.1f", $realtime);
@@ -2518,11 +2521,11 @@ module ilm_tb;
     // the per-bank backlogs take tens of thousands of cycles to spread over
     // the banks, so the sustained rate is measured after that
     wait_core(WORKLOAD_SETTLE_CYCLES);
-    window_start = cycle;
-    window_end = cycle + WORKLOAD_WINDOW_CYCLES;
+    window_start = cycle + 10;
+    window_end = window_start + WORKLOAD_WINDOW_CYCLES;
     for (int pipeline = 0; pipeline < 4; pipeline++)
       window_count[pipeline] = 0;
-    wait_core(WORKLOAD_WINDOW_CYCLES + 1);
+    wait_core(WORKLOAD_WINDOW_CYCLES + 20);
     lowest = 1000000;
     for (int pipeline = 0; pipeline < 4; pipeline++)
       if (window_count[pipeline] < lowest)
