@@ -74,9 +74,12 @@ set_input_delay {*}$reg_outside -max 1800 [get_ports reg_rst_n]
 set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
 
 # each raw reset is asynchronous and enters only the two stages of its
-# reset synchronizer, so it is bounded to one period of that clock and has
-# no hold check
-set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
+# reset synchronizer, so it has no hold check. Its input delay counts from
+# the mean clock arrival, which lies about half a core_clk period after the
+# clock's source edge, so the core reset is bounded to two periods, which
+# leaves about one period from the pin to the first stage. The register
+# reset's single reg_clk period leaves over 2 ns.
+set_max_delay 1886 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
