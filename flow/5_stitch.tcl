@@ -201,6 +201,143 @@ set chain_table {}
 set total_length 0
 set longest_hop 0
 
+# balanced cuts between units, so a pair of stages never ends a chain
+proc balanced_pieces {ordered chains} {
+  set count 0
+  foreach unit $ordered {
+    incr count [llength $unit]
+  }
+  set pieces {}
+  set piece {}
+  set filled 0
+  set chain 1
+  foreach unit $ordered {
+    set target [expr {round($chain * double($count) / $chains)}]
+    if {[llength $piece] > 0 && $filled + [llength $unit] / 2.0 > $target && $chain < $chains} {
+      lappend pieces $piece
+      set piece {}
+      incr chain
+    }
+    lappend piece $unit
+    incr filled [llength $unit]
+  }
+  lappend pieces $piece
+  return $pieces
+}
+
+# QN of each flop to the next SI, from the given net and place
+proc stitch_flops {flops previous previous_place} {
+  global total_length longest_hop
+  foreach inst $flops {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set place [centre $inst]
+    set hop [distance $previous_place $place]
+    incr total_length $hop
+    set longest_hop [expr {max($longest_hop, $hop)}]
+    set previous [[$inst findITerm QN] getNet]
+    set previous_place $place
+  }
+  return [list $previous $previous_place]
+}
+
+# the last QN drives the scan output through a buffer beside it
+proc drive_scan_output {index previous previous_place} {
+  global block output_buffer total_length
+  set scan_out_bterm [bterm_of "scan_out\[$index\]"]
+  set old_net [$scan_out_bterm getNet]
+  if {$old_net ne "NULL"} {
+    $scan_out_bterm disconnect
+    remove_dead_driver $old_net
+  }
+  set out_name "scan_out\[$index\]"
+  if {[$block findNet $out_name] ne "NULL"} {
+    set out_name "scan_out_$index"
+  }
+  set out_net [odb::dbNet_create $block $out_name]
+  $scan_out_bterm connect $out_net
+  set buffer [odb::dbInst_create $block $output_buffer "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  lassign $previous_place x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr total_length [distance $previous_place [pin_centre $scan_out_bterm]]
+}
+
+proc flops_of {units} {
+  set flops {}
+  foreach unit $units {
+    lappend flops {*}$unit
+  }
+  return $flops
+}
+
+# distance to the nearer of the north and south edges
+proc edge_distance {place} {
+  global die
+  set y [lindex $place 1]
+  return [expr {min($y - [$die yMin], [$die yMax] - $y)}]
+}
+
+# the port on a pin's net, through any buffers that placement put on it
+proc port_through_buffers {iterm} {
+  set net [$iterm getNet]
+  set input [$iterm isInputSignal]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set next NULL
+    if {$input} {
+      set driver [output_iterm $net]
+      if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        set next [[[$driver getInst] findITerm A] getNet]
+      }
+    } else {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+          set next [[$buffer findITerm Y] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc iterm_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# wire of a segment hooked to an engine chain, for each side and direction.
+# the segment sits before the engine's scan input or after its scan output,
+# whichever gives the shorter estimate, with a new port straight north or
+# south of the segment's free end; the engine's other pin keeps its port
+proc segment_choice {units engine_in engine_out port_in port_out} {
+  set forward [flops_of $units]
+  set head [centre [lindex $forward 0]]
+  set tail [centre [lindex $forward end]]
+  set kept_in [distance $port_in $engine_in]
+  set kept_out [distance $engine_out $port_out]
+  set options [list \
+    [list [expr {[edge_distance $head] + [distance $tail $engine_in] + $kept_out}] before 0] \
+    [list [expr {[edge_distance $tail] + [distance $head $engine_in] + $kept_out}] before 1] \
+    [list [expr {$kept_in + [distance $engine_out $head] + [edge_distance $tail]}] after 0] \
+    [list [expr {$kept_in + [distance $engine_out $tail] + [edge_distance $head]}] after 1]]
+  return [lindex [lsort -integer -index 0 $options] 0]
+}
+
 foreach clock [dict keys $chains_by_clock] {
   set chain_ports [dict get $chains_by_clock $clock]
   if {![dict exists $units_by_clock $clock]} {
@@ -216,32 +353,217 @@ foreach clock [dict keys $chains_by_clock] {
     lappend ordered [lindex $pair 1]
   }
 
-  # balanced cuts between units, so a pair of stages never ends a chain
-  set count 0
-  foreach unit $ordered {
-    incr count [llength $unit]
-  }
-  set pieces {}
-  set piece {}
-  set filled 0
-  set chain 1
-  foreach unit $ordered {
-    set target [expr {round($chain * double($count) / [llength $chain_ports])}]
-    if {[llength $piece] > 0 && $filled + [llength $unit] / 2.0 > $target && $chain < [llength $chain_ports]} {
-      lappend pieces $piece
-      set piece {}
-      incr chain
+  # chains through the engines
+  # each engine chain runs between the top's scan ports of the same index,
+  # and a segment of top flops on that chain brings every core_clk chain of
+  # the block to within a flop of the same length
+  if {$level eq "ilm_top" && $clock eq "core_clk"} {
+    set engine_table $engine_build/5_stitch.chains
+    if {![file exists $engine_table]} {
+      error "no engine chain table $engine_table"
     }
-    lappend piece $unit
-    incr filled [llength $unit]
+    set engine_lengths {}
+    set file [open $engine_table]
+    foreach line [split [read $file] "\n"] {
+      if {[llength $line] >= 3} {
+        dict set engine_lengths [lindex $line 0] [lindex $line 2]
+      }
+    }
+    close $file
+
+    # top chain of each engine chain, from the ports on the engine's pins
+    set through {}
+    foreach inst [find_macros ilm_engine] {
+      foreach iterm [$inst getITerms] {
+        if {![regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> engine_chain]} {
+          continue
+        }
+        set out_iterm [$inst findITerm "scan_out\[$engine_chain\]"]
+        set ports [list [port_through_buffers $iterm] [port_through_buffers $out_iterm]]
+        if {![regexp {^scan_in\[([0-9]+)\]$} [lindex $ports 0] -> index] || [lindex $ports 1] ne "scan_out\[$index\]"} {
+          error "[$inst getName] chain $engine_chain is wired to ports '$ports', not one scan port pair"
+        }
+        if {![dict exists $engine_lengths $engine_chain]} {
+          error "$engine_table has no chain $engine_chain"
+        }
+        dict set through $index [list $inst $iterm $out_iterm [dict get $engine_lengths $engine_chain] $engine_chain]
+      }
+    }
+
+    # chain totals, with the flops left over from an even split going to
+    # the top's own chains first
+    set count [llength [flops_of $ordered]]
+    set total $count
+    dict for {index row} $through {
+      incr total [lindex $row 3]
+    }
+    set chains [expr {[llength $chain_ports] + [dict size $through]}]
+    set balanced [expr {$total / $chains}]
+    set spare [expr {$total % $chains - [llength $chain_ports]}]
+    set wanted {}
+    set chains_of_engine {}
+    foreach index [lsort -integer [dict keys $through]] {
+      set length [expr {$balanced - [lindex [dict get $through $index] 3] + ($spare > 0)}]
+      incr spare -1
+      if {$length < 1} {
+        error "engine chain on scan port $index is not shorter than the balanced length $balanced"
+      }
+      dict set wanted $index $length
+      dict lappend chains_of_engine [[lindex [dict get $through $index] 0] getName] $index
+    }
+    puts "core_clk chains: $chains, $total flops, balanced length $balanced"
+
+    # each engine in turn takes the free unit nearest the middle of its scan
+    # pins, a synchronizer pair only where both stages fit, until it holds
+    # the flops of both its segments
+    set nearest {}
+    set cursor {}
+    set need {}
+    set taken {}
+    foreach engine [dict keys $chains_of_engine] {
+      set sum_x 0
+      set sum_y 0
+      set pins 0
+      set flops_wanted 0
+      foreach index [dict get $chains_of_engine $engine] {
+        lassign [dict get $through $index] inst in_iterm out_iterm
+        foreach pin [list $in_iterm $out_iterm] {
+          lassign [iterm_place $pin] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr pins
+        }
+        incr flops_wanted [dict get $wanted $index]
+      }
+      set anchor [list [expr {$sum_x / $pins}] [expr {$sum_y / $pins}]]
+      set by_distance {}
+      set position 0
+      foreach unit $ordered {
+        lappend by_distance [list [distance $anchor [centre [lindex $unit 0]]] $position]
+        incr position
+      }
+      dict set nearest $engine [lmap pair [lsort -integer -index 0 $by_distance] {lindex $pair 1}]
+      dict set cursor $engine 0
+      dict set need $engine $flops_wanted
+      dict set taken $engine {}
+    }
+    set claimed {}
+    set open [dict keys $chains_of_engine]
+    while {[llength $open] > 0} {
+      set still_open {}
+      foreach engine $open {
+        set candidates [dict get $nearest $engine]
+        set left [dict get $need $engine]
+        for {set at [dict get $cursor $engine]} {$at < [llength $candidates]} {incr at} {
+          set position [lindex $candidates $at]
+          if {![dict exists $claimed $position] && [llength [lindex $ordered $position]] <= $left} {
+            break
+          }
+        }
+        if {$at == [llength $candidates]} {
+          error "no core_clk flops left for the segments of $engine"
+        }
+        dict set cursor $engine [expr {$at + 1}]
+        dict set claimed $position $engine
+        dict lappend taken $engine $position
+        set left [expr {$left - [llength [lindex $ordered $position]]}]
+        dict set need $engine $left
+        if {$left > 0} {
+          lappend still_open $engine
+        }
+      }
+      set open $still_open
+    }
+
+    # an engine's flops in location order are cut between its two chains,
+    # in the assignment that gives the shorter wire
+    set through_start $total_length
+    foreach engine [dict keys $chains_of_engine] {
+      set units [lmap position [lsort -integer [dict get $taken $engine]] {lindex $ordered $position}]
+      set indices [dict get $chains_of_engine $engine]
+      set best {}
+      foreach order [list $indices [lreverse $indices]] {
+        set pieces {}
+        set piece {}
+        set filled 0
+        set cut [dict get $wanted [lindex $order 0]]
+        foreach unit $units {
+          if {[llength $pieces] == 0 && [llength $piece] > 0 && $filled + [llength $unit] / 2.0 > $cut} {
+            lappend pieces $piece
+            set piece {}
+          }
+          lappend piece $unit
+          incr filled [llength $unit]
+        }
+        lappend pieces $piece
+        set wire 0
+        set plan {}
+        foreach index $order piece $pieces {
+          lassign [dict get $through $index] inst in_iterm out_iterm
+          set choice [segment_choice $piece [iterm_place $in_iterm] [iterm_place $out_iterm] \
+            [pin_centre [bterm_of "scan_in\[$index\]"]] [pin_centre [bterm_of "scan_out\[$index\]"]]]
+          incr wire [lindex $choice 0]
+          lappend plan [list $index $piece {*}[lrange $choice 1 2]]
+        }
+        if {[llength $best] == 0 || $wire < [lindex $best 0]} {
+          set best [list $wire $plan]
+        }
+      }
+
+      foreach step [lindex $best 1] {
+        lassign $step index piece side reversed
+        lassign [dict get $through $index] inst in_iterm out_iterm engine_length engine_chain
+        set segment_start $total_length
+        set flops_in_order [flops_of [expr {$reversed ? [lreverse $piece] : $piece}]]
+        set unit [expr {double([$block getDbUnitsPerMicron])}]
+        if {$side eq "before"} {
+          lassign [centre [lindex $flops_in_order 0]] x y
+          place_scan_pin "scan_in\[$index\]" [expr {$x / $unit}] [expr {$y / $unit}]
+          set old_net [$in_iterm getNet]
+          $in_iterm disconnect
+          remove_dead_driver $old_net
+          lassign [stitch_flops $flops_in_order [scan_input_net $index] [pin_centre [bterm_of "scan_in\[$index\]"]]] previous previous_place
+          $in_iterm connect $previous
+          set hop [distance $previous_place [iterm_place $in_iterm]]
+          incr total_length $hop
+          set longest_hop [expr {max($longest_hop, $hop)}]
+          incr total_length [distance [iterm_place $out_iterm] [pin_centre [bterm_of "scan_out\[$index\]"]]]
+        } else {
+          lassign [centre [lindex $flops_in_order end]] x y
+          place_scan_pin "scan_out\[$index\]" [expr {$x / $unit}] [expr {$y / $unit}]
+          set scan_out_bterm [bterm_of "scan_out\[$index\]"]
+          set old_net [$scan_out_bterm getNet]
+          $scan_out_bterm disconnect
+          remove_dead_driver $old_net
+          set engine_net [$out_iterm getNet]
+          incr total_length [distance [pin_centre [bterm_of "scan_in\[$index\]"]] [iterm_place $in_iterm]]
+          lassign [stitch_flops $flops_in_order $engine_net [iterm_place $out_iterm]] previous previous_place
+          drive_scan_output $index $previous $previous_place
+        }
+        puts [format "scan chain %d on core_clk: %d top flops %s %s chain %d of %d flops, %d in all, %.0f um" \
+          $index [llength $flops_in_order] $side [$inst getName] $engine_chain \
+          $engine_length [expr {[llength $flops_in_order] + $engine_length}] \
+          [expr {($total_length - $segment_start) / double([$block getDbUnitsPerMicron])}]]
+        lappend chain_table [list $index $clock [llength $flops_in_order]]
+      }
+    }
+    set through_length [expr {$total_length - $through_start}]
+
+    set position 0
+    set remaining {}
+    foreach unit $ordered {
+      if {![dict exists $claimed $position]} {
+        lappend remaining $unit
+      }
+      incr position
+    }
+    set ordered $remaining
   }
-  lappend pieces $piece
+
+  set pieces [balanced_pieces $ordered [llength $chain_ports]]
 
   foreach index $chain_ports piece $pieces {
-    set flops_in_order {}
-    foreach unit $piece {
-      lappend flops_in_order {*}$unit
-    }
+    set flops_in_order [flops_of $piece]
     set scan_in_bterm [bterm_of "scan_in\[$index\]"]
     set scan_out_bterm [bterm_of "scan_out\[$index\]"]
 
@@ -260,47 +582,11 @@ foreach clock [dict keys $chains_by_clock] {
     set in_pin [pin_centre $scan_in_bterm]
     set out_pin [pin_centre $scan_out_bterm]
     if {[distance $in_pin $last] + [distance $first $out_pin] < [distance $in_pin $first] + [distance $last $out_pin]} {
-      set reversed {}
-      foreach unit [lreverse $piece] {
-        lappend reversed {*}$unit
-      }
-      set flops_in_order $reversed
+      set flops_in_order [flops_of [lreverse $piece]]
     }
 
-    # stitch QN to the next SI
-    set previous [scan_input_net $index]
-    set previous_place $in_pin
-    foreach inst $flops_in_order {
-      set scan_input [$inst findITerm SI]
-      $scan_input disconnect
-      $scan_input connect $previous
-      set place [centre $inst]
-      set hop [distance $previous_place $place]
-      incr total_length $hop
-      set longest_hop [expr {max($longest_hop, $hop)}]
-      set previous [[$inst findITerm QN] getNet]
-      set previous_place $place
-    }
-
-    # the last QN drives the scan output through a buffer beside it
-    set old_net [$scan_out_bterm getNet]
-    if {$old_net ne "NULL"} {
-      $scan_out_bterm disconnect
-      remove_dead_driver $old_net
-    }
-    set out_name "scan_out\[$index\]"
-    if {[$block findNet $out_name] ne "NULL"} {
-      set out_name "scan_out_$index"
-    }
-    set out_net [odb::dbNet_create $block $out_name]
-    $scan_out_bterm connect $out_net
-    set buffer [odb::dbInst_create $block $output_buffer "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
-    lassign $previous_place x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr total_length [distance $previous_place $out_pin]
+    lassign [stitch_flops $flops_in_order [scan_input_net $index] $in_pin] previous previous_place
+    drive_scan_output $index $previous $previous_place
 
     puts "scan chain $index on $clock: [llength $flops_in_order] flops"
     lappend chain_table [list $index $clock [llength $flops_in_order]]
@@ -310,6 +596,10 @@ global_connect
 puts [format "scan wire estimate %.0f um, longest hop %.1f um" \
   [expr {$total_length / double([$block getDbUnitsPerMicron])}] \
   [expr {$longest_hop / double([$block getDbUnitsPerMicron])}]]
+if {[info exists through_length]} {
+  puts [format "scan wire estimate of the chains through the engines %.0f um" \
+    [expr {$through_length / double([$block getDbUnitsPerMicron])}]]
+}
 
 # no flop may keep its own QN on SI
 set looped 0

@@ -144,7 +144,7 @@ def read_setting(path, name):
     return float(match.group(1)) if match else None
 
 
-def check_common(design, macros, grid, level, failures, flow_dir, signoff_toml):
+def check_common(design, macros, grid, level, failures, flow_dir, signoff_toml, engine_table):
     die = design["die"]
     core = (die[2] - die[0]) * (die[3] - die[1])
     cell_area = 0.0
@@ -224,7 +224,7 @@ def check_common(design, macros, grid, level, failures, flow_dir, signoff_toml):
     print("scan flops %d, plain flops %d" % (len(scan), len(plain)))
     failures.check(not plain, "%d flops have no scan twin, such as %s" % (len(plain), plain[:3]))
     failures.check(scan, "no scan flops")
-    stitched = check_chains(design, scan, failures)
+    stitched = check_chains(design, scan, failures, engine_table)
 
     # routing layers
     top_layer = TOP_LAYER[level]
@@ -248,84 +248,150 @@ def check_common(design, macros, grid, level, failures, flow_dir, signoff_toml):
     return stitched
 
 
-def check_chains(design, scan, failures):
+def read_chain_table(path):
+    if not os.path.exists(path):
+        return None
+    lengths = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) >= 3:
+            lengths[int(fields[0])] = int(fields[2])
+    return lengths
+
+
+def port_index(name):
+    return int(re.search(r"\[(\d+)\]$", name).group(1))
+
+
+def check_chains(design, scan, failures, engine_table):
     components = design["components"]
     scan_set = set(scan)
+    engines = {n for n, c in components.items() if c["master"] == "ilm_engine"}
     driver = {}
     inputs = {}
     clock_input = {}
     port_of_net = {}
+    sinks = []
     for net, pairs in design["nets"].items():
         for inst, pin in pairs:
             if inst == "PIN":
                 port_of_net[net] = pin
                 if bus_base(pin) == "scan_in":
                     driver[net] = ("PIN", pin)
+            elif inst in engines:
+                # an engine chain is one node from its scan input to its scan output
+                chain = re.match(r"^scan_(in|out)\[(\d+)\]$", pin)
+                if chain and chain.group(1) == "out":
+                    driver[net] = (inst, pin)
+                elif chain:
+                    sinks.append((net, (inst, int(chain.group(2)))))
+                elif pin == "core_clk":
+                    clock_input[inst] = net
             elif pin in ("Y", "QN", "GCLK"):
                 driver[net] = (inst, pin)
             elif pin == "A":
                 inputs[inst] = net
             elif pin == "CLK":
                 clock_input[inst] = net
+            if inst in scan_set and pin == "SI":
+                sinks.append((net, inst))
 
     # an SI is traced back through buffers and inverters to its source
     def source(net):
         for _ in range(64):
             inst, pin = driver.get(net, (None, None))
-            if inst is None or inst == "PIN" or pin == "QN":
+            if inst is None or inst == "PIN" or pin == "QN" or inst in engines:
                 return inst, pin
             if not re.match(r"^(BUF|INV|HB)", components[inst]["master"]):
                 return inst, pin
             net = inputs.get(inst)
         return None, None
 
+    def node_of(inst, pin):
+        return (inst, port_index(pin)) if inst in engines else inst
+
     successor = {}
     unstitched = 0
     forks = 0
+    for net, node in sinks:
+        origin, origin_pin = source(net)
+        if origin == "PIN":
+            key = "PIN " + origin_pin
+        elif (origin in scan_set or origin in engines) and node_of(origin, origin_pin) != node:
+            key = node_of(origin, origin_pin)
+        else:
+            unstitched += 1
+            continue
+        forks += key in successor
+        successor[key] = node
+
+    # what each scan port is wired to, for the port checks of the top
+    port_end = {}
+    for key, node in successor.items():
+        if isinstance(key, str) and key.startswith("PIN "):
+            port_end[key[4:]] = node
     for net, pairs in design["nets"].items():
         for inst, pin in pairs:
-            if inst not in scan_set or pin != "SI":
-                continue
-            origin, origin_pin = source(net)
-            if origin == "PIN":
-                successor["PIN " + origin_pin] = inst
-            elif origin in scan_set and origin != inst:
-                forks += origin in successor
-                successor[origin] = inst
-            else:
-                unstitched += 1
-    heads = [s for s in successor if s.startswith("PIN ")]
-    if not heads:
+            if inst == "PIN" and bus_base(pin) == "scan_out":
+                origin, origin_pin = source(net)
+                if origin in scan_set or origin in engines:
+                    port_end[pin] = node_of(origin, origin_pin)
+    design["port_end"] = port_end
+
+    heads = [s for s in successor if isinstance(s, str) and s.startswith("PIN ")]
+    if not any(isinstance(node, str) for node in successor.values()):
         print("scan chains not stitched yet: no scan input reaches a flop")
         return False
-    failures.check(unstitched == 0, "%d scan flops take SI from no chain" % unstitched)
-    failures.check(forks == 0, "%d scan flops shift into more than one scan input" % forks)
+    failures.check(unstitched == 0, "%d scan inputs take SI from no chain" % unstitched)
+    failures.check(forks == 0, "%d scan flops or engine chains shift into more than one scan input" % forks)
 
     # a register's clock port, through buffers, inverters and clock gates
-    def clock_root(inst):
-        net = clock_input.get(inst)
+    def clock_root(node):
+        net = clock_input.get(node[0] if isinstance(node, tuple) else node)
         for _ in range(64):
             if net in port_of_net:
                 return port_of_net[net]
             gate, pin = driver.get(net, (None, None))
-            if gate is None or gate == "PIN":
+            if gate is None or gate == "PIN" or gate in engines:
                 return None
             net = clock_input.get(gate) if pin == "GCLK" else inputs.get(gate)
         return None
 
-    # chains are balanced within each clock domain, which has chains of its own
+    # chains are balanced within each clock domain, which has chains of its
+    # own; a chain through an engine counts the engine chain's flops too
     lengths = {}
+    chains = {}
     mixed = 0
-    for head in sorted(heads):
-        length = 0
+    top_flops = 0
+    missing_table = False
+    for head in sorted(heads, key=port_index):
+        index = port_index(head)
+        nodes = []
         node = successor.get(head)
         clock = clock_root(node)
-        while node and length <= len(scan_set):
-            length += 1
+        while node is not None and len(nodes) <= len(successor):
+            nodes.append(node)
             mixed += clock_root(node) != clock
             node = successor.get(node)
+        chains[index] = nodes
+        length = 0
+        for node in nodes:
+            if isinstance(node, str):
+                length += 1
+                top_flops += 1
+            elif engine_table is None:
+                missing_table = True
+            else:
+                failures.check(node[1] in engine_table,
+                               "the engine chain table lists no chain %d for %s" % (node[1], node[0]))
+                length += engine_table.get(node[1], 0)
         lengths.setdefault(clock, []).append(length)
+        failures.check(nodes and port_end.get("scan_out[%d]" % index) == nodes[-1],
+                       "chain %d from %s ends at %s, not at scan_out[%d]" % (
+                           index, head[4:], nodes[-1] if nodes else None, index))
+    failures.check(not missing_table, "chains pass through an engine, but there is no engine chain table")
     failures.check(mixed == 0, "%d scan flops on another clock than the head of their chain" % mixed)
+    design["chains"] = chains
 
     # the sign-off crossing check holds scan_en low, so it does not see a
     # first synchronizer stage that shifts into anything but its second
@@ -335,8 +401,7 @@ def check_chains(design, scan, failures):
             second = "%s.stage2%s" % (first.group(1), first.group(2) or "")
             failures.check(successor.get(flop) == second,
                            "synchronizer stage %s shifts into %s, not its second stage" % (flop, successor.get(flop)))
-    total = sum(sum(domain) for domain in lengths.values())
-    failures.check(total == len(scan_set), "chains hold %d of %d scan flops" % (total, len(scan_set)))
+    failures.check(top_flops == len(scan_set), "chains hold %d of %d scan flops" % (top_flops, len(scan_set)))
     for clock, domain in sorted(lengths.items(), key=lambda item: str(item[0])):
         failures.check(max(domain) - min(domain) <= max(1, 0.1 * max(domain)),
                        "chain lengths on %s unbalanced: %s" % (clock, domain))
@@ -461,24 +526,46 @@ def check_top(design, macros, layers, failures):
         wrong = pins_on_edge(design, names, edge)
         failures.check(not wrong, "%d pins off the %s edge, such as %s" % (len(wrong), edge, wrong[:3]))
 
-    # each chain's scan ports on the north or south edge, nearest its ends;
-    # an engine chain's ports within 40 um of that engine's scan pins
+    # each chain's scan ports on the north or south edge. a port wired
+    # straight to an engine stands within 40 um of that engine's scan pins,
+    # and a port wired to the top's segment of an engine chain within 40 um
+    # of the segment's end flop, on the edge nearer that flop
     names = [n for n in design["pins"] if re.match(r"scan_(in|out)\[", n)]
     failures.check(names, "no scan chain ports")
     wrong = set(pins_on_edge(design, names, "bottom")) & set(pins_on_edge(design, names, "top"))
     failures.check(not wrong, "%d scan ports off the north and south edges, such as %s" % (len(wrong), sorted(wrong)[:3]))
-    scan_pins = [n for n, d in engine_pins.items() if re.match(r"scan_(in|out)\[", n)]
+    port_end = design.get("port_end", {})
+    chains = design.get("chains")
+    engine_chains = sorted(port_index(n) for n in engine_pins if n.startswith("scan_in["))
+    middle = (die[1] + die[3]) / 2
     for name, engine in engines.items():
-        index = int(name[-1])
         box = boxes[name]
         centre = (box[0] + box[2]) / 2
-        for pin in scan_pins:
-            port = "%s[%d]" % (pin.split("[")[0], 2 * index + int(pin.split("[")[1].rstrip("]")))
-            shapes = design["pins"].get(port, {}).get("shapes")
-            if failures.check(shapes, "no port %s" % port):
+        for chain in engine_chains:
+            node = (name, chain)
+            index = 2 * int(name[-1]) + chain
+            if chains is not None:
+                failures.check(node in chains.get(index, []), "chain %d of %s is not on top chain %d" % (chain, name, index))
+            for port in ("scan_in[%d]" % index, "scan_out[%d]" % index):
+                shapes = design["pins"].get(port, {}).get("shapes")
+                if not failures.check(shapes, "no port %s" % port):
+                    continue
                 x = (shapes[0][1][0] + shapes[0][1][2]) / 2
-                failures.check(abs(x - centre) < 40.0 and box[0] <= x <= box[2],
-                               "%s at x %.1f um is not beside %s's scan pins" % (port, x, name))
+                y = (shapes[0][1][1] + shapes[0][1][3]) / 2
+                end = port_end.get(port)
+                if end == node:
+                    failures.check(abs(x - centre) < 40.0 and box[0] <= x <= box[2],
+                                   "%s at x %.1f um is not beside %s's scan pins" % (port, x, name))
+                elif chains is not None and end in design["components"] and end in chains.get(index, []):
+                    flop = footprint(design["components"][end], macros)
+                    flop_x = (flop[0] + flop[2]) / 2
+                    flop_y = (flop[1] + flop[3]) / 2
+                    edges = {"bottom", "top"} if abs(flop_y - middle) < 5.0 else {"bottom" if flop_y < middle else "top"}
+                    failures.check(abs(x - flop_x) < 40.0 and ("bottom" if y < middle else "top") in edges,
+                                   "%s at (%.1f, %.1f) um is not on the edge beside its end flop %s at (%.1f, %.1f) um" % (
+                                       port, x, y, end, flop_x, flop_y))
+                else:
+                    failures.items.append("%s is wired to %s, neither %s nor a flop of chain %d" % (port, end, name, index))
     clock = design["pins"].get("core_clk")
     if failures.check(clock and clock["shapes"], "no core_clk pin"):
         box = clock["shapes"][0][1]
@@ -497,6 +584,8 @@ def main():
     parser.add_argument("--level", required=True, choices=["ilm_engine", "ilm_top"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--engine-lef", default="build/ilm_engine/ilm_engine.lef")
+    parser.add_argument("--engine-chains", default="build/ilm_engine/5_stitch.chains",
+                        help="chain table of the engine, for the top's chains through the engines")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--signoff", default=None)
     parser.add_argument("--chains", action="store_true", help="require stitched scan chains")
@@ -512,7 +601,8 @@ def main():
     failures = Failures()
 
     signoff_toml = args.signoff or os.path.join("signoff", args.level + ".toml")
-    stitched = check_common(design, macros, grid, args.level, failures, args.flow, signoff_toml)
+    engine_table = read_chain_table(args.engine_chains) if args.level == "ilm_top" else None
+    stitched = check_common(design, macros, grid, args.level, failures, args.flow, signoff_toml, engine_table)
     failures.check(stitched or not args.chains, "scan chains are not stitched")
     if args.level == "ilm_engine":
         check_engine(design, macros, failures, args.flow)

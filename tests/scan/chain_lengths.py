@@ -2,6 +2,7 @@
 """Print the expected scan chain lengths of a level as simulator plusargs."""
 
 import argparse
+import sys
 
 
 def read_chains(path):
@@ -22,9 +23,14 @@ def main():
 
     engine = read_chains(args.engine)
     if args.top:
-        # engine e carries top chains 2e and 2e+1 on its own chains 0 and 1
-        lengths = {index: engine[index % 2] for index in range(8)}
-        lengths.update(read_chains(args.top))
+        # the top's table counts its own flops, and engine e carries top
+        # chains 2e and 2e+1 on its own chains 0 and 1 as well
+        lengths = read_chains(args.top)
+        missing = sorted(set(range(13)) - set(lengths))
+        if missing:
+            sys.exit("%s lists no chain %s" % (args.top, ", ".join(map(str, missing))))
+        for index in range(8):
+            lengths[index] += engine[index % 2]
     else:
         lengths = engine
     print(" ".join("+length%d=%d" % (index, lengths[index]) for index in sorted(lengths)))
