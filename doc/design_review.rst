@@ -16,8 +16,8 @@ the fault lies in a budget, a format or a flow step that a later stage would
 have caught.
 
 The cover names the testbench runs by their ``+test`` argument, the run
-records in runs/ and the project's own checks. A cover that a run has not
-yet given is marked "see runs/README.rst".
+records by their titles and the project's own checks. A cover that a run
+has not yet given is marked "see the runs table (Runs)".
 
 The plan's review
 =================
@@ -69,7 +69,7 @@ The plan's review
        30 um).
      - The floorplan check of band height against its wire count and of
        the channel width, and the top's global route without overflow in
-       the band (see runs/README.rst).
+       the band (see the runs table, Runs).
    * - 4
      - A next-hop read finishes and the acknowledge is raised. A core reset
        arrives while the acknowledge is still in the ``reg_clk``
@@ -131,7 +131,8 @@ The plan's review
        matching. The top's estimate was corrected to about 20,000 placed
        cells, and the stash depth is set to bring the whole block nearest
        104,000.
-     - Cell counts by unit in runs/first_synthesis.rst.
+     - Cell counts by unit in the run record First synthesis (Cells by
+       unit).
    * - 9
      - Tag, action, outgoing label, next-hop index and a 64-bit next-hop
        word already came to 111 bits, before status and labels popped, in a
@@ -167,7 +168,7 @@ The plan's review
        first stage then second.
      - The chain test of the floorplan check (``check_floorplan.py
        --chains``) on the top's stitched placement, where the
-       synchronizers are (see runs/README.rst). Sign-off's crossing check
+       synchronizers are (see the runs table, Runs). Sign-off's crossing check
        holds ``scan_en`` at 0 and does not search shift mode, so it does
        not cover this case.
    * - 13
@@ -177,7 +178,8 @@ The plan's review
      - minor
      - The SRAM clock pins are one buffer level above the flops, and the
        stash depth is set from the placed count with hold and scan cells.
-     - Routed hold and placed cell count in runs/engine_route.rst.
+     - Routed hold and placed cell count in the run record Engine clock
+       tree and routing (Sign-off findings).
 
 Second review of the plan
 =========================
@@ -240,9 +242,10 @@ Second review of the plan
        vias, at the same positions in all four placements. The engine's
        share then includes the drop along M6.
      - Sign-off's static IR of the engine, 0.46% against its 0.6% share
-       (runs/engine_route.rst), and of the top within its share (see
-       runs/README.rst). The floorplan check holds the engine's supply pin
-       shapes to the width of the top's M7 straps.
+       (run record Engine clock tree and routing, Sign-off findings), and
+       of the top within its share (see the runs table, Runs). The
+       floorplan check holds the engine's supply pin shapes to the width of
+       the top's M7 straps.
    * - 17
      - A slot is held for at least ten cycles (five in the engine, four in
        the next-hop stage, one at egress). At full rate only about six or
@@ -255,6 +258,7 @@ Second review of the plan
      - The slot count is set from a cycle model of the allocator with the
        slot return delay. The allocator serves the deeper per-bank lists
        first, and each pipeline has 24 slots.
-     - The cycle model's sweep in runs/slots.rst, and ``+test=workload``,
+     - The cycle model's sweep in the run record Slots per pipeline and
+       egress depth (Results), and ``+test=workload``,
        which gave 999.0 results per 1000 cycles on the slowest pipeline,
        an open item in signoff/pending.

@@ -26,8 +26,8 @@ from its routed database and are what the top reads.
    * - GDS
      - ``final.gds``, the cells merged into the routed engine, with the
        SRAMs left as abstracts
-     - ``final.gds``, with the engine's GDS placed four times (see
-       runs/README.rst)
+     - ``final.gds``, with the engine's GDS placed four times (see the
+       runs table, Runs)
    * - LEF
      - ``ilm_engine.lef``, an abstract with the signal pins and the M6
        supply pin areas, mirrorable about x and y
@@ -39,12 +39,12 @@ from its routed database and are what the top reads.
      - not yet built
    * - Netlist
      - ``final.v`` of the routed engine
-     - ``final.v`` of the routed top, the engine as a module (see
-       runs/README.rst)
+     - ``final.v`` of the routed top, the engine as a module (see the
+       runs table, Runs)
    * - SPEF
      - ``final.spef`` of the routed engine
      - ``final.spef`` of the top, read with each engine's own SPEF for flat
-       timing (see runs/README.rst)
+       timing (see the runs table, Runs)
    * - SDC
      - ``constraints/ilm_engine.func.sdc`` and ``.shift.sdc``
      - ``constraints/ilm_top.func.sdc`` and ``.shift.sdc``
@@ -54,8 +54,8 @@ from its routed database and are what the top reads.
        block plan
    * - IR maps
      - Static drop from sign-off, 0.46% of 0.6%
-     - At the workload's peak power and at 1.25 times that (see
-       runs/README.rst)
+     - At the workload's peak power and at 1.25 times that (see the runs
+       table, Runs)
 
 The engine's timing model is written without the driving cells of its
 constraints, because the top drives the engine pins from its own cells.
@@ -140,7 +140,7 @@ their own side without any combinational path through the block.
 A single-level lookup without a bank conflict takes 13 cycles from the edge
 that accepts its descriptor to the edge at which its result is first offered,
 the specification's bound, and each further level adds the five-cycle engine
-loop. The bench's measured figures are in runs/README.rst.
+loop. The bench's measured figures are in the runs table (Runs).
 A lookup behind bank conflicts has no bound on its latency, and results may
 leave in any order.
 
@@ -199,7 +199,8 @@ The static drop inside the block, from bump to cell pin, is signed off
 within the specification's limit at 1.25 times the peak workload power. Drop
 in the package, ahead of the bumps, is the chip's. Each engine draws 26.8 mW
 at its sign-off (estimate, typical-only SRAM views), and the block's power at
-the peak workload comes from the top's static IR run (see runs/README.rst).
+the peak workload comes from the top's static IR run (see the runs table,
+Runs).
 
 What the block expects of its neighbours
 ========================================
@@ -236,6 +237,6 @@ Scan
 The block has 13 scan chains on ``scan_in`` and ``scan_out``, with one clock
 domain in each. Chains 0 to 7 run through the engines, two each, and hold
 1,408 and 1,407 flops. Chains 8 to 11 hold the top's ``core_clk`` registers
-and chain 12 its ``reg_clk`` registers (see runs/README.rst for their
+and chain 12 its ``reg_clk`` registers (see the runs table, Runs, for their
 lengths). The chip's test controller drives ``scan_en`` and ``test_mode`` at 1
 and shifts both clocks at 10 ns.

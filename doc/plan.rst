@@ -13,7 +13,7 @@ with hold also checked at FF.
 Everything that can be seen at the ports and registers is specified in the
 ILM lookup block interface and is not repeated here. Figures that rest on
 cell estimates or on the typical-only SRAM views are marked as estimates.
-A figure that a later run gives is marked "see runs/README.rst".
+A figure that a later run gives is marked "see the runs table (Runs)".
 
 Levels and names
 ================
@@ -367,9 +367,10 @@ follows its wire length.
        scan data matter only at the shift period.
 
 Every minimum external delay is 0, since the registers on both sides share
-the balanced clock. The engine meets these budgets at sign-off with +124 ps
-of setup slack (runs/engine_route.rst). Whether the top meets its side is
-shown by the top's placed timing (see runs/README.rst).
+the balanced clock. The engine meets these budgets at sign-off with +173 ps
+of setup slack (run record Engine sign-off, Main figures). Whether the top
+meets its side is shown by the top's routed timing (see the runs table,
+Runs).
 
 Next-hop stage
 ==============
@@ -409,7 +410,7 @@ the turn of a pipeline without credit is spread over the other three.
 Serving the deeper per-bank lists first keeps each pipeline's backlog spread
 over the banks. The plain wavefront let the backlog gather in banks that the
 other pipelines held and lost completions at every slot count up to 32
-(runs/slots.rst).
+(run record Slots per pipeline and egress depth, Results).
 
 A matched bank reads the row of the oldest slot waiting there for that
 pipeline. The same read also completes every unmatched pipeline whose oldest
@@ -428,8 +429,8 @@ has a credit. A credit is taken at the grant and returned when the result
 leaves the buffer. The credit counters sit in the allocator, fed by a
 registered pulse from each egress. The credit loop is six cycles, and the
 cycle model holds the full rate with six entries as long as it is at most
-six, and four entries cap a
-pipeline at 800 results per 1000 cycles (runs/slots.rst).
+six, and four entries cap a pipeline at 800 results per 1000 cycles (run
+record Slots per pipeline and egress depth, Results).
 
 Slot count
 ----------
@@ -439,8 +440,9 @@ A slot is in transit for the slot loop, which is the sum of the hand-off
 write (5) and the return of the freed slot to the west ingress (1 or 2).
 That is 13 or 14 cycles, and only the remaining slots can wait at the
 allocator to ride out bank conflicts. The cycle model with uniform random
-indices (runs/slots.rst) gives no ingress stall with the deep-first
-allocator at 24 slots for every slot loop from 11 to 14 cycles, while 20
+indices (run record Slots per pipeline and egress depth, Results) gives no
+ingress stall with the deep-first allocator at 24 slots for every slot loop
+from 11 to 14 cycles, while 20
 slots stall once at 13 cycles and 22 times at 14. The block has 24 slots a
 pipeline. The built loop of 13 or 14 cycles is at the edge of what the
 model covers without a stall, so a further cycle in the loop needs more
@@ -517,9 +519,9 @@ The 28 core cycles (26.4 ns) come to just under seven ``reg_clk`` cycles.
 An access started as soon as the previous ``reg_ack`` has fallen also waits
 for the front end's return to idle, which adds about two ``reg_clk`` cycles
 and brings the sum of the worst cases to about 15 cycles, against the
-specification's bound of 16. The bench's deep run reports the longest acknowledge it saw during a
-bucket-write burst with every loop position busy (see runs/README.rst).
-Next-hop and local accesses are shorter.
+specification's bound of 16. The bench's deep run reports the longest
+acknowledge it saw during a bucket-write burst with every loop position busy
+(see the runs table, Runs). Next-hop and local accesses are shorter.
 
 Floorplan
 =========
@@ -538,14 +540,15 @@ top, with a top-level band between the two engine rows.
      - Descriptor pins, ingress of pipelines 0 and 1, clock entry and the
        core reset synchronizer at the southwest corner
    * - Band
-     - The engine stages, and the ingress of pipelines 2 and 3 and the
-       register core, which have no region of their own. It carries the
-       requests of engines 2 and 3, the results of engines 0 and 1, the
-       table bus and the clock trunk.
+     - The engine stages, the ingress of pipelines 2 and 3 and the register
+       core, which have no region of their own, and in its last 100 um
+       before the east column part of the slots and allocator. It carries
+       the requests of engines 2 and 3, the results of engines 0 and 1, the
+       table bus and the clock tree.
    * - East column
-     - The eight next-hop SRAMs with the bank registers between them, slots,
-       allocator, egress buffers and result pins, with the register front
-       end at its south end
+     - The eight next-hop SRAMs with the bank registers between them, the
+       rest of the slots and allocator below the SRAMs, egress buffers and
+       result pins, with the register front end at its south end
    * - Engines
      - ``u_engine0`` northwest, ``u_engine1`` southwest, ``u_engine2``
        northeast, ``u_engine3`` southeast
@@ -571,7 +574,21 @@ twin because the scan flops are swapped in after the floorplan. The eight
 SRAMs take 11,236 um2 and the synthesized cells about 1,580 um2, which
 makes the engine 216 x 109.89 um (23,736 um2). The SRAMs take 84 um of the height
 and leave about 26 um for the logic strip. Placed with its hold and repair
-buffers the engine comes to 55.4% (runs/engine_route.rst).
+buffers the engine comes to 55.6% (run record Engine sign-off, Main figures).
+
+The engine's bottom row, along the band edge under the signal pins, is kept
+free of logic until fill. Its VSS rail lies on the die edge, where the grid
+has no via down to it over about 75 um, and the input buffers that first
+stood in that row drew their current along the rail, 0.81% of static drop
+against the engine's share of 0.6% (run record Top level to GDS, Engine
+bottom row). Taps and the other fixed cells keep their places in the row.
+
+The engine's abstract keeps the engine's own shapes within 1 um of its edge
+and closes the rest as one obstruction. With every layer closed over the
+whole block, the top's vias onto the M5 pins at the band edge landed their
+M6 inside the obstruction and gave about 1,000 shorts in the first routed
+top (run record Top level to GDS, Routing). The abstract states symmetry
+about x and y, because the south row of engines is placed mirrored.
 
 SRAM orientation
 ----------------
@@ -579,13 +596,15 @@ SRAM orientation
 Each macro's pins lie on one of its long edges, with the clock, enables and
 address at one end. In R0 that end is the north end, on the engine's outer
 edge, about 100 um from the flops of the logic strip. This put the memory
-clock late and cost most of the engine's hold buffers (runs/engine_route.rst).
+clock late and cost most of the engine's hold buffers (run record Engine
+clock tree and routing, Memory clock pins).
 The row is therefore flipped about the x axis so that this end faces the
 logic strip. The first SRAM of each way is placed in R180 and the second in
 MX, so that both pin edges still face the way's channel. Flipped, the pins
 would sit 0.024 um off the M4 tracks, and the row therefore stands half a
-track pitch off the 0.048 um grid. The engine's figures after the flip are given by its
-next routed run (see runs/README.rst).
+track pitch off the 0.048 um grid. After the flip the memories are clocked
+ahead of their flops, and about a quarter fewer hold buffers are needed
+(run record Engine memory orientation).
 
 Top outline and columns
 -----------------------
@@ -610,7 +629,7 @@ Two engine rows and the minimum band need about 244 um of height, but the
 two engine columns, the channel and the two top columns already make the
 outline about 550 um wide. The 2:1 rule then sets the height at about
 275 um, and the band takes the extra height, about 55 um. The outline is
-fixed at RTL freeze from the placed figures (see runs/README.rst).
+fixed at RTL freeze from the placed figures (see the runs table, Runs).
 
 Band
 ----
@@ -630,7 +649,7 @@ busiest point is the cut beside the channel between the engine columns.
      - 146
    * - Table bus, one copy
      - 82
-   * - Clock trunk, slot hand-off and scan, one tenth of the above
+   * - Clock, slot hand-off and scan, one tenth of the above
      - 54
    * - Total
      - 590
@@ -660,9 +679,10 @@ and a gate in the fan-in of two regions joins neither.
    * - Egress of each pipeline
      - A quarter of the east edge beside its result pins, east of the SRAM
        stacks
-   * - Slots and allocator
-     - West of and below the SRAM stacks, and the east end of the band
-       where the engines' results arrive
+   * - Slots, allocator and the next-hop stage's own registers
+     - The last 100 um of the band before the east column, where the
+       engines' results arrive, and the east column below the SRAM stacks,
+       between the register front end and the SRAMs and west of the egress
    * - Register front end
      - South end of the east column, over its pins
    * - Bank registers
@@ -671,8 +691,20 @@ and a gate in the fan-in of two regions joins neither.
      - Beside each engine's request and table pins, west of the middle of
        its band edge
 
+The slots region is packed at about 45%. Fenced into the east column, west
+of and below the SRAM stacks, the slots overflowed global routing in the
+column. Given the whole band east of the engine stages, the slot logic
+spread over 280 um and its paths lost far more slack (run record Top level
+to GDS, Slots at the east end of the band).
+
 A soft blockage keeps the placer's logic out of the channel between the
 engine columns outside the band, and leaves it to taps and repeaters.
+
+The buffers that repair adds join the region they stand in before each
+legalization. The regions are removed before the clock tree is built,
+because legalization keeps every cell outside a region's group out of its
+boxes, so the tree's buffers could stand only outside the regions, far from
+the registers that they drive. The cells stay where they were placed.
 
 Macro placement
 ---------------
@@ -695,9 +727,14 @@ a 2 um halo.
      - ``u_engine0`` and ``u_engine2`` R0, ``u_engine1`` and ``u_engine3``
        MX
    * - Next-hop SRAMs
-     - Two stacks of four at the north end of the east column, pin edges
-       facing the channel that holds the bank registers
+     - Two stacks of four at the north end of the east column, 2 um below
+       the north edge, pin edges facing the channel that holds the bank
+       registers
      - West stack MY, east stack R0
+
+The SRAMs of a next-hop stack stand 1.008 um (21 M4 pitches) apart. A wire
+onto the lowest pin of a SRAM that abutted the one below it broke M4 spacing
+to that SRAM (run record Top level to GDS, Routing).
 
 Pins by edge
 ------------
@@ -717,13 +754,25 @@ Pins by edge
        quarter of the edge each
      - M4
    * - South
-     - ``core_clk`` and ``core_rst_n`` at the southwest corner, the scan and
-       test ports along the west column, and the register port with
-       ``reg_clk`` and ``reg_rst_n`` under the register front end
-     - M5
+     - ``core_clk`` and ``core_rst_n`` at the southwest corner,
+       ``scan_en`` and ``test_mode`` along the west column, the register
+       port with ``reg_clk`` and ``reg_rst_n`` along the east column under
+       the register front end, and the scan ports nearer the south edge
+     - M5, or M7 for scan ports over an engine
    * - North
-     - none
-     -
+     - The scan ports nearer the north edge
+     - M5, or M7 over an engine
+
+Each scan port stands on the north or south edge, whichever is nearer the
+chain end that it serves. A port wired to an engine's scan pin is placed
+with the floorplan, on that engine's outer edge straight north or south of
+the pin. A port wired to a top flop is placed at stitching, straight north
+or south of that flop. Over an engine column the top has only M7, so a port
+there is on M7 midway between two of the top's M7 straps, and elsewhere it
+is on M5 midway between two M5 straps. The scan ports first stood at the
+southwest corner, 300 to 550 um from the chains, and gave the worst path of
+the first placed top after stitching (run record Top placement and the RTL
+it called for).
 
 The engine has every signal pin on its band edge (south in R0) on M5.
 Requests and table accesses lie west of the centre, the clock, reset, scan
@@ -733,13 +782,30 @@ it.
 Clock structure
 ===============
 
-The clock enters at the southwest corner and runs as a buffered trunk north
-through the west column and east along the band. It splits into branches to
-the four engine clock pins, each at the middle of an engine's band edge, and
-to the west and east columns. Each engine's own tree is built as a balanced
-tree from its clock pin with a skew bound of 25 ps, so that the builder does
-not spend skew on data paths, since the port budgets assume the registers at
-the ports sit at the mean arrival.
+The clock enters at the southwest corner. The top's tree is the tree
+builder's, built as one tree from that port with a skew bound of 40 ps after
+the placement regions are removed (see Placement regions). It is buffered
+out to the four engine clock pins, each at the middle of an engine's band
+edge, and to the registers of both columns and the band. The builder takes
+each engine's latency from its timing view. A hand-placed trunk of five
+BUFx16f at 90 um steps north through the west column and east along the
+band was tried in its place and spread the top's registers wider than the
+builder's own tree, so the builder's tree was kept (run record Top level to
+GDS, Clock tree).
+
+The builder aims the latest register of each engine, from the view's
+``max_clock_tree_path``, at the top's registers, so the engine's registers
+arrive early by up to their own spread. After the tree is built, BUFx4f
+buffers are placed in front of each engine's clock pin, at most eight, until
+the middle of the engine's arrivals comes within 8 ps of the middle of the
+top's register arrivals at the slow corner. The middle of the engine's
+arrivals is taken as the pin's arrival plus the mean of the view's shortest
+and longest tree path.
+
+Each engine's own tree is built as a balanced tree from its clock pin with
+a skew bound of 25 ps, so that the builder does not spend skew on data
+paths, since the port budgets assume the registers at the ports sit at the
+mean arrival.
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 because the builder would otherwise give the memories a tree of their own,
@@ -755,18 +821,19 @@ flops, which eases hold at the SRAM inputs.
    * - Segment
      - Budget
      - Measured
-   * - Top trunk and branch, port to engine clock pin
+   * - Top tree and engine pin buffers, port to engine clock pin
      - 300 ps
-     - see runs/README.rst
+     - see the runs table (Runs)
    * - Engine tree, clock pin to register
      - 250 ps
-     - 165 ps at SS, skew 31 ps (runs/engine_route.rst)
+     - 165 ps at SS, skew 31 ps (run record Engine clock tree and
+       routing, Sign-off findings)
    * - Insertion delay
      - 550 ps, limit 595 ps
-     - see runs/README.rst
+     - see the runs table (Runs)
    * - Skew across the hierarchy
      - limit 100 ps
-     - see runs/README.rst
+     - see the runs table (Runs)
 
 Insertion delay and skew are measured on the flat routed design at SS and FF
 in both modes. ``reg_clk`` has a small tree of its own in the east column.
@@ -778,7 +845,7 @@ Supply comes only from flip-chip bumps at a 50 um pitch over the whole
 outline, alternating VDD and VSS. The array is centred on the outline, with
 as many bumps as fit at that pitch. The latest floorplan, at 549.7 um wide,
 gives ten by five, and an outline of 550 um or more gives eleven columns
-(see runs/README.rst).
+(see the runs table, Runs).
 
 .. list-table::
    :header-rows: 1
@@ -817,7 +884,7 @@ are cut to the M6 areas under the top's M7 straps, 0.544 um wide at the same
 positions in all four placements. Sign-off then feeds each engine where
 current really enters it, and the drop along M6 between two M7 vias falls
 within the engine's own share. This is the fix of the second review's third
-case (see the ILM lookup block design review).
+case (see the ILM lookup block design review, Second review of the plan).
 
 IR-drop shares
 --------------
@@ -850,14 +917,15 @@ the levels, since their drops add.
 The top takes the larger share because its current flows through the bumps,
 M9, M8 and M7 to four engines and its own cells, while an engine's path from
 its pins is short. The engine's static drop at sign-off is 0.46%
-(runs/engine_route.rst).
+(run record Engine clock tree and routing, Sign-off findings).
 
 IR analysis counts each 256x128 SRAM at 3.5 mW and each 256x64 SRAM at
 2.0 mW at full read rate, where the kit's Liberty gives less. The SRAMs then
-draw 128 mW at the peak workload. The engine draws 26.8 mW at sign-off
-(estimate, typical-only SRAM views). The top's drop and the block's power
-come from the top's static IR run (see runs/README.rst). The grid is fixed
-once it passes IR, and routing and timing are closed under it.
+draw 128 mW at the peak workload. The engine draws 28.1 mW in the workload
+at TT at sign-off (estimate, typical-only SRAM views, run record Engine
+sign-off, Main figures). The top's drop and the block's power come from the
+top's static IR run (see the runs table, Runs). The grid is fixed once it
+passes IR, and routing and timing are closed under it.
 
 Scan
 ====
@@ -873,23 +941,30 @@ after a first global placement.
      - Registers
      - Length
    * - 0 to 7
-     - Two in each engine, linked to the top's scan ports
+     - Two in each engine, each with a segment of the top's ``core_clk``
+       registers, linked to the top's scan ports
      - 1,408 and 1,407 flops
    * - 8 to 11
-     - The top's ``core_clk`` registers
-     - see runs/README.rst
+     - The rest of the top's ``core_clk`` registers
+     - see the runs table (Runs)
    * - 12
      - The ``reg_clk`` registers
-     - see runs/README.rst
+     - see the runs table (Runs)
 
 Within a clock domain the flops are ordered along a Hilbert curve over the
 placed die. The curve keeps neighbours together in every direction, where a
 snake over rows would cross the engines on every row of the top's west and
 east columns. The two stages of each synchronizer travel as one unit, first
 stage then second, so that the first stage feeds only the second, and a
-chain is never cut between them. The ordered list is cut into chains of
-balanced length. Each chain is entered at the end nearer its scan ports,
-and its last flop drives ``scan_out`` through a buffer beside it.
+chain is never cut between them. At the top, each engine takes the free
+``core_clk`` flops nearest the middle of its scan pins until it holds
+enough to bring its two chains to the balanced length of every
+``core_clk`` chain of the block. These flops are cut between its two
+chains, and each segment is placed before the engine's scan input or after
+its scan output, whichever gives the shorter wire. The rest of the ordered
+list is cut into the top's own chains of balanced length. Each of these is
+entered at the end nearer its scan ports (see Pins by edge). A chain that
+ends in a top flop drives ``scan_out`` from it through a buffer beside it.
 
 A scan shift simulation flushes a pattern and a lone one through every chain
 of the stitched netlist and checks its length and polarity.
@@ -914,15 +989,16 @@ that the block comes nearest that count.
    * - Engine, stash of 24
      - about 21,000
      - about 7,500
-     - 11,478, hold and scan cells included
+     - 11,025, hold and scan cells included (run record Engine sign-off,
+       Main figures)
    * - Top, 24 slots and six-entry egress buffers
      - about 20,000
      - about 38,000
-     - see runs/README.rst
+     - see the runs table (Runs)
    * - Whole block
      - 104,000
      - about 68,000
-     - see runs/README.rst
+     - see the runs table (Runs)
 
 The whole block is far under the plan's count. Raising the stash from 16 to
 24 entries added about 1,050 synthesized cells an engine, about 130 cells an
@@ -932,13 +1008,13 @@ depth is therefore 24, the largest that the specification allows. No logic
 is added to reach a size.
 
 The split between the levels is far from the plan's. An engine places at
-about 11,500 cells, 55% of its estimate, because its logic is small beside
-its SRAMs. The top synthesizes at about 38,000 cells, nearly twice its
+about 11,000 cells, about half of its estimate, because its logic is small
+beside its SRAMs. The top synthesizes at about 38,000 cells, nearly twice its
 estimate, because the 96 slots with their per-bank lists and the 24 egress
 entries of 112 bits are all flip-flops. At the first synthesis the slots and
-egress buffers held about 12,900 of the top's 14,200 flops
-(runs/first_synthesis.rst). The top is therefore about 45% of the block's
-cells, against 19% in the plan.
+egress buffers held about 12,900 of the top's 14,200 flops (run record
+First synthesis, Cells by unit). The top is therefore about 45% of the
+block's cells, against 19% in the plan.
 
 Latency and loop
 ----------------
@@ -964,19 +1040,20 @@ Latency and loop
 
 The total is the specification's bound of 13, with no cycle to spare. The
 read data register beside the banks was added when the read data's wire to
-the egress buffers failed at placement (runs/top_placement.rst). A further
-level adds the five-cycle engine loop. The bench's latency run gives the
-measured latency (``FIGURE latency_cycles``) and its multilevel run the loop
-(``FIGURE loop_cycles``), see runs/README.rst.
+the egress buffers failed at placement (run record Top placement and the
+RTL it called for). A further level adds the five-cycle engine loop. The
+bench's latency run gives the measured latency (``FIGURE latency_cycles``)
+and its multilevel run the loop (``FIGURE loop_cycles``), see the runs
+table (Runs).
 
 Throughput
 ----------
 
 Each engine issues one level a cycle, 1.06 billion levels a second. The
 bench's sustained workload gives the lowest pipeline's results per 1000
-cycles over a window without writes (``FIGURE levels_per_kcycle``, see
-runs/README.rst). The cycle model's figures for each slot count and egress
-depth are in runs/slots.rst.
+cycles over a window without writes (``FIGURE levels_per_kcycle``, see the
+runs table, Runs). The cycle model's figures for each slot count and egress
+depth are in the run record Slots per pipeline and egress depth.
 
 Timing
 ------
@@ -984,6 +1061,7 @@ Timing
 The worst engine path was planned as the SRAM read into the way compare and
 the select. The SRAM clock-to-output is 218 ps, or 240 ps with the 10% derate
 of a typical-only view, and the path comes to about 550 ps of the 943 ps
-period (estimate). The routed engine signs off with +124 ps of setup slack
-and +15.6 ps of hold slack (runs/engine_route.rst). The top's placed and
-routed timing is recorded as its runs give it (see runs/README.rst).
+period (estimate). The routed engine signs off with +173 ps of setup slack
+and +15.1 ps of hold slack (run record Engine sign-off, Main figures). The
+top's placed and routed timing is recorded as its runs give it (see the
+runs table, Runs).

@@ -19,7 +19,7 @@ typical-only memory views are estimates.
      - Overflow
      - DRC
      - Cell area (um2)
-   * - :doc:`first_synthesis`
+   * - First synthesis
      - ilm_engine
      - synthesis
      - -65
@@ -28,7 +28,7 @@ typical-only memory views are estimates.
      - n/a
      - n/a
      - 1,119
-   * - :doc:`first_synthesis`
+   * - First synthesis
      - ilm_top
      - synthesis
      - -72
@@ -37,7 +37,7 @@ typical-only memory views are estimates.
      - n/a
      - n/a
      - 6,651
-   * - :doc:`engine_route`
+   * - Engine clock tree and routing
      - ilm_engine
      - sign-off, first full run
      - +67
@@ -46,7 +46,7 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 1,795
-   * - :doc:`engine_route`
+   * - Engine clock tree and routing
      - ilm_engine
      - sign-off, after the fixes
      - +124
@@ -55,7 +55,7 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 1,917
-   * - :doc:`engine_sram_orientation`
+   * - Engine memory orientation
      - ilm_engine
      - final database, memory row flipped
      - +128
@@ -64,7 +64,7 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 1,883
-   * - :doc:`top_placement`
+   * - Top placement and the RTL it called for
      - ilm_top
      - detailed placement, first RTL
      - -592
@@ -73,7 +73,7 @@ typical-only memory views are estimates.
      - not routed
      - n/a
      - see record
-   * - :doc:`top_placement`
+   * - Top placement and the RTL it called for
      - ilm_top
      - detailed placement, regional resets and registered engine interfaces
      - -484 (scan ports), -255 (functional)
@@ -82,7 +82,7 @@ typical-only memory views are estimates.
      - not routed
      - n/a
      - see record
-   * - :doc:`top_route`
+   * - Top level to GDS
      - ilm_engine
      - final database, bottom row kept free
      - +173
@@ -91,7 +91,7 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 1,880
-   * - :doc:`top_route`
+   * - Top level to GDS
      - ilm_top
      - final database and GDS, routed repair
      - -0.6
@@ -100,7 +100,7 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 10,869
-   * - :doc:`signoff_engine`
+   * - Engine sign-off
      - ilm_engine
      - whole sign-off, PASS
      - +173

@@ -30,7 +30,7 @@ first reset, and the run above passes on that RTL.
 
 A run before the bottom row was freed failed static IR on VSS (0.81%
 against the engine's share of 0.6%, at the input buffers in the bottom
-row), see :doc:`top_route`.
+row), see the run record Top level to GDS, Engine bottom row.
 
 Main figures
 ============

@@ -62,6 +62,7 @@ Every check reported so far passed except one item:
 
 That path is the core reset's input, whose ``set_max_delay 943
 -ignore_clock_latency`` bound loses the tree's mean latency through the
-input delay's reference (see :doc:`top_route`). Passed: lock, size, design,
-structure, bench, coverage, equiv, crossings, rtl, placement, gatesim, lvs,
-grid, mutants, electrical, parasitics, corners, power and macros.
+input delay's reference (see the run record Top level to GDS, Open points).
+Passed: lock, size, design, structure, bench, coverage, equiv, crossings,
+rtl, placement, gatesim, lvs, grid, mutants, electrical, parasitics, corners,
+power and macros.
