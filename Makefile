@@ -1,5 +1,5 @@
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 
 include tools/tools.mk
 

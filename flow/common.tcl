@@ -273,8 +273,8 @@ proc place_scan_pin {name x y} {
   set edge [expr {$y > $height / 2 ? "north" : "south"}]
   set edge_y [expr {$edge eq "north" ? $height : 0.0}]
   set layer M5
-  set low 1.0
-  set high [expr {$width - 1.0}]
+  set low 5.0
+  set high [expr {$width - 5.0}]
   set phase 2.55
   set step 2.7
   foreach inst [find_macros ilm_engine] {
@@ -291,9 +291,21 @@ proc place_scan_pin {name x y} {
   }
   set x [expr {min($high, max($low, $x))}]
   set x [expr {$phase + $step * round(($x - $phase) / $step)}]
-  for {set try 0} {[edge_taken $name $edge_y $x]} {incr try} {
-    set x [expr {$x + ($try % 2 == 0 ? 1 : -1) * ($try + 1) * $step}]
+
+  # the nearest free track inside the bounds. a pin at a corner is reached
+  # by a wire along the other edge, which the router lets run past the die
+  set found 0
+  for {set try 0} {$try < 400} {incr try} {
+    set candidate [expr {$x + ($try % 2 == 0 ? -1 : 1) * (($try + 1) / 2) * $step}]
+    if {$candidate >= $low && $candidate <= $high && ![edge_taken $name $edge_y $candidate]} {
+      set found 1
+      break
+    }
   }
+  if {!$found} {
+    error "no free place on the $edge edge for $name"
+  }
+  set x $candidate
   place_pin -pin_name $name -layer $layer -location [list $x $edge_y] -force_to_die_boundary
   return [list $edge $layer $x]
 }
