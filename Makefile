@@ -230,7 +230,7 @@ signoff: engine-final top-final
 	status=0; \
 	signoff run signoff/ilm_engine.toml -j $(THREADS) || status=1; \
 	signoff run signoff/ilm_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k hierarchy utilization scan xcheck || status=1; \
+	$(MAKE) -k hierarchy utilization scan xcheck ir-maps || status=1; \
 	exit $$status
 
 # checks of the project's own scripts, each seen to fail on a bad input
@@ -247,13 +247,49 @@ floorplan-selftest:
 	@grep -q 'FAIL' $(BUILD)/floorplan_bad.log
 	@echo 'PASS the floorplan check failed on the bad floorplan'
 
-ci: validate check-engine check-top model-test floorplan-selftest floorplan-check equiv-engine early-engine early-top xcheck xcheck-selftest scan-engine scan-selftest
+# static drop from bump to cell pin over both levels, with maps at peak and
+# at 1.25 times peak, from the sign-off runs as they stand
+IR := $(BUILD)/ir
+
+ir-maps:
+	python3 scripts/ir_maps.py --top $(BUILD)/signoff/ilm_top --engine $(BUILD)/signoff/ilm_engine \
+	  --def $(TOP)/final.def --out $(IR)
+
+# the bad inputs: an engine cell 30 mV below the supply, and the same case
+# with the last line of a voltage file cut short
+IR_CASE := tests/cases/ir_hotspot
+ir_check = python3 scripts/ir_maps.py --top $(1)/top --engine $(1)/engine --def $(1)/top.def --out $(2) > $(2).log 2>&1
+
+ir-selftest:
+	@rm -rf $(IR)/selftest
+	@mkdir -p $(IR)/selftest
+	@if $(call ir_check,$(IR_CASE),$(IR)/selftest/hotspot); then \
+	  echo 'FAIL the IR check passed the hot spot'; exit 1; fi
+	@grep -q '^FAIL VDD composite drop' $(IR)/selftest/hotspot.log || { cat $(IR)/selftest/hotspot.log; \
+	  echo 'FAIL the IR check missed the hot spot'; exit 1; }
+	@cp -r $(IR_CASE) $(IR)/selftest/truncated
+	@head -c -9 $(IR_CASE)/engine/ir/VSS.voltage.csv > $(IR)/selftest/truncated/engine/ir/VSS.voltage.csv
+	@if $(call ir_check,$(IR)/selftest/truncated,$(IR)/selftest/truncated_out); then \
+	  echo 'FAIL the IR check passed a truncated voltage file'; exit 1; fi
+	@grep -q '^FAIL .*cannot be parsed' $(IR)/selftest/truncated_out.log || { cat $(IR)/selftest/truncated_out.log; \
+	  echo 'FAIL the IR check missed the truncated voltage file'; exit 1; }
+	@cat $(IR)/selftest/hotspot.log $(IR)/selftest/truncated_out.log | grep '^FAIL'
+	@echo 'PASS the IR check failed on the hot spot and on the truncated voltage file'
+
+# the bump plan and the maps committed under doc/
+bump-plan:
+	python3 scripts/bump_plan.py --def $(TOP)/final.def --out doc/bump_plan.csv
+
+doc-ir: ir-maps bump-plan
+	for map in VDD_peak VDD_scaled VSS_peak VSS_scaled; do cp $(IR)/$$map.png doc/ir_$$map.png; done
+
+ci: validate check-engine check-top model-test floorplan-selftest floorplan-check equiv-engine early-engine early-top xcheck xcheck-selftest scan-engine scan-selftest ir-selftest
 	@echo 'ci: $(words $^) passed, 0 failed'
 
 clean:
 	rm -rf $(ENGINE) $(TOP)
 
-.PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff
+.PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff ir-maps ir-selftest bump-plan doc-ir
 .PHONY: all synth units engine-place engine-views engine-final top-place top-final picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean
 
 include tools/scan.mk
