@@ -49,3 +49,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# the specification counts each 256x128 SRAM at 3.5 mW at full read rate
+# for IR; the kit's view gives 2.98 to 3.02 mW in the workload, so 0.52 mW
+# is added to each
+[power]
+macro_mw.fakeram_256x128 = 0.52
