@@ -15,10 +15,12 @@ set height [expr {[[$block getDieArea] dy] / $unit}]
 # bump array
 # bumps alternate VDD and VSS along rows and columns, so each bump column
 # has one M9 strap of each net side by side, and a bump lands on its own
-# net's strap
+# net's strap. the array has a bump for every 50 um square of the outline,
+# so the outer bumps stand less than half a pitch from the edges, where a
+# half-pitch margin left the east column's cells 50 um from the last bump
 set bump_pitch 50.0
-set columns [expr {int(floor(($width - $bump_pitch) / $bump_pitch)) + 1}]
-set rows [expr {int(floor(($height - $bump_pitch) / $bump_pitch)) + 1}]
+set columns [expr {int(ceil($width / $bump_pitch))}]
+set rows [expr {int(ceil($height / $bump_pitch))}]
 set bump_x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
 set m9_width 6.0
