@@ -176,10 +176,10 @@ early-top: $(TOP_EARLY)
 	signoff run signoff/ilm_top.toml --early $<
 
 check-engine:
-	signoff run signoff/ilm_engine.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/ilm_engine.toml --only lock,design,bench,coverage,mutants -j 8
 
 check-top:
-	signoff run signoff/ilm_top.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/ilm_top.toml --only lock,design,bench,coverage,mutants -j 8
 
 validate:
 	signoff validate signoff/ilm_engine.toml

@@ -628,8 +628,39 @@ the cells of each column:
 Two engine rows and the minimum band need about 244 um of height, but the
 two engine columns, the channel and the two top columns already make the
 outline about 550 um wide. The 2:1 rule then sets the height at about
-275 um, and the band takes the extra height, about 55 um. The outline is
-fixed at RTL freeze from the placed figures (see the runs table, Runs).
+275 um, and the band takes the extra height, about 55 um.
+
+RTL freeze and final outline
+----------------------------
+
+The RTL is frozen. From here on an RTL change needs a reason from a report,
+a review or a failing test, recorded with the run that shows it. The
+outlines below are fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Derivation
+   * - ``ilm_engine``
+     - 216.00
+     - 109.89
+     - 11,235.8 um2 of SRAM and 1,553.7 um2 of synthesized cells (flops
+       at their scan twins' area) over 54% utilization need 23,684 um2,
+       or 109.65 um at the width of the SRAM row. Rounded up to 407 rows
+       of 0.27 um, the engine starts at 53.9%.
+   * - ``ilm_top``
+     - 549.72
+     - 274.86
+     - The west column (18.14 um), two engines (216 um each), the channel
+       between them (12 um) and the east column (87.58 um) give the width.
+       The height is half of it, which leaves a band of 55.08 um between
+       the two engine rows of 109.89 um (24.41 um needed by its wires).
+
+The engine's utilization after placement, with hold, repair and scan
+cells, is given in the runs table (Runs).
 
 Band
 ----
@@ -842,10 +873,13 @@ Power grid
 ==========
 
 Supply comes only from flip-chip bumps at a 50 um pitch over the whole
-outline, alternating VDD and VSS. The array is centred on the outline, with
-as many bumps as fit at that pitch. The latest floorplan, at 549.7 um wide,
-gives ten by five, and an outline of 550 um or more gives eleven columns
-(see the runs table, Runs).
+outline, alternating VDD and VSS. The array is centred on the outline and
+has a bump for every 50 um square of it, 11 by 6 on the final outline (33
+VDD and 33 VSS, the first at 24.86 um, 12.43 um). An array that kept every
+bump half a pitch inside the outline had 10 by 5, and left the east
+column's cells 50 um from the nearest bump, where the top's VDD drop reached
+2.11% against its share of 1.8%. The ILM lookup block power grid gives the
+bump table, the straps and the IR figures.
 
 .. list-table::
    :header-rows: 1
@@ -900,19 +934,19 @@ the levels, since their drops add.
    * - Share
      - Path
      - At workload power
-     - At 0.63 V
+     - At 0.7 V
    * - Top
      - Bump to engine supply pin
      - 1.8%
-     - 11.3 mV
+     - 12.6 mV
    * - Engine
      - Engine supply pin to cell pin, along M6 included
      - 0.6%
-     - 3.8 mV
+     - 4.2 mV
    * - Total
      - Bump to cell pin
      - 2.4%
-     - 15.1 mV
+     - 16.8 mV
 
 The top takes the larger share because its current flows through the bumps,
 M9, M8 and M7 to four engines and its own cells, while an engine's path from
