@@ -320,21 +320,19 @@ proc iterm_place {iterm} {
   return [list $x $y]
 }
 
-# wire of a segment hooked to an engine chain, for each side and direction.
-# the segment sits before the engine's scan input or after its scan output,
-# whichever gives the shorter estimate, with a new port straight north or
-# south of the segment's free end; the engine's other pin keeps its port
-proc segment_choice {units engine_in engine_out port_in port_out} {
+# wire of a segment hooked to an engine chain, in each direction. the
+# segment always follows the engine's scan output, with a new port straight
+# north or south of its free end, so that the engine's scan inputs stay on
+# the top's scan ports as in the RTL and the equivalence of the macros'
+# inputs holds
+proc segment_choice {units engine_in engine_out port_in} {
   set forward [flops_of $units]
   set head [centre [lindex $forward 0]]
   set tail [centre [lindex $forward end]]
   set kept_in [distance $port_in $engine_in]
-  set kept_out [distance $engine_out $port_out]
   set options [list \
-    [list [expr {[edge_distance $head] + [distance $tail $engine_in] + $kept_out}] before 0] \
-    [list [expr {[edge_distance $tail] + [distance $head $engine_in] + $kept_out}] before 1] \
-    [list [expr {$kept_in + [distance $engine_out $head] + [edge_distance $tail]}] after 0] \
-    [list [expr {$kept_in + [distance $engine_out $tail] + [edge_distance $head]}] after 1]]
+    [list [expr {$kept_in + [distance $engine_out $head] + [edge_distance $tail]}] 0] \
+    [list [expr {$kept_in + [distance $engine_out $tail] + [edge_distance $head]}] 1]]
   return [lindex [lsort -integer -index 0 $options] 0]
 }
 
@@ -501,9 +499,9 @@ foreach clock [dict keys $chains_by_clock] {
         foreach index $order piece $pieces {
           lassign [dict get $through $index] inst in_iterm out_iterm
           set choice [segment_choice $piece [iterm_place $in_iterm] [iterm_place $out_iterm] \
-            [pin_centre [bterm_of "scan_in\[$index\]"]] [pin_centre [bterm_of "scan_out\[$index\]"]]]
+            [pin_centre [bterm_of "scan_in\[$index\]"]]]
           incr wire [lindex $choice 0]
-          lappend plan [list $index $piece {*}[lrange $choice 1 2]]
+          lappend plan [list $index $piece [lindex $choice 1]]
         }
         if {[llength $best] == 0 || $wire < [lindex $best 0]} {
           set best [list $wire $plan]
@@ -511,37 +509,23 @@ foreach clock [dict keys $chains_by_clock] {
       }
 
       foreach step [lindex $best 1] {
-        lassign $step index piece side reversed
+        lassign $step index piece reversed
         lassign [dict get $through $index] inst in_iterm out_iterm engine_length engine_chain
         set segment_start $total_length
         set flops_in_order [flops_of [expr {$reversed ? [lreverse $piece] : $piece}]]
         set unit [expr {double([$block getDbUnitsPerMicron])}]
-        if {$side eq "before"} {
-          lassign [centre [lindex $flops_in_order 0]] x y
-          place_scan_pin "scan_in\[$index\]" [expr {$x / $unit}] [expr {$y / $unit}]
-          set old_net [$in_iterm getNet]
-          $in_iterm disconnect
-          remove_dead_driver $old_net
-          lassign [stitch_flops $flops_in_order [scan_input_net $index] [pin_centre [bterm_of "scan_in\[$index\]"]]] previous previous_place
-          $in_iterm connect $previous
-          set hop [distance $previous_place [iterm_place $in_iterm]]
-          incr total_length $hop
-          set longest_hop [expr {max($longest_hop, $hop)}]
-          incr total_length [distance [iterm_place $out_iterm] [pin_centre [bterm_of "scan_out\[$index\]"]]]
-        } else {
-          lassign [centre [lindex $flops_in_order end]] x y
-          place_scan_pin "scan_out\[$index\]" [expr {$x / $unit}] [expr {$y / $unit}]
-          set scan_out_bterm [bterm_of "scan_out\[$index\]"]
-          set old_net [$scan_out_bterm getNet]
-          $scan_out_bterm disconnect
-          remove_dead_driver $old_net
-          set engine_net [$out_iterm getNet]
-          incr total_length [distance [pin_centre [bterm_of "scan_in\[$index\]"]] [iterm_place $in_iterm]]
-          lassign [stitch_flops $flops_in_order $engine_net [iterm_place $out_iterm]] previous previous_place
-          drive_scan_output $index $previous $previous_place
-        }
-        puts [format "scan chain %d on core_clk: %d top flops %s %s chain %d of %d flops, %d in all, %.0f um" \
-          $index [llength $flops_in_order] $side [$inst getName] $engine_chain \
+        lassign [centre [lindex $flops_in_order end]] x y
+        place_scan_pin "scan_out\[$index\]" [expr {$x / $unit}] [expr {$y / $unit}]
+        set scan_out_bterm [bterm_of "scan_out\[$index\]"]
+        set old_net [$scan_out_bterm getNet]
+        $scan_out_bterm disconnect
+        remove_dead_driver $old_net
+        set engine_net [$out_iterm getNet]
+        incr total_length [distance [pin_centre [bterm_of "scan_in\[$index\]"]] [iterm_place $in_iterm]]
+        lassign [stitch_flops $flops_in_order $engine_net [iterm_place $out_iterm]] previous previous_place
+        drive_scan_output $index $previous $previous_place
+        puts [format "scan chain %d on core_clk: %d top flops after %s chain %d of %d flops, %d in all, %.0f um" \
+          $index [llength $flops_in_order] [$inst getName] $engine_chain \
           $engine_length [expr {[llength $flops_in_order] + $engine_length}] \
           [expr {($total_length - $segment_start) / double([$block getDbUnitsPerMicron])}]]
         lappend chain_table [list $index $clock [llength $flops_in_order]]
