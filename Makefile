@@ -130,6 +130,21 @@ $(ENGINE)/ilm_engine_TT.lib: $(ENGINE)/views.sum
 $(ENGINE)/ilm_engine_FF.lib: $(ENGINE)/views.sum
 	CORNER=fast VIEW_STAGE=$(VIEW_STAGE) $(call layout,ilm_engine,flow/views.tcl,$(ENGINE)/views_fast.log)
 
+# the top's hand-off views, written the same way from its routed database
+$(TOP)/views.sum: $(TOP)/11_final.odb FORCE
+	$(call checksum,$(TOP)/11_final.odb $(wildcard $(TOP)/final.spef) $(ENGINE_VIEWS) flow/views.tcl flow/common.tcl constraints/ilm_top.func.sdc,11_final)
+
+$(TOP)/ilm_top_SS.lib $(TOP)/ilm_top.lef &: $(TOP)/views.sum
+	CORNER=slow VIEW_STAGE=11_final $(call layout,ilm_top,flow/views.tcl,$(TOP)/views_slow.log)
+
+$(TOP)/ilm_top_TT.lib: $(TOP)/views.sum
+	CORNER=typical VIEW_STAGE=11_final $(call layout,ilm_top,flow/views.tcl,$(TOP)/views_typical.log)
+
+$(TOP)/ilm_top_FF.lib: $(TOP)/views.sum
+	CORNER=fast VIEW_STAGE=11_final $(call layout,ilm_top,flow/views.tcl,$(TOP)/views_fast.log)
+
+TOP_VIEWS := $(TOP)/ilm_top.lef $(TOP)/ilm_top_SS.lib $(TOP)/ilm_top_TT.lib $(TOP)/ilm_top_FF.lib
+
 # layout pictures
 $(BUILD)/%/picture.png: $(BUILD)/%/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* ENGINE_DIR=$(ENGINE) DEF_FILE=$< IMAGE=$@ \
@@ -140,6 +155,7 @@ engine-views: $(ENGINE_VIEWS)
 engine-final: $(ENGINE)/final.def $(ENGINE)/final.gds $(ENGINE)/final.v $(ENGINE)/final.spef $(ENGINE_VIEWS)
 top-place: $(TOP)/6_dpl.def
 top-final: $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef
+top-views: $(TOP_VIEWS)
 picture: $(ENGINE)/picture.png $(TOP)/picture.png
 
 # equivalence
@@ -226,11 +242,12 @@ utilization: $(ENGINE)/final.def $(TOP)/final.def
 # every level from the sources to GDS, the sign-off command on each, one
 # at a time and the engine first, then the project's own checks. every step
 # runs, and any failure fails the target
-signoff: engine-final top-final
+signoff: engine-final top-final top-views
 	status=0; \
 	signoff run signoff/ilm_engine.toml -j $(THREADS) || status=1; \
 	signoff run signoff/ilm_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k hierarchy utilization scan xcheck ir-maps || status=1; \
+	$(MAKE) -k hierarchy utilization xcheck ir-maps bump-plan-check || status=1; \
+	$(MAKE) -k scan SCAN_ENGINE_NETLIST=$(ENGINE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v || status=1; \
 	exit $$status
 
 # checks of the project's own scripts, each seen to fail on a bad input
@@ -280,6 +297,15 @@ ir-selftest:
 bump-plan:
 	python3 scripts/bump_plan.py --def $(TOP)/final.def --out doc/bump_plan.csv
 
+# the committed bump plan must be the one that the final layout gives
+bump-plan-check:
+	@mkdir -p $(IR)
+	python3 scripts/bump_plan.py --def $(TOP)/final.def --out $(IR)/bump_plan.csv
+	@sed -e 's|(.*final.def)|(final DEF)|' $(IR)/bump_plan.csv > $(IR)/bump_plan.new
+	@sed -e 's|(.*final.def)|(final DEF)|' doc/bump_plan.csv > $(IR)/bump_plan.old
+	@if cmp -s $(IR)/bump_plan.old $(IR)/bump_plan.new; then echo 'PASS doc/bump_plan.csv matches the final layout'; \
+	else diff $(IR)/bump_plan.old $(IR)/bump_plan.new | head -5; echo 'FAIL doc/bump_plan.csv differs from the final layout'; exit 1; fi
+
 doc-ir: ir-maps bump-plan
 	for map in VDD_peak VDD_scaled VSS_peak VSS_scaled; do cp $(IR)/$$map.png doc/ir_$$map.png; done
 
@@ -289,7 +315,7 @@ ci: validate check-engine check-top model-test floorplan-selftest floorplan-chec
 clean:
 	rm -rf $(ENGINE) $(TOP)
 
-.PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff ir-maps ir-selftest bump-plan doc-ir
+.PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff ir-maps ir-selftest bump-plan bump-plan-check doc-ir top-views
 .PHONY: all synth units engine-place engine-views engine-final top-place top-final picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean
 
 include tools/scan.mk

@@ -30,16 +30,18 @@ if {$stage eq "11_final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ilm_engine_$corner_tag($corner) $build/ilm_engine_$corner_tag($corner).lib
+write_timing_model -library_name ${level}_$corner_tag($corner) $build/${level}_$corner_tag($corner).lib
 if {$corner eq "slow"} {
-  # the abstract keeps the engine's own shapes within 1 um of its edge and
-  # closes the rest. with every layer closed over the whole block, the top's
-  # vias onto the M5 pins at the band edge landed their M6 in the
+  # the abstract keeps the block's own shapes within 1 um of its edge and
+  # closes the rest. with every layer closed over the whole engine, the
+  # top's vias onto the M5 pins at the band edge landed their M6 in the
   # obstruction, which gave about 1,000 shorts in the first routed top
-  write_abstract_lef -edge_detail 1.0 $build/ilm_engine.lef
+  write_abstract_lef -edge_detail 1.0 $build/$level.lef
+}
 
-  # the abstract states no symmetry, which would allow only R0, and the
-  # south row of engines is placed mirrored about x
+# the abstract states no symmetry, which would allow only R0, and the
+# south row of engines is placed mirrored about x
+if {$corner eq "slow" && $level eq "ilm_engine"} {
   set lef [open $build/ilm_engine.lef]
   set text [read $lef]
   close $lef
