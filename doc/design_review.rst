@@ -262,3 +262,79 @@ Second review of the plan
        egress depth (Results), and ``+test=workload``,
        which gave 999.0 results per 1000 cycles on the slowest pipeline,
        an open item in signoff/pending.
+
+Review of the late changes
+==========================
+
+Three changes made after the first full layout pass were reviewed in the
+same way by a reader who had no part in them: the bump array with a bump
+for every 50 um square of the outline, the scan segments of top flops that
+balance the chains through the engines, and the statement of the bank
+matching's loss with the larger table of the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 32 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The bump table and the grid document still gave the 10 by 5 array
+       after the grid was rebuilt at 11 by 6. A bump placed from the old
+       table at (49.86, 37.43) um falls between a VSS and a VDD strap and
+       lands on neither. The new array had no IR run.
+     - serious
+     - The bump table is generated again from the final DEF, the grid
+       document gives the 11 by 6 array, and the IR figures and maps come
+       from the top's sign-off run on the new grid.
+     - ``make bump-plan-check`` (fails when the committed table differs from
+       the final DEF) and the top's sign-off ir check (run record Top
+       sign-off).
+   * - 19
+     - The outer bumps stand 24.86 um and 12.43 um from the edges. A
+       neighbour that centres its own array keeps up to 25 um, so bumps
+       across the west edge can come 49.86 um apart and across the north
+       or south edge 37.43 um apart, under the 50 um pitch.
+     - serious
+     - The integration notes give the lattice phase that the chip's array
+       must have over the block (x = 24.86 um and y = 12.43 um modulo 50 um
+       from the block's origin, VDD where column plus row is even), so that
+       the array is one lattice across every block.
+     - The integration notes (Power and bumps) and the bump table.
+   * - 20
+     - The plan and the integration notes gave chains 0 to 7 as 1,408 and
+       1,407 flops after the segments had made them 2,149, so a test
+       controller set up from them would unload the wrong bits.
+     - minor
+     - One table of the chain lengths in the plan (Scan), to which the
+       integration notes point.
+     - The floorplan check's chain lengths and ``make scan``.
+   * - 21
+     - The scan record claimed a shift simulation of the final netlists,
+       while ``make scan`` had run on the placed netlists, before the tree
+       and the routed hold repair, and cited shift timing from sign-off runs
+       made before the segments.
+     - minor
+     - ``make signoff`` runs the shift simulation on both levels' final
+       netlists, and the record names the runs that cover it.
+     - ``make signoff`` (scan on ``final.v``) and the shift-mode hold items
+       of the top's sign-off.
+   * - 22
+     - The interface made the full rate depend on no bank being asked for
+       more than one read a cycle of different indices, which random
+       lookups break in most cycles, and it quoted a loss rate that no test
+       holds the block to.
+     - minor
+     - The condition is stated as an average demand below one read a cycle
+       of different indices per bank, and the measured loss stays in the
+       run record.
+     - ``+test=workload`` (run record Sustained rate at the top).
+   * - 23
+     - The open item for the sustained rate still gave 999.2 from the old
+       window and the 56-entry table.
+     - minor
+     - The item gives the figure and seed of the latest sign-off run.
+     - ``signoff/pending`` and ``+test=workload +seed=12``.

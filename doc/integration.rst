@@ -31,12 +31,15 @@ from its routed database and are what the top reads.
    * - LEF
      - ``ilm_engine.lef``, an abstract with the signal pins and the M6
        supply pin areas, mirrorable about x and y
-     - not yet built, with the M9 bump landing shapes as its supply pins
+     - ``ilm_top.lef``, an abstract with the signal pins and the M9 bump
+       landing shapes as its supply pins (``make top-views``)
    * - Liberty
      - ``ilm_engine_SS.lib``, ``ilm_engine_TT.lib`` and
        ``ilm_engine_FF.lib``, each written in a session of its own from the
        routed database and its SPEF
-     - not yet built
+     - ``ilm_top_SS.lib``, ``ilm_top_TT.lib`` and ``ilm_top_FF.lib``, each
+       written in a session of its own from the routed top and its SPEF,
+       with the engines by their own views
    * - Netlist
      - ``final.v`` of the routed engine
      - ``final.v`` of the routed top, the engine as a module (see the
@@ -50,12 +53,13 @@ from its routed database and are what the top reads.
      - ``constraints/ilm_top.func.sdc`` and ``.shift.sdc``
    * - Bump and grid plan
      - M6 pin areas under the top's M7 straps
-     - Bump positions and nets, strap layers and pitches, in the ILM lookup
-       block plan
+     - ``doc/bump_plan.csv`` (each bump's net, centre and landing), and
+       the straps and vias in the ILM lookup block power grid
    * - IR maps
      - Static drop from sign-off, 0.46% of 0.6%
-     - At the workload's peak power and at 1.25 times that (see the runs
-       table, Runs)
+     - ``doc/ir_VDD_peak.png`` and the three other maps, at the
+       workload's peak power and at 1.25 times that (ILM lookup block power
+       grid, Maps)
 
 The engine's timing model is written without the driving cells of its
 constraints, because the top drives the engine pins from its own cells.
@@ -191,8 +195,11 @@ Power and bumps
 Supply enters only through the flip-chip bumps above the block, at a 50 um
 pitch with VDD and VSS alternating over the whole outline. The block has no
 supply pins on its edges. The top's supply pins are the bump landing shapes
-on M9, and M8 and M9 carry power only. The chip must place its bump array
-over the block on that pitch and route no signal across the block, which uses
+on M9, and M8 and M9 carry power only. The block's 66 bumps lie on a lattice
+of 50 um at x = 24.86 um and y = 12.43 um modulo 50 um from its origin, with
+VDD where the sum of column and row is even. The chip's bump array must be
+that same lattice over the block, so that the pitch holds across the
+block's edges, and the chip routes no signal across the block, which uses
 M1 to M7 for its own signals.
 
 The static drop inside the block, from bump to cell pin, is signed off
@@ -235,8 +242,9 @@ Scan
 ====
 
 The block has 13 scan chains on ``scan_in`` and ``scan_out``, with one clock
-domain in each. Chains 0 to 7 run through the engines, two each, and hold
-1,408 and 1,407 flops. Chains 8 to 11 hold the top's ``core_clk`` registers
-and chain 12 its ``reg_clk`` registers (see the runs table, Runs, for their
-lengths). The chip's test controller drives ``scan_en`` and ``test_mode`` at 1
+domain in each. Chains 0 to 7 run through the engines, two each, and each
+also holds a segment of the top's ``core_clk`` flops after the engine's
+part. Chains 8 to 11 hold the rest of the top's ``core_clk`` flops and
+chain 12 its ``reg_clk`` flops. The lengths are in the ILM lookup block plan
+(Scan). The chip's test controller drives ``scan_en`` and ``test_mode`` at 1
 and shifts both clocks at 10 ns.

@@ -434,11 +434,12 @@ Each engine resolves one label level a cycle. A recirculated level is issued
 before a pending table access, and a table access before a new descriptor.
 With results taken at once, every pipeline completes one single-level lookup
 a cycle, also with a single next-hop index shared by all traffic, as long as
-no bank is asked for more than one read a cycle of different indices. The
-bank matching is maximal but not maximum, so a pipeline whose waiting lookups
-lie in three banks or fewer loses that cycle's completion when all of those
-banks are granted to other pipelines. With lookups spread evenly over the
-banks this happens about once in 20,000 cycles of a pipeline. A
+the lookups ask each bank, on average, for less than one read a cycle of
+different indices. The bank matching is maximal but not maximum, so a
+pipeline whose waiting lookups lie in three banks or fewer loses that
+cycle's completion when all of those banks are granted to other pipelines,
+and a lost completion is not made up. The sustained workload's rate with
+this loss is given in the run record Sustained rate at the top. A
 single-level lookup without a bank conflict takes at most 13 cycles from the
 edge that accepts its descriptor to the edge at which its result is first
 offered, and each further level adds at most 6 cycles. A bank read shared by

@@ -975,15 +975,15 @@ after a first global placement.
      - Registers
      - Length
    * - 0 to 7
-     - Two in each engine, each with a segment of the top's ``core_clk``
-       registers, linked to the top's scan ports
-     - 1,408 and 1,407 flops
+     - Two in each engine (1,408 and 1,407 flops), each followed by a
+       segment of the top's ``core_clk`` registers (741 and 742 flops)
+     - 2,149 flops
    * - 8 to 11
      - The rest of the top's ``core_clk`` registers
-     - see the runs table (Runs)
+     - 2,150 flops
    * - 12
      - The ``reg_clk`` registers
-     - see the runs table (Runs)
+     - 158 flops
 
 Within a clock domain the flops are ordered along a Hilbert curve over the
 placed die. The curve keeps neighbours together in every direction, where a
@@ -994,8 +994,8 @@ chain is never cut between them. At the top, each engine takes the free
 ``core_clk`` flops nearest the middle of its scan pins until it holds
 enough to bring its two chains to the balanced length of every
 ``core_clk`` chain of the block. These flops are cut between its two
-chains, and each segment is placed before the engine's scan input or after
-its scan output, whichever gives the shorter wire. The rest of the ordered
+chains, and each segment follows the engine's scan output, so that the
+engine's scan inputs stay on the top's scan ports as in the RTL. The rest of the ordered
 list is cut into the top's own chains of balanced length. Each of these is
 entered at the end nearer its scan ports (see Pins by edge). A chain that
 ends in a top flop drives ``scan_out`` from it through a buffer beside it.
