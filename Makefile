@@ -242,10 +242,11 @@ utilization: $(ENGINE)/final.def $(TOP)/final.def
 # every level from the sources to GDS, the sign-off command on each, one
 # at a time and the engine first, then the project's own checks. every step
 # runs, and any failure fails the target
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv
 signoff: engine-final top-final top-views
 	status=0; \
-	signoff run signoff/ilm_engine.toml -j $(THREADS) || status=1; \
-	signoff run signoff/ilm_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ilm_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ilm_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k hierarchy utilization xcheck ir-maps bump-plan-check || status=1; \
 	$(MAKE) -k scan SCAN_ENGINE_NETLIST=$(ENGINE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v || status=1; \
 	exit $$status

@@ -14,8 +14,8 @@ set height [expr {[[$block getDieArea] dy] / $unit}]
 
 # bump array
 # bumps alternate VDD and VSS along rows and columns, so each bump column
-# has one M9 strap of each net side by side, and a bump lands on its own
-# net's strap. the array has a bump for every 50 um square of the outline,
+# has the M9 strips of both nets side by side, and a bump lands on its own
+# net's strips. the array has a bump for every 50 um square of the outline,
 # so the outer bumps stand less than half a pitch from the edges, where a
 # half-pitch margin left the east column's cells 50 um from the last bump
 set bump_pitch 50.0
@@ -23,8 +23,15 @@ set columns [expr {int(ceil($width / $bump_pitch))}]
 set rows [expr {int(ceil($height / $bump_pitch))}]
 set bump_x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
-set m9_width 6.0
-set m9_gap 2.0
+
+# each net's M9 under a bump column is three strips, since the rules cap an
+# M9 shape at 2 um wide. the generator drops a strip of one call that stands
+# within about 3 um of another call's, so the strips of a net are 3.2 um
+# apart and only the pair nearest the column centre shares a call
+set m9_width 1.8
+set m9_space 3.2
+set m9_gap 1.2
+set m9_strips 3
 set pad 16.0
 
 # M7 straps
@@ -46,7 +53,12 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$supply_per
   -pitch $supply_period -offset $m7_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_gap -pitch $bump_pitch \
-  -offset [expr {$bump_x0 - ($m9_width + $m9_gap) / 2}] -starts_with POWER
+  -offset [expr {$bump_x0 - $m9_gap / 2 - $m9_width / 2}] -starts_with POWER
+for {set strip 1} {$strip < $m9_strips} {incr strip} {
+  set step [expr {$m9_gap / 2 + $m9_width / 2 + $strip * ($m9_width + $m9_space)}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -offset [expr {$bump_x0 - $step}] -nets VDD
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -offset [expr {$bump_x0 + $step}] -nets VSS
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -88,24 +100,26 @@ foreach net_name {VDD VSS} {
 }
 
 # supply pins
-# the top is fed only where the bumps land, on a pad-sized piece of its own
-# net's M9 strap under each bump
+# the top is fed only where the bumps land, on a pad-long piece of each of
+# its own net's M9 strips under each bump
 set boxes(VDD) {}
 set boxes(VSS) {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set x [expr {$bump_x0 + $column * $bump_pitch}]
     set y [expr {$bump_y0 + $row * $bump_pitch}]
-    if {($column + $row) % 2 == 0} {
-      lappend boxes(VDD) [list [expr {$x - $m9_gap / 2 - $m9_width}] [expr {$y - $pad / 2}] [expr {$x - $m9_gap / 2}] [expr {$y + $pad / 2}]]
-    } else {
-      lappend boxes(VSS) [list [expr {$x + $m9_gap / 2}] [expr {$y - $pad / 2}] [expr {$x + $m9_gap / 2 + $m9_width}] [expr {$y + $pad / 2}]]
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set side [expr {$net eq "VDD" ? -1 : 1}]
+    for {set strip 0} {$strip < $m9_strips} {incr strip} {
+      set centre [expr {$x + $side * ($m9_gap / 2 + $m9_width / 2 + $strip * ($m9_width + $m9_space))}]
+      lappend boxes($net) [list [expr {$centre - $m9_width / 2}] [expr {$y - $pad / 2}] \
+        [expr {$centre + $m9_width / 2}] [expr {$y + $pad / 2}]]
     }
   }
 }
 foreach net_name {VDD VSS} {
   restrict_supply_pins $net_name M9 $boxes($net_name)
-  puts "$net_name: [llength $boxes($net_name)] bumps"
+  puts "$net_name: [expr {[llength $boxes($net_name)] / $m9_strips}] bumps"
 }
 puts [format "bump array %d x %d at %.0f um, first bump at (%.2f, %.2f)" $columns $rows $bump_pitch $bump_x0 $bump_y0]
 

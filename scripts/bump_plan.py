@@ -12,6 +12,7 @@ import sys
 PITCH_UM = 50.0
 TOLERANCE_UM = 0.01
 LANDING_LAYER = "M9"
+STRIP_GAP_UM = 4.0
 NETS = ("VDD", "VSS")
 
 # orientation of a pin: (x, y) -> transformed offset
@@ -87,6 +88,23 @@ def pin_shapes(words, landings):
         index += 1
 
 
+def merge_strips(boxes, gap):
+    """Join the M9 strips under one bump into a single landing box."""
+    merged = []
+    for box in sorted(boxes, key=lambda item: (item[1], item[0])):
+        for landing in merged:
+            same_rows = box[1] < landing[3] and landing[1] < box[3]
+            if same_rows and box[0] - landing[2] <= gap and landing[0] - box[2] <= gap:
+                landing[0] = min(landing[0], box[0])
+                landing[1] = min(landing[1], box[1])
+                landing[2] = max(landing[2], box[2])
+                landing[3] = max(landing[3], box[3])
+                break
+        else:
+            merged.append(list(box))
+    return merged
+
+
 def clusters(values, gap):
     order = sorted(set(round(value, 4) for value in values))
     groups = [[order[0]]]
@@ -114,6 +132,7 @@ def main():
         return 1
     failures = []
     for net in NETS:
+        landings[net] = merge_strips(landings[net], STRIP_GAP_UM)
         if not landings[net]:
             failures.append("%s has no landing shapes on %s" % (net, LANDING_LAYER))
     if failures:
