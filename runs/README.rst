@@ -109,3 +109,48 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 1,880
+   * - Sustained rate at the top
+     - ilm_top
+     - bench, sustained workload (999.8)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Scan chains across the levels
+     - ilm_top
+     - final database, balanced chains
+     - +4.8
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 10,878
+   * - Top sign-off
+     - ilm_top
+     - whole sign-off, third run (equiv, rtl, drc failed)
+     - +9.7
+     - 0
+     - +16.9
+     - 0
+     - 22 (M9 width)
+     - 10,961
+   * - Top sign-off
+     - ilm_engine
+     - make signoff from a clean checkout, PASS
+     - +173
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 1,880
+   * - Top sign-off
+     - ilm_top
+     - make signoff from a clean checkout, OPEN (sustained rate)
+     - +9.8
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 10,878

@@ -21,16 +21,16 @@ ilm_top,bench_levels_per_kcycle,999.8
 ilm_top,bench_loop_cycles,5
 ilm_top,bench_peak_end_ns,39879
 ilm_top,bench_peak_start_ns,35183.8
-ilm_top,cell_area_um2,10960.6
+ilm_top,cell_area_um2,10878.2
 ilm_top,core_area_um2,151096
 ilm_top,die_area_um2,151096
 ilm_top,excepted_endpoints,600
 ilm_top,exceptions,20
-ilm_top,hold_slack_ns,0.01694
+ilm_top,hold_slack_ns,0.017266
 ilm_top,max_delays_ns,16.829
 ilm_top,period_ns,0.943
-ilm_top,power_mw,176.285
-ilm_top,setup_slack_ns,0.009674
+ilm_top,power_mw,175.776
+ilm_top,setup_slack_ns,0.009804
 ilm_top,synth_cells,41222
 ilm_top,timed_endpoints,62972
-ilm_top,wire_length_um,894877
+ilm_top,wire_length_um,890629

@@ -125,3 +125,68 @@ clocks and levels. The main figures:
      - 74.0%
    * - Mutants caught, all and control
      - 28 of 30 and 17 of 20
+
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+71eca47 (about 95 minutes on 8 threads): both levels rebuilt to GDS and
+their views, the sign-off command on each, then the project's own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS ilm_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   OPEN  goals        2 of 3 items passed
+   SIGNOFF OPEN ilm_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+   hierarchy check slow func: FAIL (1)
+   FAIL setup_slack_ps -3.1 >=0
+   PASS composite drop within 3.00% of the supply at 1.25 times peak on every rail
+   FAIL doc/bump_plan.csv differs from the final layout
+   PASS scan shift: 13 chains, longest 2150 flops, 6476 shift cycles
+
+The top's drc, equiv and rtl checks pass with the split M9 strips and the
+segments after the engines. Two of the project's own checks failed:
+
+- Flat setup at SS, func, is -3.1 ps from ``res3_ready`` to
+  ``g_pipe[3].u_egress.filled[3]``. The flat analysis counts the port's
+  input delay from the mean arrival of all 25,792 core_clk registers of both
+  levels (a reference pin in ``u_engine2`` at 509 ps), where the top's
+  sign-off, which reads the engines by their views, takes the mean of the
+  top's registers and gives +9.8 ps. The miss stands in ``signoff/pending``.
+  No ECO was run for it.
+- The committed bump table still held the 6 um landings. It was regenerated
+  from this run's final DEF, and the check then compares equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engine
+     - Top
+   * - Setup slack, func, SS
+     - +173.3 ps
+     - +9.8 ps (flat -3.1 ps)
+   * - Hold slack, FF
+     - +15.1 ps
+     - +17.3 ps (flat +17.2 ps)
+   * - Clock latency and skew, SS
+     - 176 ps and 17.1 ps
+     - 460 ps and 52.8 ps (flat insertion 514.6 ps, skew 64.2 ps)
+   * - Static drop at workload power (share)
+     - 0.44% (0.6%)
+     - 1.19% (1.8%)
+   * - Bump to cell pin at 1.25 times peak (limit 3%)
+     - 1.49% VDD, 1.27% VSS
+     -
+   * - Power at the sustained workload, TT (estimate)
+     - 31.7 mW
+     - 175.8 mW
+   * - Placed cells
+     - 11,025
+     - 71,180 over all levels
+   * - Utilization
+     - 55.6%
+     - 74.0% (cells and macros over the die)
+   * - DRC and router markers
+     - 0 and 0
+     - 0 and 0
