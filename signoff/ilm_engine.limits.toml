@@ -20,3 +20,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 216.00 x 109.89 um, 54% utilization of the
+# SRAM row and the synthesized cells at the start
+[[goal]]
+figure = "die_area_um2"
+max = 23740

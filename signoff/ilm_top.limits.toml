@@ -71,3 +71,9 @@ max = 13
 [[goal]]
 figure = "bench_loop_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 549.72 x 274.86 um (2:1), from the engines
+# at 54% utilization, the west and east columns and the 12 um channel
+[[goal]]
+figure = "die_area_um2"
+max = 151100
