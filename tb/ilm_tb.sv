@@ -515,6 +515,10 @@ module ilm_tb;
   longint window_start;
   longint window_end;
   int window_count [4];
+  bit start_window_armed;
+  longint start_window_from;
+  longint start_window_to;
+  int start_window_count [4];
   longint miss_watch_from = NEVER;
   longint offered_order [4][$];
   int overtaken_max;
@@ -569,6 +573,11 @@ module ilm_tb;
     in_flight[key] = '{descriptor: desc_data[pipeline], accepted: cycle, offered: -1};
     in_flight_count[pipeline]++;
     accepted_count[pipeline]++;
+    if (start_window_armed) begin
+      start_window_armed = 0;
+      start_window_from = cycle;
+      start_window_to = cycle + WORKLOAD_SETTLE_CYCLES;
+    end
   endfunction
 
   function automatic void watch_result(int pipeline);
@@ -616,6 +625,8 @@ module ilm_tb;
     end
     if (cycle >= window_start && cycle < window_end)
       window_count[pipeline]++;
+    if (cycle >= start_window_from && cycle < start_window_to)
+      start_window_count[pipeline]++;
     if (in_flight[key].accepted >= miss_watch_from) begin
       if (seen.status != STATUS_HIT) begin
         int overtaken;
@@ -2492,11 +2503,15 @@ module ilm_tb;
 
   task automatic test_workload();
     int lowest;
+    int start_lowest;
     all_ready(READY_ALWAYS, 100);
     // a table of about 220 entries over 256 next hops gives every bank an
     // even share, where a small one can send a quarter of all lookups to
     // one bank, whose one read a cycle then bounds the rate
     build_catalog(TARGET_ALL, 32, 20, 4, 256, 8'hFF);
+    for (int pipeline = 0; pipeline < 4; pipeline++)
+      start_window_count[pipeline] = 0;
+    start_window_armed = 1;
     all_traffic(100000, 1, 1, 5, 0);
     wait_core(300);
     $display("FIGURE peak_start_ns %0.1f", $realtime);
@@ -2532,6 +2547,17 @@ module ilm_tb;
         lowest = window_count[pipeline];
     $display("workload: %0d %0d %0d %0d results in %0d cycles", window_count[0], window_count[1], window_count[2], window_count[3], WORKLOAD_WINDOW_CYCLES);
     $display("FIGURE levels_per_kcycle %0.1f", real'(lowest) * 1000.0 / real'(WORKLOAD_WINDOW_CYCLES));
+
+    // rate from the first accepted descriptor
+    if (start_window_armed || cycle < start_window_to)
+      fail("the window from the first descriptor had not closed when the figures were taken");
+    start_lowest = 1000000;
+    for (int pipeline = 0; pipeline < 4; pipeline++)
+      if (start_window_count[pipeline] < start_lowest)
+        start_lowest = start_window_count[pipeline];
+    $display("workload from cycle %0d: %0d %0d %0d %0d results in %0d cycles", start_window_from, start_window_count[0],
+             start_window_count[1], start_window_count[2], start_window_count[3], WORKLOAD_SETTLE_CYCLES);
+    $display("FIGURE start_levels_per_kcycle %0.2f", real'(start_lowest) * 1000.0 / real'(WORKLOAD_SETTLE_CYCLES));
     stop_traffic();
     wait_quiet(5000);
   endtask
@@ -2699,6 +2725,7 @@ module ilm_tb;
       returned_count[pipeline] = 0;
       offered_now[pipeline] = 0;
       window_count[pipeline] = 0;
+      start_window_count[pipeline] = 0;
     end
     for (int levels = 0; levels < 5; levels++) begin
       latency_max[levels] = 0;
@@ -2723,6 +2750,9 @@ module ilm_tb;
     measuring = 0;
     window_start = -1;
     window_end = -1;
+    start_window_armed = 0;
+    start_window_from = -1;
+    start_window_to = -1;
     stash_depth = 16;
     slot_count = 0;
     core_reset_count = 0;
