@@ -5,7 +5,8 @@ include tools/tools.mk
 
 ENGINE := $(BUILD)/ilm_engine
 TOP := $(BUILD)/ilm_top
-ENGINE_VIEWS := $(ENGINE)/ilm_engine.lef $(ENGINE)/ilm_engine_SS.lib $(ENGINE)/ilm_engine_TT.lib $(ENGINE)/ilm_engine_FF.lib
+ENGINE_VIEWS := $(ENGINE)/ilm_engine.lef $(ENGINE)/ilm_engine_SS.lib $(ENGINE)/ilm_engine_TT.lib $(ENGINE)/ilm_engine_FF.lib \
+  $(ENGINE)/ilm_engine_SS.latency
 
 # the engine's sources come from its design description once it exists
 ENGINE_RTL := $(if $(wildcard designs/ilm_engine.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ilm_engine.json"))["files"]))'),$(wildcard rtl/*.sv))
@@ -57,7 +58,7 @@ units: $(ENGINE)/1_synth.units.txt $(TOP)/1_synth.units.txt
 # each stage reads the database of the one before and writes its own
 define layout_stage
 $(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(3) $(4) FORCE
-	$$(call checksum,$(BUILD)/$(1)/$(3) flow/$(2).tcl $(wildcard flow/$(2).$(1).tcl) flow/common.tcl constraints/$(1).func.sdc $(4),$(1))
+	$$(call checksum,$(BUILD)/$(1)/$(3) flow/$(2).tcl $(wildcard flow/$(2).$(1).tcl) flow/common.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4),$(1))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	$$(call layout,$(1),flow/$(2).tcl,$(BUILD)/$(1)/$(2).log)
@@ -121,7 +122,7 @@ VIEW_STAGE ?= 11_final
 $(ENGINE)/views.sum: $(ENGINE)/$(VIEW_STAGE).odb FORCE
 	$(call checksum,$(ENGINE)/$(VIEW_STAGE).odb $(wildcard $(ENGINE)/final.spef) flow/views.tcl flow/common.tcl constraints/ilm_engine.func.sdc,$(VIEW_STAGE))
 
-$(ENGINE)/ilm_engine_SS.lib $(ENGINE)/ilm_engine.lef &: $(ENGINE)/views.sum
+$(ENGINE)/ilm_engine_SS.lib $(ENGINE)/ilm_engine.lef $(ENGINE)/ilm_engine_SS.latency &: $(ENGINE)/views.sum
 	CORNER=slow VIEW_STAGE=$(VIEW_STAGE) $(call layout,ilm_engine,flow/views.tcl,$(ENGINE)/views_slow.log)
 
 $(ENGINE)/ilm_engine_TT.lib: $(ENGINE)/views.sum
@@ -233,6 +234,16 @@ hierarchy-selftest: $(HIERARCHY_INPUTS)
 	@cat $(HIERARCHY)/bad.txt
 	@test $$(grep -c '^FAIL' $(HIERARCHY)/bad.txt) -eq 5 || { echo 'FAIL the hierarchy check missed a fault of the bad input'; exit 1; }
 	@echo 'PASS the hierarchy check failed on each fault of the bad input'
+
+# hold buffers by the pins that their chains end on
+$(BUILD)/%/hold_classes.txt: $(BUILD)/%/11_final.odb $(BUILD)/%/final.spef flow/hold_classes.tcl flow/common.tcl
+	REPORT=$@.part $(call layout,$*,flow/hold_classes.tcl,$(BUILD)/$*/hold_classes.log)
+	@mv $@.part $@
+
+$(TOP)/hold_classes.txt: $(ENGINE_VIEWS)
+
+hold-classes: $(ENGINE)/hold_classes.txt $(TOP)/hold_classes.txt
+	@cat $^
 
 # utilization and floorplan of each level as routed
 utilization: $(ENGINE)/final.def $(TOP)/final.def

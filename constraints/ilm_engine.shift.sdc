@@ -14,8 +14,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # shift mode
-# scan shift is on and the clock gates are held open for the whole test
-set_case_analysis 1 [get_ports scan_en]
+# the clock gates are held open for the whole test. scan_en is left free,
+# because it switches in this mode, so its tree is timed at the shift clock
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads

@@ -3,14 +3,20 @@ set start [clock milliseconds]
 load_stage 10_fill {slow fast}
 
 # parasitics
-# the kit has one set of extraction rules, which serves both corners
+# the kit has one set of extraction rules, which serves both corners. the
+# file is read once for each corner, as sign-off reads it, since one read
+# for all corners left hold at the fast corner a few ps off
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+foreach scene {slow fast shift_slow shift_fast} {
+  read_spef -corner $scene $build/final.spef
+}
 
+foreach scene {slow fast shift_slow shift_fast} {
+  report_checks -path_delay max -scenes $scene -format end -digits 1
+  report_checks -path_delay min -scenes $scene -format end -digits 1
+}
 foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -format end -digits 1
-  report_checks -path_delay min -scenes $corner -format end -digits 1
   report_clock_latency -corner $corner
 }
 report_worst_slack -max

@@ -96,9 +96,8 @@ global_connect
 puts "ports wired to a block through one buffer beside its pin: $feedthroughs"
 
 # electrical repair with ideal clocks
-# scan_en and test_mode are constant under case analysis in the functional
-# constraints, and the repair would leave their nets unbuffered without
-# -case_ports, though they switch in scan shift
+# test_mode is constant in both modes, and the repair would leave its net
+# unbuffered without -case_ports, though it changes between tests
 estimate_parasitics -placement
 repair_design -case_ports
 

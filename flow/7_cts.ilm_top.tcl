@@ -19,8 +19,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -max
 # the builder aims each engine's latest register, from its view's
 # max_clock_tree_path, at the top's registers, so the engine's registers
 # arrive early by up to their own spread. buffers in front of each engine's
-# clock pin bring the middle of its arrivals, taken from its view as the
-# mean of its shortest and longest tree path, to the middle of the top's
+# clock pin bring the mean arrival of its registers, from the engine's own
+# routed run, to the mean of the top's. the flat analysis of the whole
+# block then takes its port budgets from the same reference as the top's
+# sign-off, and the paths between the levels see no planned skew
 proc slow_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 2 $pin}
   if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -29,66 +31,78 @@ proc slow_arrival {pin} {
   return $late
 }
 
-# the second entry of each table is the one for a 5 ps edge
-proc engine_tree_path {} {
+proc engine_mean_latency {} {
   global engine_build
-  set file [open $engine_build/ilm_engine_SS.lib]
-  set text [read $file]
+  set file [open $engine_build/ilm_engine_SS.latency]
+  set line [gets $file]
   close $file
-  set sum 0.0
-  foreach kind {min max} {
-    set at [string first "timing_type : ${kind}_clock_tree_path" $text]
-    set at [string first {values("} $text $at]
-    if {$at < 0} {
-      error "no ${kind}_clock_tree_path in the engine's view"
-    }
-    set list [string range $text [expr {$at + 8}] [expr {[string first {"} $text [expr {$at + 8}]] - 1}]]
-    set sum [expr {$sum + [lindex [split $list ,] 1]}]
+  if {![regexp {^([0-9.]+) ([0-9]+)$} $line -> latency count] || $count == 0} {
+    error "no mean register latency in $engine_build/ilm_engine_SS.latency"
   }
-  return [expr {$sum / 2}]
+  return $latency
 }
 
 estimate_parasitics -placement
-set registers {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend registers [$inst getName]/CLK
-  }
-}
+set sum 0.0
+set count 0
 set low inf
 set high -inf
-foreach pin $registers {
-  if {[catch {slow_arrival $pin} arrival]} {
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  if {[catch {slow_arrival [$inst getName]/CLK} arrival]} {
+    continue
+  }
+  set sum [expr {$sum + $arrival}]
+  incr count
   set low [expr {min($low, $arrival)}]
   set high [expr {max($high, $arrival)}]
 }
-set aim [expr {($low + $high) / 2}]
-set inside [engine_tree_path]
-puts [format "top registers %.1f to %.1f ps, engine tree path %.1f ps" $low $high $inside]
+if {$count == 0} {
+  error "no top register with a core_clk arrival"
+}
+set aim [expr {$sum / $count}]
+set inside [engine_mean_latency]
+puts [format "top registers %.1f to %.1f ps, mean %.1f ps over %d, engine mean latency %.1f ps" \
+  $low $high $aim $count $inside]
 
+# a buffer is kept only where it brings the engine nearer the aim
 set engine_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set index 0
 foreach engine [find_macros ilm_engine] {
   set pin [$engine getName]/core_clk
+  set added 0
   for {set count 0} {$count < 8} {incr count} {
-    set before [slow_arrival $pin]
-    if {$before + $inside >= $aim - 8.0} {
+    set before [expr {$aim - [slow_arrival $pin] - $inside}]
+    if {$before <= 0} {
       break
     }
     set iterm [$engine findITerm core_clk]
+    set feed [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
     set box [$engine getBBox]
     set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? $y + 3.0 * $unit : $y - 3.0 * $unit}]
-    insert_buffer -buffer_cell [$engine_buffer getName] -load_pins [get_pins $pin] \
+    set name [get_full_name [insert_buffer -buffer_cell [$engine_buffer getName] -load_pins [get_pins $pin] \
       -location [list [expr {$x / $unit}] [expr {$y / $unit}]] \
-      -buffer_name clkbuf_engine_$index -net_name clknet_engine_$index
-    set_dont_touch [get_cells clkbuf_engine_$index]
+      -buffer_name clkbuf_engine_$index -net_name clknet_engine_$index]]
     estimate_parasitics -placement
+    set after [expr {$aim - [slow_arrival $pin] - $inside}]
+    if {abs($after) >= abs($before)} {
+      set buffer [$block findInst $name]
+      set net [[$buffer findITerm Y] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $iterm connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set_dont_touch [get_cells $name]
+    incr added
     incr index
   }
-  puts [format "%s clock pin %.1f ps, registers about %.1f ps, %d buffers" \
-    [$engine getName] [slow_arrival $pin] [expr {[slow_arrival $pin] + $inside}] $count]
+  puts [format "%s clock pin %.1f ps, registers about %.1f ps, aim %.1f ps, %d buffers" \
+    [$engine getName] [slow_arrival $pin] [expr {[slow_arrival $pin] + $inside}] $aim $added]
 }

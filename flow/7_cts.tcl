@@ -178,12 +178,9 @@ report_clock_skew -hold
 report_clock_latency -corner slow
 report_clock_latency -corner fast
 
-# timing repair at both corners
-# hold keeps a margin because sign-off read hold 6 ps worse than the
-# router's extraction, and a block read inside the flat top a few ps worse
-# again
+# timing repair at both corners and in both modes
 repair_design
-repair_timing -setup -hold -hold_margin 20 -setup_margin 5
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin 5
 repair_design -case_ports -slew_margin 15 -cap_margin 10
 
 # legal placement

@@ -18,13 +18,13 @@ set antenna_violations [check_antennas]
 puts "antenna violations: $antenna_violations"
 
 
-# timing repair on the global routes at both corners
+# timing repair on the global routes at both corners and in both modes
 estimate_parasitics -global_routing
 report_clock_latency -corner slow
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -hold -hold_margin 20 -setup_margin 5
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin 5
 
 # hold buffers on long wires can break the slew limit once the wires are
 # routed, so slews keep a margin after the repair

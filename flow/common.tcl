@@ -3,6 +3,7 @@ set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set engine_build [expr {[info exists ::env(ENGINE_DIR)] ? $::env(ENGINE_DIR) : "build/ilm_engine"}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$level.func.sdc"}]
+set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "constraints/$level.shift.sdc"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 set_thread_count $threads
 
@@ -17,6 +18,12 @@ set site asap7sc7p5t
 set row_height 0.270
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
+
+# hold margin of every repair
+# the routed extraction of each level read hold within 3 ps of sign-off at
+# the fast corner, and a block's paths read 4 to 6 ps worse inside the flat
+# top than alone, so the engine keeps 6 ps and the top 3 ps
+set hold_margin [dict get {ilm_engine 6 ilm_top 3} $level]
 set top_layer [dict get {ilm_engine M6 ilm_top M7} $level]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*DC*}
 set filler_masters [lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]
@@ -78,13 +85,40 @@ proc read_timing {corners} {
   }
 }
 
+# scan shift is a mode of its own, since scan_en switches only there. its
+# scenes are timed beside the functional ones, so that every repair sees
+# the enable's tree and the shift paths
 proc read_constraints {} {
-  global platform sdc_file
+  global platform sdc_file shift_sdc_file
+  set_mode func
   read_sdc $sdc_file
   source $platform/setRC.tcl
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+  if {$shift_sdc_file ne ""} {
+    set_mode shift
+    read_sdc $shift_sdc_file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+    set_mode func
+  }
+}
+
+proc define_shift_scenes {corners} {
+  global level engine_build corner_tag shift_sdc_file
+  if {$shift_sdc_file eq ""} {
+    return
+  }
+  foreach corner $corners {
+    set libraries [liberty_files $corner]
+    if {$level eq "ilm_top"} {
+      lappend libraries $engine_build/ilm_engine_$corner_tag($corner).lib
+    }
+    define_scene shift_$corner -mode shift -liberty $libraries
+  }
+  set_mode func
 }
 
 # the port budgets in the constraints count from the tree's mean arrival
@@ -96,6 +130,7 @@ proc load_stage {stage {corners slow}} {
   read_timing $corners
   read_db $build/$stage.odb
   read_constraints
+  define_shift_scenes $corners
 }
 
 proc save_stage {stage} {

@@ -142,6 +142,29 @@ result skew_ps [format %.1f $skew] "<=$skew_limit" [expr {$skew <= $skew_limit}]
 lassign [spread $memories] count early_low early_high late_low late_high
 puts [format "core_clk memories: %d, late %.1f to %.1f ps" $count $late_low $late_high]
 
+# mean late arrival of each level's registers, against the mean of all,
+# which is the reference of the port budgets in the flat analysis
+set sums {}
+foreach pin $registers {
+  set pair [arrivals $pin]
+  if {$pair eq {}} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set group [expr {[regexp {^(u_engine[0-3])/} $name -> engine] ? $engine : "top"}]
+  dict incr counts $group
+  dict set sums $group [expr {[dict exists $sums $group] ? [dict get $sums $group] + [lindex $pair 1] : [lindex $pair 1]}]
+}
+set all_sum 0.0
+set all_count 0
+foreach group [lsort [dict keys $sums]] {
+  set all_sum [expr {$all_sum + [dict get $sums $group]}]
+  incr all_count [dict get $counts $group]
+  puts [format "mean late arrival, %s: %.1f ps over %d registers" $group \
+    [expr {[dict get $sums $group] / [dict get $counts $group]}] [dict get $counts $group]]
+}
+puts [format "mean late arrival, all: %.1f ps" [expr {$all_sum / $all_count}]]
+
 # threshold flavours of all cells, every engine counted
 set cells 0
 set slvt 0
