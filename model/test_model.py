@@ -6,6 +6,7 @@ from dataclasses import asdict
 from pathlib import Path
 
 from model import ilm_model as ilm
+from model import nexthop_cycles as cycles
 
 CASES = Path(os.environ.get(
     "ILM_MODEL_CASES",
@@ -228,6 +229,40 @@ class CuckooTest(unittest.TestCase):
         self.assertTrue(builder.remove(9, 1))
         self.assertIsNone(tables.find(9, 1))
         self.assertFalse(builder.remove(9, 1))
+
+
+class CycleModelTest(unittest.TestCase):
+
+    def test_augmenting_path(self):
+        # pipeline 0 holds bank 0 and can move to bank 1, which frees bank 0
+        # for pipeline 1
+        from collections import deque
+        pending = [[deque() for _ in range(cycles.BANKS)] for _ in range(cycles.PIPELINES)]
+        pending[0][0].append((0, 0))
+        pending[0][1].append((1, 0))
+        pending[1][0].append((8, 0))
+        owner = [None] * cycles.BANKS
+        owner[0] = 0
+        self.assertTrue(cycles.augment(1, owner, pending, set()))
+        self.assertEqual(owner[:2], [1, 0])
+        self.assertFalse(cycles.augment(2, owner, pending, set()))
+
+    def test_workload_table(self):
+        table = cycles.workload_table(12)
+        self.assertEqual(len(table), 224)
+        self.assertTrue(all(0 <= index < 2048 for index in table))
+        self.assertEqual(len({index & 7 for index in table}), cycles.BANKS)
+
+    def test_two_completions_within_egress(self):
+        for allocator in ("two-ahead", "two-late"):
+            with self.subTest(allocator=allocator):
+                settled, = cycles.simulate(24, 8, 2, "workload", 3, 0, allocator=allocator,
+                                           pending_delay=7, credit_delay=1, windows=((1000, 4000),))
+                self.assertLessEqual(settled["egress_peak"], 8)
+                self.assertLessEqual(max(settled["results"]), 3000)
+                self.assertGreater(min(settled["results"]), 2990)
+                shared = cycles.simulate(24, 8, 2, "shared", 3, 3000, allocator=allocator)
+                self.assertEqual(shared["results"], [3000] * cycles.PIPELINES)
 
 
 if __name__ == "__main__":

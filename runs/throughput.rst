@@ -74,3 +74,199 @@ fit the cycle.
 The goal stays listed in signoff/pending with the figure of the sign-off
 run. This is the third attempt at the rate after the slot count and the
 deep-first allocator (Slots per pipeline and egress depth) and the Latin-square row order.
+
+Fourth attempt: two completions a cycle and a maximum matching
+==============================================================
+
+Two changes that remove the one-completion property were tried in the cycle
+model of the next-hop stage before any RTL work. With two completions a
+cycle, a pipeline with egress room may take a second free bank and write two
+results into its egress buffer. In the form that fits the allocator's timing
+(``two-ahead``) the second grant comes from a second pass over the deep
+lists, built one cycle ahead with the first pass. A form with the second
+grant taken from any bank after the late pass (``two-late``) was modelled as
+well, although no logic was drawn for it. The maximum matching
+(``maximum``) follows the deep-first passes with augmenting paths. It was
+modelled only as a bound on what any allocator with one completion a
+pipeline can give, since its augmenting step does not fit one cycle.
+
+For this comparison the model follows the built stage: 24 slots, the engine
+result registered before the allocator (7 cycles from the hand-off), the
+credit returned one cycle after the result leaves (a 6-cycle credit loop)
+and misses completing from the miss list, forced after four cycles. The
+workload traffic rebuilds the testbench's table for each seed: 32 groups of
+6 or 10 keys (224 keys), each with a next hop drawn from a pool of 256
+indices dealt round the eight banks with random rows, and 5% misses. A lost
+result is a cycle in which a result port that is always ready has nothing
+to offer after its first result. Both windows are counted from the first
+cycle of traffic. The testbench window starts about 2,300 cycles later,
+after the bucket-write burst.
+
+.. list-table:: Lost results over 16 seeds, 24 slots, egress credit loop 6 cycles
+   :header-rows: 1
+
+   * - Allocator
+     - Egress
+     - Traffic
+     - Cycles 0 to 45,000, lowest per kcycle
+     - Lost results (seeds)
+     - Cycles 45,000 to 49,000, each pipeline per kcycle
+     - Lost results (seeds)
+     - Egress peak
+     - Worst latency
+   * - deep-first (built)
+     - 6
+     - uniform
+     - 999.56
+     - 382 (16)
+     - 1000.00, 1000.00, 999.75, 1000.00
+     - 1 (1)
+     - 5
+     - 88
+   * - maximum
+     - 6
+     - uniform
+     - 999.60
+     - 188 (16)
+     - 1000.00 on all four
+     - 0 (0)
+     - 5
+     - 61
+   * - two-ahead
+     - 8
+     - uniform
+     - 999.60
+     - 305 (16)
+     - 999.75, 1000.00, 999.75, 999.75
+     - 3 (3)
+     - 7
+     - 63
+   * - two-ahead
+     - 12
+     - uniform
+     - 999.60
+     - 302 (16)
+     - 999.75, 1000.00, 999.75, 999.75
+     - 3 (3)
+     - 9
+     - 55
+   * - two-late
+     - 8
+     - uniform
+     - 999.62
+     - 248 (16)
+     - 1000.00, 1000.00, 999.75, 1000.00
+     - 2 (2)
+     - 8
+     - 50
+   * - two-late
+     - 12
+     - uniform
+     - 999.62
+     - 194 (16)
+     - 1000.00, 999.75, 1000.00, 1000.00
+     - 1 (1)
+     - 10
+     - 32
+   * - deep-first (built)
+     - 6
+     - workload
+     - 999.53
+     - 425 (16)
+     - 999.75, 999.75, 999.75, 1000.00
+     - 4 (4)
+     - 5
+     - 135
+   * - maximum
+     - 6
+     - workload
+     - 999.60
+     - 223 (16)
+     - 1000.00, 999.50, 1000.00, 1000.00
+     - 3 (2)
+     - 5
+     - 70
+   * - two-ahead
+     - 8
+     - workload
+     - 999.56
+     - 316 (16)
+     - 1000.00, 999.75, 999.75, 999.75
+     - 4 (4)
+     - 7
+     - 87
+   * - two-ahead
+     - 12
+     - workload
+     - 999.58
+     - 302 (16)
+     - 1000.00, 999.50, 1000.00, 999.75
+     - 4 (3)
+     - 11
+     - 51
+   * - two-late
+     - 8
+     - workload
+     - 999.58
+     - 268 (16)
+     - 1000.00, 999.75, 999.75, 999.75
+     - 6 (5)
+     - 8
+     - 60
+   * - two-late
+     - 12
+     - workload
+     - 999.62
+     - 207 (16)
+     - 1000.00, 1000.00, 999.75, 1000.00
+     - 1 (1)
+     - 10
+     - 37
+
+The rates from cycle 0 include the first 12 cycles, in which no result can
+have arrived, so 999.73 is the most that a pipeline can show there. With the
+built allocator the model loses a result in 4 of the 16 workload windows,
+as many as the RTL runs gave at 999.8. The missed completions of the
+one-completion allocators are close to their lost results (396 and 1 for
+deep-first on uniform indices, 436 and 4 on the workload, 202 and 0, 234
+and 3 for the maximum matching). With two completions the count loses its
+meaning, because a pipeline with a large egress has room in almost every
+cycle.
+
+No candidate removes the loss on every seed of both kinds of traffic. The
+maximum matching halves the lost results but still loses three in the
+workload's settled windows. The second completion loses more than the
+maximum matching from cycle 0 at every egress depth, and in the settled
+windows it still loses on one to five seeds. Every lost result that was probed
+under the maximum matching had the same shape. In cycle 46,666 of workload
+seed 1, pipeline 1 held five waiting results, all in bank 6, and pipeline 0
+also waited only in bank 6, so one of them had to go without. A scratch copy
+of the model with the built allocator and a second read port on every bank,
+not kept, still lost 2
+results in the settled windows of the workload (2 of 16 seeds), so the loss
+is a matter of bank bandwidth in short runs of lookups to one bank and not
+of the matching alone.
+
+The descriptor ports offer a lookup in every cycle and a result port takes
+at most one result a cycle, so a cycle in which the port idles is never made
+up, whatever the allocator does. The egress buffer can hold a cushion only
+of results that earlier idle cycles left in the block, and a second
+completion only moves them from the slots into the egress. With 12 entries
+the egress never held more than 11 credits, so a deeper buffer gains
+nothing.
+
+The RTL was not changed, because the model shows lost results with every
+candidate. The goal stays listed in signoff/pending with the figure of the
+sign-off run. The figures came from::
+
+   python3 -m model.nexthop_cycles --slots 24 --return-delay 2 --pending-delay 7 --credit-delay 1 \
+      --seeds 1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16 --windows 0:45000,45000:49000 \
+      --traffic uniform --allocator deep-first maximum --egress 6
+   python3 -m model.nexthop_cycles --slots 24 --return-delay 2 --pending-delay 7 --credit-delay 1 \
+      --seeds 1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16 --windows 0:45000,45000:49000 \
+      --traffic uniform --allocator two-ahead two-late --egress 8,12
+
+and the same two lines with ``--traffic workload``, each in under two
+minutes on one core. Not modelled: the bucket-write burst, the one-cycle
+hiding of a one-entry list after a pop, and the late use of the first pass,
+which can find a deep list drained by the late pass of the cycle in between.
