@@ -259,9 +259,13 @@ Second review of the plan
        slot return delay. The allocator serves the deeper per-bank lists
        first, and each pipeline has 24 slots.
      - The cycle model's sweep in the run record Slots per pipeline and
-       egress depth (Results), and ``+test=workload``,
-       which gave 999.0 results per 1000 cycles on the slowest pipeline,
-       an open item in signoff/pending.
+       egress depth (Results), and ``+test=workload``, which gives 999.8
+       results per 1000 cycles on the slowest pipeline (seed 12). The fix
+       did not close the case. Four attempts kept a lost completion: the
+       slot count with the deep-first allocator, the Latin-square row
+       order, a reservation, and in the cycle model a second completion a
+       cycle or a maximum matching (run record Sustained rate at the top,
+       Fourth attempt). The item stays open in signoff/pending.
 
 Review of the late changes
 ==========================
@@ -338,3 +342,82 @@ matching's loss with the larger table of the sustained workload.
      - minor
      - The item gives the figure and seed of the latest sign-off run.
      - ``signoff/pending`` and ``+test=workload +seed=12``.
+
+Cases from the closure runs
+===========================
+
+Five cases were found in the reports of the sign-off runs and in the flow's
+own logs, not by a reader, and are listed here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 32 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - Two pipelines whose only waiting results lie in one bank share its
+       one read a cycle, so one of their result ports idles for a cycle.
+       The input offers one lookup a cycle and the port takes at most one,
+       so the idle cycle is never made up and the settled window reads
+       999.8 on seed 12.
+     - serious
+     - None adopted. A second completion a cycle and a maximum matching
+       were modelled over 16 seeds and both still lose results in the
+       settled window, so the RTL is unchanged. The rate from the first
+       accepted descriptor is now given as a second figure.
+     - ``+test=workload`` (figures ``levels_per_kcycle`` and
+       ``start_levels_per_kcycle``) and the run record Sustained rate at the
+       top. Open in signoff/pending.
+   * - 25
+     - The flat analysis took the result ports' input delay from a
+       reference register in an engine at 509 ps, while the top's own
+       sign-off counted from its own registers. The engines' registers
+       arrived 22 ps after the top's, because the top aimed the midrange of
+       the engine view's shortest and longest tree path, 24 ps short of the
+       engine's mean, so ``res3_ready`` missed setup by 3.1 ps flat.
+     - minor
+     - The engine's slow view run writes its registers' mean latency, and
+       the top's tree stage aims that mean at the mean of its own
+       registers, keeping an engine buffer only where it brings the engine
+       nearer.
+     - ``make hierarchy`` (flat setup and hold at SS and FF in both modes,
+       and the mean arrival of each level) in the run record Closure of
+       the flat timing, hold and scan enable.
+   * - 26
+     - The top carried 10,014 hold buffers and the engine 1,763, and 84% and
+       77% of them padded scan shift paths. Every repair kept 20 ps of hold
+       margin, set when sign-off read hold 6.5 ps worse than the flow.
+     - minor
+     - Each scene's parasitics are read for that scene, the flow's routed
+       hold then agrees with sign-off's within 3 ps, and the margin is 3 ps
+       in the top and 6 ps in the engine, which covers a block's paths
+       reading worse inside the flat top. The engines' clock means follow
+       the top's, so no skew is planned across the engine pins.
+     - ``make hold-classes`` (hold buffers by the pins their chains end on)
+       and the hold items of both sign-off reports.
+   * - 27
+     - Both modes held ``scan_en`` by case analysis, so its tree was timed in
+       no mode, and a routed repair round with the enable freed by hand
+       stood in. The engine's view had no arcs on ``scan_en`` at all.
+     - minor
+     - The shift mode leaves ``scan_en`` free at the shift clock, with
+       ``test_mode`` still holding the clock gates open. Every stage times
+       the shift scenes beside the functional ones, the engine's views keep
+       the enable's arcs, and the hand-made round is gone.
+     - The shift-mode slack and electrical items of both sign-off reports,
+       and ``make hierarchy`` in shift mode.
+   * - 28
+     - The README's cell figure added the engine's placed count to the
+       top's synthesized count, and the pending list gave the locked cell
+       limits as a miss, though they are ceilings that the size check
+       holds at both levels.
+     - minor
+     - One table from one run gives synthesized and placed cells of each
+       level and of the block against the estimates, and the pending row
+       is removed.
+     - ``scripts/cell_counts.py`` on that run's netlists and DEFs, and the
+       size check of both sign-off reports.

@@ -119,7 +119,13 @@ Port timing
 ===========
 
 The neighbours are expected to meet the budgets below at the SS corner. Each
-external delay counts from the mean clock arrival at the registers.
+external delay counts from the mean clock arrival at the registers of the
+whole block, the engines' included, which is the reference that the chip's
+clock is balanced to. The top's tree places the mean of each engine's
+registers at the mean of the top's own, so the top's sign-off against the
+engine views and the flat analysis of the block take the same reference
+within a few ps (469.8 ps for all registers and 468.9 ps for the top's at SS,
+run record Closure of the flat timing, hold and scan enable).
 
 .. list-table::
    :header-rows: 1
@@ -247,4 +253,7 @@ also holds a segment of the top's ``core_clk`` flops after the engine's
 part. Chains 8 to 11 hold the rest of the top's ``core_clk`` flops and
 chain 12 its ``reg_clk`` flops. The lengths are in the ILM lookup block plan
 (Scan). The chip's test controller drives ``scan_en`` and ``test_mode`` at 1
-and shifts both clocks at 10 ns.
+and shifts both clocks at 10 ns. ``scan_en`` is timed in the shift mode at that period, with
+an external delay of at most 40% of it counted like the other ports, and the
+engine's Liberty view carries its arcs. In functional mode both pins must
+be held at 0.

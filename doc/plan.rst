@@ -104,7 +104,10 @@ Clocks and modes
 
 The functional mode (``func``) and the scan shift mode (``shift``) are
 constrained separately. ``scan_en`` and ``test_mode`` are set to 0 by case
-analysis in ``func`` and to 1 in ``shift``. Every clock has an uncertainty
+analysis in ``func``. In ``shift``, ``test_mode`` is set to 1, which holds
+every clock gate open, and ``scan_en`` is left free, because it switches in
+that mode. Its tree is then timed at the shift clock, and every stage of the
+flow times the shift scenes beside the functional ones. Every clock has an uncertainty
 of 30 ps for setup and 8 ps for hold in both modes. The two clocks are
 asynchronous in both modes. Paths between them pass only through the register
 crossing and are bounded by a maximum delay of one ``core_clk`` period
@@ -363,8 +366,8 @@ follows its wire length.
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 378 ps (40% of the period)
      - 535 ps
-     - ``scan_en`` and ``test_mode`` are constant in functional mode, and the
-       scan data matter only at the shift period.
+     - ``scan_en`` and ``test_mode`` are constant in functional mode.
+       ``scan_en`` and the scan data are timed at the shift period.
 
 Every minimum external delay is 0, since the registers on both sides share
 the balanced clock. The engine meets these budgets at sign-off with +173 ps
@@ -827,11 +830,19 @@ GDS, Clock tree).
 The builder aims the latest register of each engine, from the view's
 ``max_clock_tree_path``, at the top's registers, so the engine's registers
 arrive early by up to their own spread. After the tree is built, BUFx4f
-buffers are placed in front of each engine's clock pin, at most eight, until
-the middle of the engine's arrivals comes within 8 ps of the middle of the
-top's register arrivals at the slow corner. The middle of the engine's
-arrivals is taken as the pin's arrival plus the mean of the view's shortest
-and longest tree path.
+buffers are placed in front of each engine's clock pin, at most eight, to
+bring the mean arrival of the engine's registers to the mean arrival of the
+top's registers at the slow corner. A buffer is kept only where it brings
+the engine nearer that aim. The engine's mean is the pin's arrival plus the
+mean latency of the engine's registers, which the engine's slow view run
+writes beside the view. The view's shortest and longest tree path are no
+substitute, because most of the engine's registers lie near the longest,
+and their midrange put the engines 22 ps after the top. With both means
+equal, the port budgets, which count from the mean arrival of all
+registers, have the same reference in the flat analysis of the whole block
+as in the top's sign-off against the engine views, and no skew is planned
+across the engine pins (run record Closure of the flat timing, hold and
+scan enable).
 
 Each engine's own tree is built as a balanced tree from its clock pin with
 a skew bound of 25 ps, so that the builder does not spend skew on data
@@ -843,8 +854,12 @@ because the builder would otherwise give the memories a tree of their own,
 clocked well apart from the flops. After the tree is built each pin gets a
 buffer of its own beside it, fed from the input net of the nearest leaf
 buffer or from the net above it, whichever brings it nearer the leaf's input
-arrival. The memories are then clocked about one buffer delay ahead of their
-flops, which eases hold at the SRAM inputs.
+arrival. The memories are meant to be clocked about one buffer delay ahead
+of their flops, which eases hold at the SRAM inputs. In the top the buffer
+and its wire add more than the leaf buffer that they stand in for, and the
+next-hop SRAMs are clocked from 25 ps ahead of the top's mean arrival to
+24 ps after it (run record Closure of the flat timing, hold and scan
+enable), so the aim is met only in part.
 
 .. list-table::
    :header-rows: 1
@@ -1086,7 +1101,8 @@ Throughput
 Each engine issues one level a cycle, 1.06 billion levels a second. The
 bench's sustained workload gives the lowest pipeline's results per 1000
 cycles over a window without writes (``FIGURE levels_per_kcycle``, see the
-runs table, Runs). The cycle model's figures for each slot count and egress
+runs table, Runs), and the same rate over the first 45,000 cycles from the
+first accepted descriptor (``FIGURE start_levels_per_kcycle``). The cycle model's figures for each slot count and egress
 depth are in the run record Slots per pipeline and egress depth.
 
 Timing
@@ -1099,3 +1115,12 @@ period (estimate). The routed engine signs off with +173 ps of setup slack
 and +15.1 ps of hold slack (run record Engine sign-off, Main figures). The
 top's placed and routed timing is recorded as its runs give it (see the
 runs table, Runs).
+
+Every hold repair keeps a margin over the 8 ps hold uncertainty. The flow
+reads its routed parasitics once for each scene, as sign-off does, and its
+final hold then agrees with sign-off's within 3 ps at FF on both levels
+(run record Closure of the flat timing, hold and scan enable). The top
+therefore keeps 3 ps. The engine keeps 6 ps, because a block's paths read
+4 to 6 ps worse inside the flat top than alone. The margin was 20 ps before
+that correlation, and it padded about three times as many paths, most of
+them scan shift paths.

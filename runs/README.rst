@@ -154,3 +154,21 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 10,878
+   * - Closure of the flat timing, hold and scan enable
+     - ilm_engine
+     - make signoff, PASS
+     - +134
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 1,840
+   * - Closure of the flat timing, hold and scan enable
+     - ilm_top
+     - slack, electrical and clocks checks, whole sign-off not finished
+     - +29.2
+     - 0
+     - +6.0
+     - 0
+     - not run
+     - 10,796
