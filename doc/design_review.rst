@@ -393,7 +393,7 @@ own logs, not by a reader, and are listed here with the same columns.
        margin, set when sign-off read hold 6.5 ps worse than the flow.
      - minor
      - Each scene's parasitics are read for that scene, the flow's routed
-       hold then agrees with sign-off's within 3 ps, and the margin is 3 ps
+       hold then agrees with sign-off's within about 3 ps, and the margin is 3 ps
        in the top and 6 ps in the engine, which covers a block's paths
        reading worse inside the flat top. The engines' clock means follow
        the top's, so no skew is planned across the engine pins.

@@ -1118,7 +1118,7 @@ runs table, Runs).
 
 Every hold repair keeps a margin over the 8 ps hold uncertainty. The flow
 reads its routed parasitics once for each scene, as sign-off does, and its
-final hold then agrees with sign-off's within 3 ps at FF on both levels
+final hold then agrees with sign-off's within about 3 ps at FF on both levels
 (run record Closure of the flat timing, hold and scan enable). The top
 therefore keeps 3 ps. The engine keeps 6 ps, because a block's paths read
 4 to 6 ps worse inside the flat top than alone. The margin was 20 ps before

@@ -3,14 +3,10 @@ set start [clock milliseconds]
 load_stage 10_fill {slow fast}
 
 # parasitics
-# the kit has one set of extraction rules, which serves both corners. the
-# file is read once for each corner, as sign-off reads it, since one read
-# for all corners left hold at the fast corner a few ps off
+# the kit has one set of extraction rules, which serves both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-foreach scene {slow fast shift_slow shift_fast} {
-  read_spef -corner $scene $build/final.spef
-}
+read_scene_parasitics $build/final.spef {slow fast}
 
 foreach scene {slow fast shift_slow shift_fast} {
   report_checks -path_delay max -scenes $scene -format end -digits 1

@@ -9,8 +9,7 @@ set violations [finish_route]
 puts "router violations left: $violations"
 
 # timing repair on the routed wires
-# the hold margin is what the routed extraction leaves against sign-off's
-# (see the clock tree stage). the top's paths into the next-hop SRAMs
+# the top's paths into the next-hop SRAMs
 # carry the hold buffers that the memories' 50 ps hold asks for, and
 # missed setup by up to 96 ps after the route, where the global routes had
 # shown less

@@ -20,7 +20,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # hold margin of every repair
-# the routed extraction of each level read hold within 3 ps of sign-off at
+# the routed extraction of each level read hold within about 3 ps of sign-off at
 # the fast corner, and a block's paths read 4 to 6 ps worse inside the flat
 # top than alone, so the engine keeps 6 ps and the top 3 ps
 set hold_margin [dict get {ilm_engine 6 ilm_top 3} $level]
@@ -119,6 +119,18 @@ proc define_shift_scenes {corners} {
     define_scene shift_$corner -mode shift -liberty $libraries
   }
   set_mode func
+}
+
+# one routed SPEF, read once for each scene as sign-off reads it, since a
+# single read for all scenes left hold at the fast corner a few ps off
+proc read_scene_parasitics {file corners} {
+  global shift_sdc_file
+  foreach corner $corners {
+    read_spef -corner $corner $file
+    if {$shift_sdc_file ne ""} {
+      read_spef -corner shift_$corner $file
+    }
+  }
 }
 
 # the port budgets in the constraints count from the tree's mean arrival

@@ -6,7 +6,7 @@ set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build/ho
 # power is read at the typical corner, with the default activity
 load_stage $stage {slow fast typical}
 if {$stage eq "11_final"} {
-  read_spef $build/final.spef
+  read_scene_parasitics $build/final.spef {slow fast typical}
 } else {
   estimate_parasitics -placement
 }
