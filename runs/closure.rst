@@ -149,6 +149,18 @@ electrical checks passed in both modes.
 The top's clocks check took 46 minutes (2,736 s) in that partial run, with
 the engine's partial run beside it. The cause was not examined.
 
+Resets in shift mode
+====================
+
+The top's part of ``make signoff`` at e74abbd failed its crossings check
+(6 of 7 items). With ``scan_en`` free, the raw resets into the first stages
+of their synchronizers are timed in shift mode as well, and the sign-off
+configuration listed that reset crossing for ``func`` alone. A second reset
+entry for ``shift`` was added, and ``signoff run --only crossings`` on the
+same layout then passed::
+
+    PASS  crossings    8 of 8 items passed, 184 s
+
 Open points
 ===========
 
@@ -160,4 +172,4 @@ Open points
   are most of the difference between the top's synthesized and placed
   counts and were not examined further.
 - The top's whole sign-off on this layout had not finished when this was
-  written.
+  written. Its checks reported by then, other than crossings, had passed.

@@ -43,6 +43,12 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each raw reset enters the reset synchronizer of its own clock"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift, as in functional mode, each raw reset enters only the first stage of the reset synchronizer of its own clock"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
