@@ -55,3 +55,12 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # is added to each
 [power]
 macro_mw.fakeram_256x128 = 0.52
+
+# the committed abstract and timing views, as the top and the chip read them
+[[rebuilt]]
+committed = "views/ilm_engine/ilm_engine.lef"
+built = "build/ilm_engine/ilm_engine.lef"
+
+[[rebuilt]]
+committed = "views/ilm_engine/ilm_engine_*.lib"
+built = "build/ilm_engine/ilm_engine_*.lib"

@@ -59,3 +59,12 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "unread_input"
 names = ["desc0_data", "desc1_data", "desc2_data", "desc3_data"]
 reason = "the traffic class and TTL fields of each label stack entry belong to the rewrite stage, and the block reads only the label and the bottom-of-stack bit"
+
+# the committed abstract and timing views, as the top and the chip read them
+[[rebuilt]]
+committed = "views/ilm_top/ilm_top.lef"
+built = "build/ilm_top/ilm_top.lef"
+
+[[rebuilt]]
+committed = "views/ilm_top/ilm_top_*.lib"
+built = "build/ilm_top/ilm_top_*.lib"
