@@ -258,7 +258,7 @@ signoff: engine-final top-final top-views
 	status=0; \
 	signoff run signoff/ilm_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ilm_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k hierarchy utilization xcheck ir-maps bump-plan-check || status=1; \
+	$(MAKE) -k hierarchy utilization xcheck ir-maps bump-plan-check IR_RUN='make signoff at $(COMMIT)' || status=1; \
 	$(MAKE) -k scan SCAN_ENGINE_NETLIST=$(ENGINE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v || status=1; \
 	exit $$status
 
@@ -280,9 +280,13 @@ floorplan-selftest:
 # at 1.25 times peak, from the sign-off runs as they stand
 IR := $(BUILD)/ir
 
+# the maps name the run and commit that made them
+COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain --untracked-files=no 2>/dev/null), with local changes)
+IR_RUN ?= make ir-maps at $(COMMIT)
+
 ir-maps:
 	python3 scripts/ir_maps.py --top $(BUILD)/signoff/ilm_top --engine $(BUILD)/signoff/ilm_engine \
-	  --def $(TOP)/final.def --out $(IR)
+	  --def $(TOP)/final.def --out $(IR) --run '$(IR_RUN)'
 
 # the bad inputs: an engine cell 30 mV below the supply, and the same case
 # with the last line of a voltage file cut short

@@ -31,15 +31,25 @@ ORIENT = {"N": "N", "R0": "N", "S": "S", "R180": "S", "FN": "FN", "MY": "FN", "F
 
 NO_DATA = (72, 72, 72)
 OUTLINE = (255, 255, 255)
+INK = (0, 0, 0)
 COLOURS = [
-    (0.00, (20, 20, 120)),
-    (0.25, (0, 110, 230)),
-    (0.50, (0, 190, 140)),
-    (0.75, (250, 210, 0)),
+    (0.00, (20, 20, 90)),
+    (0.10, (30, 60, 200)),
+    (0.20, (0, 140, 240)),
+    (0.30, (0, 200, 200)),
+    (0.40, (0, 200, 110)),
+    (0.55, (150, 220, 0)),
+    (0.70, (250, 210, 0)),
+    (0.85, (250, 120, 0)),
     (1.00, (200, 20, 20)),
 ]
-BAR_GAP = 4
-BAR_HEIGHT = 12
+BAR_HEIGHT = 24
+MAP_WIDTH = 1100
+TEXT_SIZE = 2
+MARGIN = 12
+GAP = 8
+TICK = 5
+RING = 10
 
 
 class InputError(Exception):
@@ -170,6 +180,36 @@ def nearest(points_x, points_y, nodes_x, nodes_y):
 
 # pictures
 
+# 5 x 9 glyphs, a hexadecimal pair for each row from the top with bit 4 as the
+# left column, and rows 7 and 8 for descenders
+FONT = {
+    " ": "", "!": "04040404040004", '"': "0a0a", "#": "0a0a1f0a1f0a0a", "$": "040f140e051e04",
+    "%": "18190204081303", "&": "0c12140815120d", "'": "0404", "(": "02040808080402",
+    ")": "08040202020408", "*": "0004150e150400", "+": "0004041f040400", ",": "00000000000c0408",
+    "-": "0000001f000000", ".": "00000000000c0c", "/": "00010204081000", "0": "0e11131519110e",
+    "1": "040c040404040e", "2": "0e11010204081f", "3": "1f02040201110e", "4": "02060a121f0202",
+    "5": "1f101e0101110e", "6": "0608101e11110e", "7": "1f010204080808", "8": "0e11110e11110e",
+    "9": "0e11110f01020c", ":": "000c0c000c0c00", ";": "000c0c000c0408", "<": "02040810080402",
+    "=": "00001f001f0000", ">": "08040201020408", "?": "0e110102040004", "@": "0e11010d15150e",
+    "A": "0e1111111f1111", "B": "1e11111e11111e", "C": "0e11101010110e", "D": "1c12111111121c",
+    "E": "1f10101e10101f", "F": "1f10101e101010", "G": "0e11101711110f", "H": "1111111f111111",
+    "I": "0e04040404040e", "J": "0702020202120c", "K": "11121418141211", "L": "1010101010101f",
+    "M": "111b1515111111", "N": "11111915131111", "O": "0e11111111110e", "P": "1e11111e101010",
+    "Q": "0e11111115120d", "R": "1e11111e141211", "S": "0f10100e01011e", "T": "1f040404040404",
+    "U": "1111111111110e", "V": "111111110a0a04", "W": "1111111515150a", "X": "11110a040a1111",
+    "Y": "1111110a040404", "Z": "1f01020408101f", "[": "0e08080808080e", "\\": "00100804020100",
+    "]": "0e02020202020e", "^": "040a11", "_": "000000000000001f", "`": "0804",
+    "a": "00000e010f110f", "b": "1010161911111e", "c": "00000e1010110e", "d": "01010d1311110f",
+    "e": "00000e111f100e", "f": "0609081c080808", "g": "00000f1111110f010e", "h": "10101619111111",
+    "i": "04000c0404040e", "j": "02000602020202120c", "k": "10101214181412", "l": "0c04040404040e",
+    "m": "00001a15151111", "n": "00001619111111", "o": "00000e1111110e", "p": "00001e1111111e1010",
+    "q": "00000f1111110f0101", "r": "00001619101010", "s": "00000f100e011e", "t": "08081c08080906",
+    "u": "0000111111130d", "v": "00001111110a04", "w": "0000111115150a", "x": "0000110a040a11",
+    "y": "0000111111110f010e", "z": "00001f0204081f", "{": "02040408040402", "|": "04040404040404",
+    "}": "08040402040408", "~": "00000815020000",
+}
+GLYPH_ROWS = 9
+
 def colour_table():
     table = np.zeros((256, 3), dtype=np.uint8)
     for level in range(256):
@@ -197,7 +237,65 @@ def write_png(path, pixels):
         stream.write(chunk(b"IEND", b""))
 
 
-def render(die, pixel, x, y, drop, high, outlines):
+def glyph(character):
+    rows = FONT.get(character, FONT["?"])
+    bits = [int(rows[index:index + 2], 16) for index in range(0, len(rows), 2)]
+    bits += [0] * (GLYPH_ROWS - len(bits))
+    return np.array([[(row >> (4 - column)) & 1 for column in range(5)] for row in bits], dtype=bool)
+
+
+def text_width(text, size):
+    return max(0, len(text) * 6 * size - size)
+
+
+def draw_text(image, left, top, text, size, colour=INK):
+    for index, character in enumerate(text):
+        mask = np.kron(glyph(character), np.ones((size, size), dtype=bool))
+        x = left + index * 6 * size
+        x0, y0 = max(x, 0), max(top, 0)
+        x1, y1 = min(x + mask.shape[1], image.shape[1]), min(top + mask.shape[0], image.shape[0])
+        if x0 < x1 and y0 < y1:
+            region = image[y0:y1, x0:x1]
+            region[mask[y0 - top:y1 - top, x0 - x:x1 - x]] = colour
+
+
+def wrap(text, width, size):
+    lines = [""]
+    for word in text.split(" "):
+        trial = (lines[-1] + " " + word).strip()
+        if lines[-1] and text_width(trial, size) > width:
+            lines.append(word)
+        else:
+            lines[-1] = trial
+    return lines
+
+
+def tick_step(span, count):
+    raw = span / count
+    magnitude = 10 ** math.floor(math.log10(raw))
+    for factor in (1, 2, 2.5, 5, 10):
+        if factor * magnitude >= raw * (1 - 1e-9):
+            return factor * magnitude
+
+
+def ticks(low, high, step):
+    first = math.ceil(low / step - 1e-9)
+    last = math.floor(high / step + 1e-9)
+    return [round(index * step, 9) for index in range(first, last + 1)]
+
+
+def label(value):
+    return "%g" % value
+
+
+def scale_end(limit, worst):
+    # a round end a little beyond the limit, so that the limit mark stands inside the bar
+    span = max(limit, worst) * 1.05
+    step = tick_step(span, 8)
+    return math.ceil(span / step - 1e-9) * step
+
+
+def draw_field(die, pixel, x, y, drop, high):
     columns = int(math.ceil((die[2] - die[0]) / pixel))
     rows = int(math.ceil((die[3] - die[1]) / pixel))
     grid = np.full((rows, columns), -1.0)
@@ -208,24 +306,131 @@ def render(die, pixel, x, y, drop, high, outlines):
     order = np.argsort(drop, kind="stable")
     grid[row[order], column[order]] = drop[order]
 
-    table = colour_table()
-    levels = np.clip(np.round(grid / high * 255), 0, 255).astype(int) if high > 0 else np.zeros_like(grid, dtype=int)
-    image = table[levels]
+    levels = np.clip(np.round(grid / high * 255), 0, 255).astype(int)
+    image = colour_table()[levels]
     image[grid < 0] = NO_DATA
-    for x0, y0, x1, y1 in outlines:
-        left = int(np.clip((x0 - die[0]) / pixel, 0, columns - 1))
-        right = int(np.clip((x1 - die[0]) / pixel, 0, columns - 1))
-        top = int(np.clip((die[3] - y1) / pixel, 0, rows - 1))
-        bottom = int(np.clip((die[3] - y0) / pixel, 0, rows - 1))
-        image[top, left:right + 1] = OUTLINE
-        image[bottom, left:right + 1] = OUTLINE
-        image[top:bottom + 1, left] = OUTLINE
-        image[top:bottom + 1, right] = OUTLINE
+    return image
 
-    bar = np.zeros((BAR_GAP + BAR_HEIGHT, columns, 3), dtype=np.uint8)
-    bar[:BAR_GAP] = 255
-    bar[BAR_GAP:] = table[np.round(np.linspace(0, 255, columns)).astype(int)][None, :, :]
-    return np.concatenate([image, bar]).astype(np.uint8)
+
+def render(field, die, pixel, outlines, worst, high, volts, limit, title, legend):
+    rows, columns, _ = field.shape
+    zoom = max(1, int(round(MAP_WIDTH / columns)))
+    size = TEXT_SIZE
+    line = (GLYPH_ROWS + 2) * size
+    map_width, map_height = columns * zoom, rows * zoom
+
+    def to_column(um):
+        return left + int(round((um - die[0]) / pixel * zoom))
+
+    def to_row(um):
+        return map_top + int(round((die[3] - um) / pixel * zoom))
+
+    # axes in um
+    step = tick_step(max(die[2] - die[0], die[3] - die[1]), 6)
+    x_ticks = ticks(die[0], die[2], step)
+    y_ticks = ticks(die[1], die[3], step)
+    margin_labels = [label(value) for value in y_ticks] + ["mV  "]
+    left = MARGIN + max(text_width(text, size) for text in margin_labels) + TICK + 4
+    width = left + map_width + MARGIN
+    title_lines = wrap(title, width - 2 * MARGIN, size)
+    legend_lines = [part for text in legend for part in wrap(text, width - 2 * MARGIN, size)]
+
+    map_top = MARGIN + len(title_lines) * line + GAP
+    bar_top = map_top + map_height + TICK + 2 + line + 2 * GAP + 2 * line + TICK
+    legend_top = bar_top + BAR_HEIGHT + TICK + 2 + line + GAP
+    height = legend_top + len(legend_lines) * line + MARGIN
+    image = np.full((height, width, 3), 255, dtype=np.uint8)
+
+    # title
+    for index, text in enumerate(title_lines):
+        draw_text(image, MARGIN, MARGIN + index * line, text, size)
+
+    # map, engine outlines one pixel wide and a frame
+    image[map_top:map_top + map_height, left:left + map_width] = \
+        np.repeat(np.repeat(field, zoom, axis=0), zoom, axis=1)
+    for x0, y0, x1, y1 in outlines:
+        column0, column1 = np.clip([to_column(x0), to_column(x1) - 1], left, left + map_width - 1)
+        row0, row1 = np.clip([to_row(y1), to_row(y0) - 1], map_top, map_top + map_height - 1)
+        image[row0, column0:column1 + 1] = OUTLINE
+        image[row1, column0:column1 + 1] = OUTLINE
+        image[row0:row1 + 1, column0] = OUTLINE
+        image[row0:row1 + 1, column1] = OUTLINE
+    image[map_top - 1, left - 1:left + map_width + 1] = INK
+    image[map_top + map_height, left - 1:left + map_width + 1] = INK
+    image[map_top - 1:map_top + map_height + 1, left - 1] = INK
+    image[map_top - 1:map_top + map_height + 1, left + map_width] = INK
+    for value in x_ticks:
+        column = min(to_column(value), left + map_width - 1)
+        image[map_top + map_height:map_top + map_height + TICK, column] = INK
+        text = label(value)
+        start = min(max(column - text_width(text, size) // 2, left - 1), left + map_width - text_width(text, size))
+        draw_text(image, start, map_top + map_height + TICK + 2, text, size)
+    for value in y_ticks:
+        row = max(to_row(value) - 1, map_top)
+        image[row, left - 1 - TICK:left - 1] = INK
+        text = label(value)
+        top = min(max(row - GLYPH_ROWS * size // 2, map_top - 1), map_top + map_height - 7 * size)
+        draw_text(image, left - TICK - 4 - text_width(text, size), top, text, size)
+
+    # worst pin: a black ring in a white halo, and its label beside it
+    centre_x = left + ((worst[0] - die[0]) / pixel + 0.5) * zoom
+    centre_y = map_top + ((die[3] - worst[1]) / pixel + 0.5) * zoom
+    rows_index, columns_index = np.mgrid[0:height, 0:width]
+    distance = np.hypot(columns_index + 0.5 - centre_x, rows_index + 0.5 - centre_y)
+    inside = (rows_index >= map_top) & (rows_index < map_top + map_height) & \
+        (columns_index >= left) & (columns_index < left + map_width)
+    image[inside & (distance >= RING - 4) & (distance <= RING + 2)] = OUTLINE
+    image[inside & (distance >= RING - 2) & (distance <= RING)] = INK
+    text = "worst"
+    text_left = int(centre_x + RING + 6)
+    if text_left + text_width(text, size) + 2 > left + map_width:
+        text_left = int(centre_x - RING - 6) - text_width(text, size)
+    text_top = int(min(max(centre_y - 7 * size / 2, map_top + 2), map_top + map_height - 7 * size - 2))
+    image[text_top - 2:text_top + 7 * size + 2, text_left - 2:text_left + text_width(text, size) + 2] = OUTLINE
+    draw_text(image, text_left, text_top, text, size)
+
+    # colour bar, mV above and percent below, with the limit drawn through it
+    table = colour_table()
+    image[bar_top:bar_top + BAR_HEIGHT, left:left + map_width] = \
+        table[np.round(np.linspace(0, 255, map_width)).astype(int)][None, :, :]
+    image[bar_top - 1, left - 1:left + map_width + 1] = INK
+    image[bar_top + BAR_HEIGHT, left - 1:left + map_width + 1] = INK
+    image[bar_top - 1:bar_top + BAR_HEIGHT + 1, left - 1] = INK
+    image[bar_top - 1:bar_top + BAR_HEIGHT + 1, left + map_width] = INK
+
+    def to_bar(millivolts):
+        return left + int(round(millivolts / (high * 1e3) * (map_width - 1)))
+
+    limit_column = to_bar(limit * 1e3)
+    limit_text = "%g%% limit, %.1f mV" % (round(limit / volts * 100, 3), limit * 1e3)
+    limit_left = min(max(limit_column - text_width(limit_text, size) // 2, left - 1),
+                     left + map_width - text_width(limit_text, size))
+    label_top = bar_top - TICK - 2 * line
+    draw_text(image, limit_left, label_top, limit_text, size)
+    image[label_top + GLYPH_ROWS * size + 2:bar_top + BAR_HEIGHT + TICK, limit_column - 1:limit_column + 2] = INK
+
+    for value in ticks(0, high * 1e3, tick_step(high * 1e3, 8)):
+        column = to_bar(value)
+        image[bar_top - 1 - TICK:bar_top - 1, column] = INK
+        text = label(value)
+        start = column - text_width(text, size) // 2
+        if start - 4 <= limit_column <= start + text_width(text, size) + 4:
+            continue
+        draw_text(image, start, bar_top - TICK - line + 2, text, size)
+    draw_text(image, MARGIN, bar_top - TICK - line + 2, "mV", size)
+
+    high_percent = high / volts * 100
+    for value in ticks(0, high_percent, tick_step(high_percent, 8)):
+        column = left + int(round(value / high_percent * (map_width - 1)))
+        image[bar_top + BAR_HEIGHT + 1:bar_top + BAR_HEIGHT + 1 + TICK, column] = INK
+        text = label(value)
+        draw_text(image, column - text_width(text, size) // 2, bar_top + BAR_HEIGHT + TICK + 2, text, size)
+    draw_text(image, MARGIN, bar_top + BAR_HEIGHT + TICK + 2, "%", size)
+
+    # legend
+    for index, text in enumerate(legend_lines):
+        draw_text(image, MARGIN, legend_top + index * line, text, size)
+    return image
 
 
 # analysis
@@ -318,11 +523,14 @@ def main():
     parser.add_argument("--pixel", type=float, default=1.0, help="um per pixel, at least 1")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="percent of the supply at the scaled load")
     parser.add_argument("--scale", type=float, default=SCALE, help="load over the workload's peak")
+    parser.add_argument("--run", help="the run that made the sign-off folders, printed on every map")
     args = parser.parse_args()
 
     try:
         if args.pixel < 1.0:
             raise InputError("--pixel must be 1 um or coarser")
+        if args.limit <= 0 or args.scale <= 0:
+            raise InputError("--limit and --scale must be above 0")
         reports = {"top": read_report(args.top), "engine": read_report(args.engine)}
         volts = None
         source = None
@@ -375,7 +583,8 @@ def main():
 
     limit = args.limit / 100 * volts
     lines = []
-    lines.append("supply %.3f V (%s); top %s, engine %s" % (volts, source, args.top, args.engine))
+    run = "run: " + args.run.strip() if args.run and args.run.strip() else "run not named"
+    lines.append("supply %.3f V (%s); top %s, engine %s; %s" % (volts, source, args.top, args.engine, run))
     lines.append("static drop is linear in the load currents with the bump voltages held, "
                  "so every drop at %.2f times peak is %.2f times the drop at peak" % (args.scale, args.scale))
     lines.append("%-4s %-12s %9s %8s %9s %8s %8s  %s" % ("rail", "path", "peak mV", "peak %", "x%.2f mV" % args.scale,
@@ -417,29 +626,39 @@ def main():
         outlines.append((origin_x, origin_y, origin_x + width, origin_y + height))
     for net in NETS:
         names, x, y, drop = results[net]["map"]
-        high = results[net]["composite"]["drop"] * args.scale
-        for load, factor in (("peak", 1.0), ("x%.2f" % args.scale, args.scale)):
+        worst_pin = results[net]["composite"]
+        high = scale_end(limit, worst_pin["drop"] * args.scale)
+        for factor in (1.0, args.scale):
             stem = os.path.join(args.out, "%s_%s" % (net, "peak" if factor == 1.0 else "scaled"))
-            write_png(stem + ".png", render(die, args.pixel, x, y, drop * factor, high, outlines))
-            worst_drop = results[net]["composite"]["drop"] * factor
+            worst_drop = worst_pin["drop"] * factor
+            load = "the workload's peak power" if factor == 1.0 else "%g times the workload's peak power" % factor
+            title = "%s static drop from bump to cell pin at %s, worst %.2f mV (%.2f%%) at (%.2f, %.2f) um, %s" \
+                % (net, load, worst_drop * 1e3, percent(worst_drop), worst_pin["x"], worst_pin["y"], run)
+            legend = ["Scale 0 to %g mV (0 to %.2f%% of the %.3f V supply), the same at peak and at %g times peak."
+                      % (high * 1e3, percent(high), volts, args.scale)]
+            if factor == 1.0:
+                legend.append("The %g%% limit holds at %g times peak, so at peak it is %.2f%% (%.1f mV)."
+                              % (args.limit, args.scale, args.limit / args.scale, limit / args.scale * 1e3))
+            legend.append("Each map pixel is %g um and shows its worst pin, north up. Grey: no cell pin. "
+                          "White lines: engine outlines. Ring: worst pin %s." % (args.pixel, worst_pin["name"]))
+            field = draw_field(die, args.pixel, x, y, drop * factor, high)
+            write_png(stem + ".png", render(field, die, args.pixel, outlines, (worst_pin["x"], worst_pin["y"]),
+                                            high, volts, limit, title, legend))
             notes = [
-                "%s composite static drop, bump to cell pin, at %s load" % (net, "peak" if factor == 1.0 else
-                                                                          "%.2f times peak" % args.scale),
-                "supply %.3f V, die %.2f x %.2f um, %.1f um per pixel, north up" % (volts, die[2] - die[0],
-                                                                                    die[3] - die[1], args.pixel),
-                "colour bar below the map, left end 0.000 mV (0.000%%), right end %.3f mV (%.3f%%)"
-                % (high * 1e3, percent(high)),
+                title,
+                "supply %.3f V, die %.2f x %.2f um, %.1f um per map pixel, north up" % (volts, die[2] - die[0],
+                                                                                        die[3] - die[1], args.pixel),
+                "colour bar below the map from 0 to %.3f mV (0 to %.3f%%), %.2f%% limit marked at %.3f mV"
+                % (high * 1e3, percent(high), args.limit, limit * 1e3),
                 "every pixel shows its worst pin, grey pixels hold no cell pin, white lines are the engine outlines",
-                "worst %.3f mV (%.3f%%) at %s (%.2f, %.2f)" % (worst_drop * 1e3, percent(worst_drop),
-                                                                results[net]["composite"]["name"],
-                                                                results[net]["composite"]["x"],
-                                                                results[net]["composite"]["y"]),
+                "ring on the worst pin, %s, %.3f mV (%.3f%%) at (%.2f, %.2f) um"
+                % (worst_pin["name"], worst_drop * 1e3, percent(worst_drop), worst_pin["x"], worst_pin["y"]),
                 "from %s and %s" % (args.top, args.engine),
             ]
             with open(stem + ".txt", "w") as stream:
                 stream.write("\n".join(notes) + "\n")
-            lines.append("map %s.png: %s, scale 0.000 to %.3f mV (0.000 to %.3f%%)"
-                         % (stem, load, high * 1e3, percent(high)))
+            lines.append("map %s.png: %s, scale 0 to %.3f mV (0 to %.3f%%)"
+                         % (stem, "peak" if factor == 1.0 else "x%.2f" % factor, high * 1e3, percent(high)))
 
     verdict = ["FAIL " + item for item in failures] or [
         "PASS composite drop within %.2f%% of the supply at %.2f times peak on every rail" % (args.limit, args.scale)]
