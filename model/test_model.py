@@ -7,6 +7,7 @@ from pathlib import Path
 
 from model import ilm_model as ilm
 from model import nexthop_cycles as cycles
+from model import table_load
 
 CASES = Path(os.environ.get(
     "ILM_MODEL_CASES",
@@ -229,6 +230,22 @@ class CuckooTest(unittest.TestCase):
         self.assertTrue(builder.remove(9, 1))
         self.assertIsNone(tables.find(9, 1))
         self.assertFalse(builder.remove(9, 1))
+
+
+class TableLoadTest(unittest.TestCase):
+
+    def test_engine_hash_load(self):
+        results = [table_load.fill(seed) for seed in range(1, 5)]
+        self.assertEqual(table_load.load_problems(results, 0.90, 1.0), [])
+        for result in results:
+            self.assertEqual(result.stash_entries, ilm.STASH_DEPTH)
+            self.assertLessEqual(result.longest_walk, 200)
+
+    def test_broken_hash_collapses(self):
+        results = [table_load.fill(seed, hash_name="zero") for seed in range(1, 3)]
+        for result in results:
+            self.assertEqual(result.keys, ilm.WAYS * ilm.BUCKET_ENTRIES + ilm.STASH_DEPTH)
+        self.assertEqual(len(table_load.load_problems(results, 0.90, 1.0)), len(results))
 
 
 class CycleModelTest(unittest.TestCase):
