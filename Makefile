@@ -258,7 +258,7 @@ signoff: engine-final top-final top-views
 	status=0; \
 	signoff run signoff/ilm_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ilm_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k hierarchy utilization xcheck ir-maps bump-plan-check IR_RUN='make signoff at $(COMMIT)' || status=1; \
+	$(MAKE) -k hierarchy utilization xcheck ir-maps bump-plan-check grid-plan-check IR_RUN='make signoff at $(COMMIT)' || status=1; \
 	$(MAKE) -k scan SCAN_ENGINE_NETLIST=$(ENGINE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v || status=1; \
 	exit $$status
 
@@ -325,13 +325,62 @@ bump-plan-check:
 doc-ir: ir-maps bump-plan
 	for map in VDD_peak VDD_scaled VSS_peak VSS_scaled; do cp $(IR)/$$map.png doc/ir_$$map.png; done
 
-ci: validate check-engine check-top model-test floorplan-selftest floorplan-check equiv-engine early-engine early-top xcheck xcheck-selftest scan-engine scan-selftest ir-selftest
+# the grid tables committed under doc/
+grid-plan:
+	python3 scripts/grid_plan.py --def $(ENGINE)/final.def --out doc/grid_engine.csv
+	python3 scripts/grid_plan.py --def $(TOP)/final.def --out doc/grid_top.csv
+
+# a generated table against a committed one, with the DEF's path masked
+GRID_MASK := sed -e '1s|(.*\.def)$$|(DEF)|'
+grid_compare = $(GRID_MASK) $(1) > $(1).new; $(GRID_MASK) $(2) > $(1).old; \
+  if cmp -s $(1).old $(1).new; then echo "PASS $(2) matches $(3)"; \
+  else diff $(1).old $(1).new | head -5; echo "FAIL $(2) differs from $(3)"; false; fi
+
+# the committed grid tables must be the ones that the final layouts give
+grid-plan-check:
+	@mkdir -p $(IR)
+	@status=0; \
+	for level in engine top; do \
+	  python3 scripts/grid_plan.py --def $(BUILD)/ilm_$$level/final.def --out $(IR)/grid_$$level.csv \
+	    && { $(call grid_compare,$(IR)/grid_$$level.csv,doc/grid_$$level.csv,the final layout); } || status=1; \
+	done; \
+	exit $$status
+
+# the bad inputs: a cut of the engine's grid with one VDD M5 strap 0.096 um
+# wide instead of 0.120 um, held to the table of the cut at the right width,
+# and the same cut ended inside SPECIALNETS
+GRID_CASE := tests/cases/grid_plan_bad_width
+GRID_SELFTEST := $(IR)/grid_selftest
+
+grid-plan-selftest:
+	@rm -rf $(GRID_SELFTEST)
+	@mkdir -p $(GRID_SELFTEST)
+	@sed -e 's/NEW M5 96 /NEW M5 120 /' $(GRID_CASE).def > $(GRID_SELFTEST)/repaired.def
+	@python3 scripts/grid_plan.py --def $(GRID_SELFTEST)/repaired.def --out $(GRID_SELFTEST)/repaired.csv > /dev/null
+	@{ $(call grid_compare,$(GRID_SELFTEST)/repaired.csv,$(GRID_CASE).expected.csv,the repaired case); } \
+	  > $(GRID_SELFTEST)/repaired.log || { cat $(GRID_SELFTEST)/repaired.log; \
+	  echo 'FAIL the grid check does not accept the case at the right width'; exit 1; }
+	@python3 scripts/grid_plan.py --def $(GRID_CASE).def --out $(GRID_SELFTEST)/width.csv > /dev/null
+	@if { $(call grid_compare,$(GRID_SELFTEST)/width.csv,$(GRID_CASE).expected.csv,the strap of the wrong width); } \
+	  > $(GRID_SELFTEST)/width.log; then echo 'FAIL the grid check passed the strap of the wrong width'; exit 1; fi
+	@grep -q '^> stripe,VDD,M5,.*0\.096' $(GRID_SELFTEST)/width.log || { cat $(GRID_SELFTEST)/width.log; \
+	  echo 'FAIL the grid check missed the strap of the wrong width'; exit 1; }
+	@head -n 60 $(GRID_CASE).def > $(GRID_SELFTEST)/truncated.def
+	@if python3 scripts/grid_plan.py --def $(GRID_SELFTEST)/truncated.def --out $(GRID_SELFTEST)/truncated.csv \
+	  > $(GRID_SELFTEST)/truncated.log; then echo 'FAIL the grid table was written from a truncated DEF'; exit 1; fi
+	@grep -q '^FAIL .*ends inside SPECIALNETS' $(GRID_SELFTEST)/truncated.log || { cat $(GRID_SELFTEST)/truncated.log; \
+	  echo 'FAIL the grid table missed the truncated DEF'; exit 1; }
+	@cat $(GRID_SELFTEST)/width.log $(GRID_SELFTEST)/truncated.log
+	@echo 'PASS the grid check failed on the strap of the wrong width and on the truncated DEF'
+
+
+ci: validate check-engine check-top model-test floorplan-selftest floorplan-check equiv-engine early-engine early-top xcheck xcheck-selftest scan-engine scan-selftest ir-selftest grid-plan-selftest
 	@echo 'ci: $(words $^) passed, 0 failed'
 
 clean:
 	rm -rf $(ENGINE) $(TOP)
 
-.PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff ir-maps ir-selftest bump-plan bump-plan-check doc-ir top-views
+.PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff ir-maps ir-selftest bump-plan bump-plan-check doc-ir top-views grid-plan grid-plan-check grid-plan-selftest
 .PHONY: all synth units engine-place engine-views engine-final top-place top-final picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean
 
 include tools/scan.mk
