@@ -258,7 +258,8 @@ signoff: engine-final top-final top-views
 	status=0; \
 	signoff run signoff/ilm_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ilm_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k hierarchy utilization xcheck ir-maps bump-plan-check grid-plan-check IR_RUN='make signoff at $(COMMIT)' || status=1; \
+	$(MAKE) -k hierarchy utilization xcheck ir-maps bump-plan-check grid-plan-check handoff handoff-selftest \
+	  IR_RUN='make signoff at $(COMMIT)' || status=1; \
 	$(MAKE) -k scan SCAN_ENGINE_NETLIST=$(ENGINE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v || status=1; \
 	exit $$status
 
@@ -374,13 +375,104 @@ grid-plan-selftest:
 	@echo 'PASS the grid check failed on the strap of the wrong width and on the truncated DEF'
 
 
+# hand-off views
+# each level's final views are copied as built. The constraints of each
+# mode and corner are written without sign-off's arrival procedures, and
+# join the hand-off only once they time every port group as the project's
+# own at that corner
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SDC := $(BUILD)/handoff_sdc
+HANDOFF_LEVELS := ilm_engine ilm_top
+HANDOFF_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach tag,SS FF,$(level).$(mode).$(tag))))
+handoff_views = final.gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib final.v final.spef
+HANDOFF_COPIES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(call handoff_views,$(level))))
+HANDOFF_PLANS := $(addprefix $(HANDOFF)/,bump_plan.csv grid_engine.csv grid_top.csv) \
+  $(foreach map,VDD_peak VDD_scaled VSS_peak VSS_scaled,$(HANDOFF)/ir_$(map).png)
+HANDOFF_CONSTRAINTS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF)/$(firstword $(subst ., ,$(run)))/$(run).sdc)
+HANDOFF_CHECKS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_SDC)/$(run).check.txt)
+
+$(HANDOFF_COPIES): $(HANDOFF)/%: $(BUILD)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_PLANS): $(HANDOFF)/%: doc/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# $(call handoff_session,LEVEL,MODE.TAG,STEP,LOG), one session a corner
+handoff_session = MODE=$(basename $(2)) CORNER=$(if $(filter %.SS,$(2)),slow,fast) STEP=$(3) OUT_DIR=$(HANDOFF_SDC) \
+  $(call layout,$(1),flow/handoff.tcl,$(4))
+
+define handoff_level
+$(HANDOFF_SDC)/$(1).%.sdc: $(BUILD)/$(1)/11_final.odb $(BUILD)/$(1)/final.spef constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+  flow/handoff.tcl flow/common.tcl $(2)
+	@mkdir -p $$(@D)
+	$$(call handoff_session,$(1),$$*,sdc,$(HANDOFF_SDC)/$(1).$$*.sdc.log)
+
+$(HANDOFF_SDC)/$(1).%.check.txt: $(HANDOFF_SDC)/$(1).%.sdc
+	REPORT=$$@.part $$(call handoff_session,$(1),$$*,check,$(HANDOFF_SDC)/$(1).$$*.check.log)
+	@mv $$@.part $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_SDC)/$(1).%.check.txt
+	@mkdir -p $$(@D)
+	cp $(HANDOFF_SDC)/$(1).$$*.sdc $$@
+endef
+
+$(eval $(call handoff_level,ilm_engine))
+$(eval $(call handoff_level,ilm_top,$(ENGINE_VIEWS)))
+
+.SECONDARY: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_SDC)/$(run).sdc) $(HANDOFF_CHECKS)
+
+handoff: engine-final top-final top-views $(HANDOFF_COPIES) $(HANDOFF_PLANS) $(HANDOFF_CONSTRAINTS)
+	@cat $(HANDOFF_CHECKS)
+	python3 scripts/manifest.py --folder $(HANDOFF) --out $(HANDOFF)/manifest.csv
+
+handoff-manifest: handoff
+	cp $(HANDOFF)/manifest.csv doc/handoff_manifest.csv
+
+# the bad inputs: the engine's functional constraints with the request
+# inputs' setup budget 1 ps longer, the top's with every core_clk budget
+# counted from the latest register in place of the one nearest the mean,
+# the engine's project constraints, which still source sign-off's
+# procedures, and a hand-off folder with a file missing, one empty and one
+# stray
+HANDOFF_BAD := $(HANDOFF_SDC)/selftest
+
+handoff-selftest: $(HANDOFF_SDC)/ilm_engine.func.SS.check.txt $(HANDOFF_SDC)/ilm_top.func.SS.check.txt
+	@mkdir -p $(HANDOFF_BAD)
+	sed -e 's/-max 400 \$$request_inputs/-max 401 $$request_inputs/' $(HANDOFF_SDC)/ilm_engine.func.SS.sdc > $(HANDOFF_BAD)/budget.sdc
+	latest=$$(awk '$$1 == "core_clk" {print $$7}' $(HANDOFF_SDC)/ilm_top.func.SS.latency); \
+	  sed -E "/-clock core_clk /s|(-reference_pin \[get_pins \{)[^}]*|\1$$latest|" $(HANDOFF_SDC)/ilm_top.func.SS.sdc > $(HANDOFF_BAD)/reference.sdc
+	@if CHECK_SDC=$(HANDOFF_BAD)/budget.sdc REPORT=$(HANDOFF_BAD)/budget.txt STEP=check MODE=func CORNER=slow OUT_DIR=$(HANDOFF_BAD) \
+	  $(call layout_run,ilm_engine,flow/handoff.tcl,$(HANDOFF_BAD)/budget.log); then \
+	  echo 'FAIL the hand-off check passed the changed budget'; exit 1; fi
+	@if CHECK_SDC=$(HANDOFF_BAD)/reference.sdc REPORT=$(HANDOFF_BAD)/reference.txt STEP=check MODE=func CORNER=slow OUT_DIR=$(HANDOFF_BAD) \
+	  $(call layout_run,ilm_top,flow/handoff.tcl,$(HANDOFF_BAD)/reference.log); then \
+	  echo 'FAIL the hand-off check passed the other reference register'; exit 1; fi
+	@if CHECK_SDC=constraints/ilm_engine.func.sdc REPORT=$(HANDOFF_BAD)/procedures.txt STEP=check MODE=func CORNER=slow OUT_DIR=$(HANDOFF_BAD) \
+	  $(call layout_run,ilm_engine,flow/handoff.tcl,$(HANDOFF_BAD)/procedures.log); then \
+	  echo 'FAIL the hand-off check passed constraints that source the sign-off procedures'; exit 1; fi
+	@cat $(HANDOFF_BAD)/budget.txt $(HANDOFF_BAD)/reference.txt $(HANDOFF_BAD)/procedures.txt
+	@grep -q -E '^FAIL +core_clk inputs +setup' $(HANDOFF_BAD)/budget.txt || { echo 'FAIL the hand-off check missed the changed budget'; exit 1; }
+	@grep -q -E '^FAIL +core_clk budgets count from' $(HANDOFF_BAD)/reference.txt || { echo 'FAIL the hand-off check missed the other reference register'; exit 1; }
+	@grep -q '^FAIL .*still use sign-off' $(HANDOFF_BAD)/procedures.txt || { echo 'FAIL the hand-off check missed the sourced procedures'; exit 1; }
+	@rm -rf $(HANDOFF_BAD)/folder
+	@mkdir -p $(HANDOFF_BAD)/folder/ilm_top
+	@touch $(HANDOFF_BAD)/folder/ilm_top/final.gds $(HANDOFF_BAD)/folder/stray.txt
+	@if python3 scripts/manifest.py --folder $(HANDOFF_BAD)/folder --out $(HANDOFF_BAD)/manifest.csv > $(HANDOFF_BAD)/manifest.log; then \
+	  echo 'FAIL the manifest was written for an incomplete hand-off'; exit 1; fi
+	@cat $(HANDOFF_BAD)/manifest.log
+	@grep -q '^FAIL ilm_top/final.gds is empty' $(HANDOFF_BAD)/manifest.log && grep -q '^FAIL ilm_engine/final.gds is missing' $(HANDOFF_BAD)/manifest.log \
+	  && grep -q '^FAIL stray.txt is not a file' $(HANDOFF_BAD)/manifest.log || { echo 'FAIL the manifest missed a fault of the incomplete hand-off'; exit 1; }
+	@echo 'PASS the hand-off check failed on the changed budget, the other reference register and the sourced procedures, and the manifest on an incomplete hand-off'
+
 ci: validate check-engine check-top model-test floorplan-selftest floorplan-check equiv-engine early-engine early-top xcheck xcheck-selftest scan-engine scan-selftest ir-selftest grid-plan-selftest
 	@echo 'ci: $(words $^) passed, 0 failed'
 
 clean:
 	rm -rf $(ENGINE) $(TOP)
 
-.PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff ir-maps ir-selftest bump-plan bump-plan-check doc-ir top-views grid-plan grid-plan-check grid-plan-selftest
+.PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff ir-maps ir-selftest bump-plan bump-plan-check doc-ir top-views handoff handoff-manifest handoff-selftest grid-plan grid-plan-check grid-plan-selftest
 .PHONY: all synth units engine-place engine-views engine-final top-place top-final picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean
 
 include tools/scan.mk
