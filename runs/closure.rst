@@ -173,3 +173,66 @@ Open points
   counts and were not examined further.
 - The top's whole sign-off on this layout had not finished when this was
   written. Its checks reported by then, other than crossings, had passed.
+  It was completed by the run below.
+
+Whole sign-off on the new layout
+================================
+
+``make signoff SIGNOFF_FLAGS=--record`` at 164b111, run in a clean clone
+whose build folder was the layout rebuilt from that commit (8 threads, 92
+minutes in all). The layout is the one described above: the top's rebuilt
+floorplan and tree databases came out identical, and the flat figures,
+hold buffer counts and slacks equal those of aea2be9. The lock check had
+nothing to compare in that clone (no locked copy beside it) and is N/A in
+both reports; it passes in CI. Excerpts from the two reports::
+
+    PASS  slack        36 of 36 items passed, 81 s
+    PASS  mutants      2 of 2 items passed, 574 s
+    SIGNOFF PASS ilm_engine: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+    PASS  drc          3 of 3 items passed, 3428 s
+    PASS  clocks       16 of 16 items passed, 3568 s
+    PASS  ir           2 of 2 items passed, 4128 s
+    PASS  routing      6 of 6 items passed, 4626 s
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail bench_levels_per_kcycle: 999.8 (at least 1000) [open: ...]
+    SIGNOFF OPEN ilm_top (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, faults, record
+
+The project's checks in the same run all passed: flat timing in both modes
+and at both corners, the four-state reset check, the IR check from bump to
+cell pin, the bump plan and the scan-shift simulation of both final
+netlists. The grid-table and hand-off checks were added after 164b111 and
+were run on the same layout afterwards (``make grid-plan-check handoff
+handoff-selftest``), all passing.
+
+.. list-table:: Main figures, whole sign-off at 164b111
+   :header-rows: 1
+
+   * - Figure
+     - Engine
+     - Top
+   * - Setup slack, SS
+     - +133.6 ps
+     - +29.2 ps
+   * - Hold slack, FF
+     - +9.6 ps
+     - +6.0 ps
+   * - Clock latency and skew (sign-off's own figures)
+     - 157.1 ps and 24.1 ps
+     - 446.5 ps and 60.9 ps
+   * - Static IR at peak
+     - 0.42%
+     - 1.16%
+   * - Power, TT, sustained workload
+     - 31.76 mW
+     - 175.85 mW, the engines included
+   * - Placed cells
+     - 10,357
+     - 66,381
+   * - Mutants caught (all and control)
+     - 29 of 30 and 20 of 20
+     - 28 of 30 and 17 of 20
+
+The top's checks run side by side, and the last ones ended 3,428 s (DRC),
+3,568 s (clocks), 4,128 s (IR) and 4,626 s (routing) after the run's start.
+Which of them holds the run up was not examined.
