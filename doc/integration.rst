@@ -13,58 +13,57 @@ chip integration needs on top of those.
 Views
 =====
 
-Every view is built by make from the repository. The chip needs only the
-top's views, since the engines are inside it. The engine's views are built
-from its routed database and are what the top reads.
+``make handoff`` builds every view of both levels from a clean checkout and
+collects them in ``build/handoff/ilm_top`` and ``build/handoff/ilm_engine``.
+The chip needs only the top's views, since the engines are inside it. The
+engine's views are built from its routed database and are what the top
+reads. ``build/handoff/manifest.csv`` lists every file with its size and
+checksum and the commit and run that built it, and its committed copy is
+``doc/handoff_manifest.csv``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Engine (``make engine-final``)
-     - Top (``make top-final``)
+     - Files of each level
+     - Notes
    * - GDS
-     - ``final.gds``, the cells merged into the routed engine, with the
-       SRAMs left as abstracts
-     - ``final.gds``, with the engine's GDS placed four times (see the
-       runs table, Runs)
+     - ``final.gds``
+     - The cells merged into the routed level. The top holds the engine's
+       GDS four times. The SRAMs are left as abstracts.
    * - LEF
-     - ``ilm_engine.lef``, an abstract with the signal pins and the M6
-       supply pin areas, mirrorable about x and y
-     - ``ilm_top.lef``, an abstract with the signal pins and the M9 bump
-       landing shapes as its supply pins (``make top-views``)
+     - ``<level>.lef``
+     - The top's supply pins are the M9 bump landing shapes. The engine's
+       are the M6 areas under the top's M7 straps, and it may be mirrored
+       about x and y.
    * - Liberty
-     - ``ilm_engine_SS.lib``, ``ilm_engine_TT.lib`` and
-       ``ilm_engine_FF.lib``, each written in a session of its own from the
-       routed database and its SPEF
-     - ``ilm_top_SS.lib``, ``ilm_top_TT.lib`` and ``ilm_top_FF.lib``, each
-       written in a session of its own from the routed top and its SPEF,
-       with the engines by their own views
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - Each corner is written in a session of its own, from the routed
+       database and its SPEF and from constraints without driving cells,
+       because the neighbours drive the pins from their own cells.
    * - Netlist
-     - ``final.v`` of the routed engine
-     - ``final.v`` of the routed top, the engine as a module (see the
-       runs table, Runs)
+     - ``final.v``
+     - The routed netlist, without fill. The top instantiates the engine
+       as a module of its own.
    * - SPEF
-     - ``final.spef`` of the routed engine
-     - ``final.spef`` of the top, read with each engine's own SPEF for flat
-       timing (see the runs table, Runs)
+     - ``final.spef``
+     - One extraction serves every corner, because the kit has one set of
+       extraction rules.
    * - SDC
-     - ``constraints/ilm_engine.func.sdc`` and ``.shift.sdc``
-     - ``constraints/ilm_top.func.sdc`` and ``.shift.sdc``
-   * - Bump and grid plan
-     - M6 pin areas under the top's M7 straps
-     - ``doc/bump_plan.csv`` (each bump's net, centre and landing), and
-       the straps and vias in the ILM lookup block power grid
-   * - IR maps
-     - Static drop from sign-off, 0.46% of 0.6%
-     - ``doc/ir_VDD_peak.png`` and the three other maps, at the
-       workload's peak power and at 1.25 times that (ILM lookup block power
-       grid, Maps)
+     - ``<level>.func.SS.sdc``, ``<level>.func.FF.sdc``,
+       ``<level>.shift.SS.sdc``, ``<level>.shift.FF.sdc``
+     - The constraints of each mode and corner as sign-off applies them,
+       with the budgets counted from a named register clock pin (see Port
+       timing).
+   * - Bump plan, grid tables and IR maps
+     - ``bump_plan.csv``, ``grid_engine.csv``, ``grid_top.csv``,
+       ``ir_*.png``, in ``build/handoff``
+     - See the ILM lookup block power grid.
 
-The engine's timing model is written without the driving cells of its
-constraints, because the top drives the engine pins from its own cells.
-Timing and power figures that rest on the SRAMs' typical-only views are
-estimates.
+The LEF and Liberty views of both levels are also committed under
+``views/``, and sign-off checks at every run that they equal the ones just
+built. Timing and power figures that rest on the SRAMs' typical-only views
+are estimates.
 
 Clocks and resets
 =================
@@ -88,11 +87,64 @@ Clocks and resets
      - 0 in functional mode, 1 during scan shift, when both clocks run at the
        shift period
 
-The block's insertion delay from its clock pin to its registers is given in
-its Liberty view and is held within the specification's limit, so that it
-balances with the pipelines' own trees. The chip's tree should reach the
-block's clock pin earlier than the registers of the parser and the rewrite
-stage by that delay. Each reset is synchronized
+Clock insertion
+---------------
+
+The chip's tree must balance the block's clock pins to the insertion below,
+so that the block's registers and those of the parser and the rewrite stage
+are clocked together. The figures are the propagated arrival at the
+rising-edge registers of the whole block, the engines' included, from the
+routed netlists and parasitics of both levels (``make hierarchy`` in ``make signoff`` at 164b111). Skew is the
+spread between the earliest and the latest register. The ``core_clk``
+figures are late arrivals over all 25,792 registers of the block, and the
+``reg_clk`` figures, of the top's 158 registers alone, are midway between
+early and late from the hand-off constraints' sessions. The specification
+limits the insertion to 595 ps and the skew to 100 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Skew
+   * - ``core_clk``
+     - SS
+     - 469.8 ps
+     - 436.9 ps
+     - 499.5 ps
+     - 62.6 ps
+   * - ``core_clk``
+     - FF
+     - 298.0 ps
+     - 275.5 ps
+     - 317.0 ps
+     - 41.5 ps
+   * - ``reg_clk``
+     - SS
+     - 62.7 ps
+     - 61.6 ps
+     - 64.0 ps
+     - 2.4 ps
+   * - ``reg_clk``
+     - FF
+     - 37.5 ps
+     - 36.4 ps
+     - 38.4 ps
+     - 2.0 ps
+
+The mean is the reference from which every port budget counts (see Port
+timing). The next-hop and bucket SRAMs are clocked from the same tree and
+are left out of the figures, since they are meant to be clocked ahead of
+their registers. In the same flat run the SRAMs' clock pins arrive at
+444.4 to 492.7 ps at SS.
+
+Resets
+------
+
+Each reset is synchronized
 inside the block, so the chip needs no reset synchronizer of its own. The
 resets may be asserted in either order and released in either order, each
 for at least the minimum length in the interface specification.
@@ -127,32 +179,95 @@ engine views and the flat analysis of the block take the same reference
 within a few ps (469.8 ps for all registers and 468.9 ps for the top's at SS,
 run record Closure of the flat timing, hold and scan enable).
 
+Each input is timed with a BUFx4_ASAP7_75t_L driver, and each output with
+the load below. The budget is the time that the neighbour and the wires
+outside the block may use, at SS, for the maximum delay. The minimum delay
+of every port is 0, counted from the same reference.
+
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Clock
      - Neighbour
-     - Time used outside the block
-   * - ``descN_*``
+     - Budget outside the block
+     - Driver or load
+   * - ``descN_valid``, ``descN_data``
+     - ``core_clk``
      - Parser, adjacent on the west edge
      - 380 ps
-   * - ``resN_*``
+     - BUFx4_ASAP7_75t_L
+   * - ``descN_ready``
+     - ``core_clk``
+     - Parser
+     - 380 ps
+     - 4 fF
+   * - ``resN_ready``
+     - ``core_clk``
      - Rewrite stage, farther off on the east edge
      - 470 ps
-   * - ``reg_*``
+     - BUFx4_ASAP7_75t_L
+   * - ``resN_valid``, ``resN_data``
+     - ``core_clk``
+     - Rewrite stage
+     - 470 ps
+     - 10 fF
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
      - Register bus master on the south edge
-     - 1.8 ns, input and output
+     - 1.8 ns
+     - BUFx4_ASAP7_75t_L
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - Register bus master
+     - 1.8 ns
+     - 10 fF
+   * - ``core_rst_n``
+     - ``core_clk``
+     - Chip reset
+     - 378 ps, and at most 1,886 ps from the pin to the first synchronizer
+       stage
+     - BUFx4_ASAP7_75t_L
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - Chip reset
+     - 1.8 ns, and at most 4 ns to the first synchronizer stage
+     - BUFx4_ASAP7_75t_L
+   * - ``scan_en``, ``test_mode``, ``scan_in[11:0]``
+     - ``core_clk``
+     - Test controller
+     - 378 ps in functional mode, 4 ns in shift mode
+     - BUFx4_ASAP7_75t_L
+   * - ``scan_out[11:0]``
+     - ``core_clk``
+     - Test controller
+     - 378 ps in functional mode, 4 ns in shift mode
+     - 4 fF
+   * - ``scan_in[12]``, ``scan_out[12]``
+     - ``reg_clk``
+     - Test controller
+     - 1.6 ns in functional mode, 4 ns in shift mode
+     - BUFx4_ASAP7_75t_L, 4 fF
+
+The two register crossings inside the block, from ``reg_clk`` to
+``core_clk`` and back, are bounded to one ``core_clk`` period (943 ps) from
+the launching register, and have no hold check. The hand-off SDC keeps these
+exceptions.
+
+The project's constraints count each budget from the mean clock arrival
+through a procedure of the sign-off tools. The hand-off SDC of each mode and
+corner names instead the register clock pin that this procedure picks at
+that corner (``-reference_pin``), so that any timer can read it with the
+level's netlist and SPEF. One pin for both corners is not used, because the
+clock path that it shares with the launching registers changes the
+pessimism removal, which moved the engine's output setup at FF by 8 ps.
+``make handoff`` times both sets of constraints in one session a corner and
+fails unless every port group's worst setup and hold slack agree within
+0.1 ps (all eight files agreed to 0.00 ps in ``make handoff`` on the layout of 164b111).
 
 Every descriptor and result port is registered at the block's edge, and the
 ready outputs come from flip-flops. The neighbours can therefore register
 their own side without any combinational path through the block.
-
-A single-level lookup without a bank conflict takes 13 cycles from the edge
-that accepts its descriptor to the edge at which its result is first offered,
-the specification's bound, and each further level adds the five-cycle engine
-loop. The bench's measured figures are in the runs table (Runs).
-A lookup behind bank conflicts has no bound on its latency, and results may
-leave in any order.
 
 Register port and table loads
 =============================
@@ -164,6 +279,39 @@ The master sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, raises
 master must allow for the acknowledge bound of the interface specification,
 and for the table clear after a core reset, during which no access is
 acknowledged.
+
+The register map is that of the ILM lookup block interface (Address map),
+with 16-bit word addresses and 64-bit data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Access
+     - Register
+   * - ``0x0000`` to ``0x7FFF``
+     - read, write
+     - Bucket entry: target [14:12], way [11:10], bucket [9:2], entry [1:0]
+   * - ``0x8000`` to ``0x87FF``
+     - read, write
+     - Next-hop entry: index [10:0]
+   * - ``0x9000`` to ``0x94FF``
+     - read, write
+     - Stash entry: target [10:8], entry [4:0], bits [7:5] zero
+   * - ``0xF000``
+     - read
+     - Configuration: stash depth [4:0], slots per pipeline [13:8]
+   * - ``0xF001``
+     - read, write
+     - Drain: a write marks every lookup in the block, and a read gives 1 in
+       bit [0] once every marked lookup has read its next hop
+
+Target 0 to 3 selects an engine and target 4 writes all four. A read with
+target 4 returns engine 0's entry. Other targets and addresses are
+reserved: a write there is ignored, a read returns 0, and both are
+acknowledged. Bucket and stash entries have the layout of the interface
+(Bucket entries): valid [63], key label [62:43], key context [42:33], action
+[32:31], outgoing label [30:11] and next-hop index [10:0].
 
 Tables are loaded as follows after a core reset:
 
@@ -194,6 +342,234 @@ new meaning, software must follow this sequence:
 #. Read the drain register until bit 0 is 1, so that every lookup that was in
    the block at the drain write has read its next hop.
 #. Write the new next-hop entry.
+
+Hash functions and table load
+=============================
+
+Each engine holds its entries in four cuckoo ways of 256 buckets and in its
+stash of 24 entries. A key can be placed in one bucket of each way, given by
+that way's hash, or in any stash entry. Software computes the hashes below to
+place its entries, and writes each bucket whole as described under Register
+port and table loads.
+
+Key
+---
+
+The key of an entry is the 30-bit value ``k = {label, context}``, with the
+key label in ``k[29:10]`` and the key context in ``k[9:0]``. It equals bits
+[62:33] of the bucket or stash entry. A lookup forms the key of level 0 from
+the label of label stack entry 0 and the descriptor's context, and the key of
+each further level from the next label and the context in bits [20:11] of the
+popped entry.
+
+Way hashes
+----------
+
+Way w (0 to 3) rotates the key left by 7w bits within 30 bits and folds the
+rotated value into an 8-bit bucket row by XOR. Way 0 uses the key as it is.
+
+.. code-block:: c
+
+   unsigned way_hash(unsigned way, uint32_t k)
+   {
+       unsigned shift = 7 * way;
+       uint32_t r = shift ? ((k << shift) | (k >> (30 - shift))) & 0x3fffffff : k;
+
+       return (r ^ (r >> 8) ^ (r >> 16) ^ (r >> 24)) & 0xff;
+   }
+
+The key must be below 2^30. Each row bit is the XOR of the key bits listed
+below.
+
+.. list-table:: Key bits of each row bit
+   :header-rows: 1
+
+   * - Row bit
+     - Way 0
+     - Way 1
+     - Way 2
+     - Way 3
+   * - 0
+     - 24 16 8 0
+     - 23 17 9 1
+     - 24 16 10 2
+     - 25 17 9 3
+   * - 1
+     - 25 17 9 1
+     - 24 18 10 2
+     - 25 17 11 3
+     - 26 18 10 4
+   * - 2
+     - 26 18 10 2
+     - 25 19 11 3
+     - 26 18 12 4
+     - 27 19 11 5
+   * - 3
+     - 27 19 11 3
+     - 26 20 12 4
+     - 27 19 13 5
+     - 28 20 12 6
+   * - 4
+     - 28 20 12 4
+     - 27 21 13 5
+     - 28 20 14 6
+     - 29 21 13 7
+   * - 5
+     - 29 21 13 5
+     - 28 22 14 6
+     - 29 21 15 7
+     - 22 14 8 0
+   * - 6
+     - 22 14 6
+     - 29 15 7
+     - 22 8 0
+     - 23 15 1
+   * - 7
+     - 23 15 7
+     - 16 8 0
+     - 23 9 1
+     - 24 16 2
+
+.. list-table:: Example rows
+   :header-rows: 1
+
+   * - Label
+     - Context
+     - Way 0
+     - Way 1
+     - Way 2
+     - Way 3
+   * - 0x00001
+     - 0x000
+     - 0x04
+     - 0x02
+     - 0x01
+     - 0x02
+   * - 0x00010
+     - 0x005
+     - 0x45
+     - 0xA2
+     - 0x51
+     - 0x80
+   * - 0xABCDE
+     - 0x123
+     - 0x83
+     - 0xC1
+     - 0x4F
+     - 0x94
+
+Bucket and entry addresses
+--------------------------
+
+An entry with key k in way w is placed in bucket ``h_w(k)`` of that way, in
+any of its four entries e. For target t (engine 0 to 3, or 4 for all four
+engines) its register address is
+``t << 12 | w << 10 | h_w(k) << 2 | e``, which fills the target [14:12],
+way [11:10], bucket [9:2] and entry [1:0] fields of the address map. A stash
+entry s has the address ``0x9000 | t << 8 | s``, for s below the stash depth
+of the configuration register. The hashes are the same in every engine, so
+one placement can be written to all four engines with target 4.
+
+The hashes are linear in the key over GF(2), and every row bit folds key
+bits of one parity of position. The even-numbered row bits of ways 0 and 2
+fold only even-numbered key bits, and those of ways 1 and 3 only
+odd-numbered key bits. The odd-numbered row bits fold the other half. The
+parity of the even-numbered key bits and the parity of the odd-numbered key
+bits (masks 0x15555555 and 0x2AAAAAAA) therefore select one of four groups,
+and in every way a key can reach only the 64 rows of its group. The bucket
+entries form four separate tables of 1,024 entries, and only the stash is
+shared between them. A key set with more keys in one group than 1,024 plus
+the free stash entries cannot be placed, however empty the other groups are.
+Software can count its keys by group ahead of a load.
+
+The four hashes together have rank 26. The 16 keys ``k ^ x``, for x in the
+span of 0x0000101, 0x000AAAA, 0x0550055 and 0x2A800AA, therefore have the
+same row in every way and can fill their four buckets exactly. The same label
+in contexts c and c ^ 0x101 is one such pair.
+
+Table load
+----------
+
+The load figures come from the reference model's builder. It places one
+key at a time by a random walk of at most 200 kicks, and puts the last
+displaced entry into the stash when the walk finds no free entry. Random
+distinct keys, uniform over all 2^30 values, were inserted into an empty
+engine table with a 24-entry stash until the first insertion failed, for
+seeds 1 to 16 (``python3 -m model.table_load --seeds 16``). The first
+failure always comes with the stash full.
+
+.. list-table:: Load at the first failed insertion, 16 seeds
+   :header-rows: 1
+
+   * - Figure
+     - Mean
+     - Worst
+     - Best
+   * - Keys placed (bucket and stash entries)
+     - 4,033
+     - 3,929
+     - 4,116
+   * - Bucket entries in use, of 4,096
+     - 4,009 (0.979)
+     - 3,905 (0.953)
+     - 4,092 (0.999)
+   * - Stash entries in use
+     - 24
+     - 24
+     - 24
+   * - Keys placed when the stash is first used
+     - 3,948
+     - 3,824
+     - 4,049
+
+The first failure is set by the fullest of the four groups, not by the kick
+limit. With 1,000 kicks the figures are the same within 0.0005 of the bucket
+entries. Over seeds 1 to 500 the mean load is 0.981 and the worst 0.907
+(3,737 keys). A set of keys that is not random, such as label spaces in
+contexts that differ by 0x101, can load less.
+
+Throughput and latency
+======================
+
+Each pipeline accepts one descriptor a cycle and completes at most one
+result a cycle. The figures below are the bench's, from the self-checking
+top-level testbench on the RTL (the sign-off command's bench runs in ``make signoff`` at 164b111).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Condition
+     - Figure
+   * - A single-level lookup takes at most 13 cycles from the edge that
+       accepts its descriptor to the edge at which its result is first
+       offered
+     - No bank conflict, the result port takes results at once, and no
+       earlier result of the pipeline is waiting
+     - 13 cycles
+   * - Each further level adds the engine loop
+     - As above
+     - 5 cycles, against a bound of 6
+   * - At most 12 lookups of a pipeline accepted after a miss or a stack
+       deeper than four leave before it
+     - The result port takes results
+     - 5 or 6 in the backpressure run
+   * - Sustained rate of the slowest pipeline
+     - Random single-level lookups over about 220 entries on all four
+       pipelines, results taken at once, a 4,000-cycle window after 45,000
+       cycles (``+test=workload +seed=12``)
+     - 999.8 results per 1000 cycles, against the goal of 1000 (open)
+   * - Rate from the first accepted descriptor
+     - The same workload, over its first 45,000 cycles
+     - 998.0 results per 1000 cycles (997.98 to 998.27 over seeds 12 to 16)
+
+A lookup behind bank conflicts or a stalled result port has no latency
+bound, and results may leave in any order. The sustained rate falls short of
+one result a cycle because a pipeline completes at most one result a cycle
+and the next-hop banks are matched to the pipelines by a maximal, not a
+maximum, matching, so a completion lost to a bank conflict is not made up.
+The four attempts to remove the loss are in the run record Sustained rate at
+the top.
 
 Power and bumps
 ===============
@@ -248,12 +624,59 @@ Scan
 ====
 
 The block has 13 scan chains on ``scan_in`` and ``scan_out``, with one clock
-domain in each. Chains 0 to 7 run through the engines, two each, and each
-also holds a segment of the top's ``core_clk`` flops after the engine's
-part. Chains 8 to 11 hold the rest of the top's ``core_clk`` flops and
-chain 12 its ``reg_clk`` flops. The lengths are in the ILM lookup block plan
-(Scan). The chip's test controller drives ``scan_en`` and ``test_mode`` at 1
-and shifts both clocks at 10 ns. ``scan_en`` is timed in the shift mode at that period, with
-an external delay of at most 40% of it counted like the other ports, and the
-engine's Liberty view carries its arcs. In functional mode both pins must
-be held at 0.
+domain in each. The chip's test controller drives ``scan_en`` and
+``test_mode`` at 1 and shifts both clocks at 10 ns (100 MHz). In functional
+mode both pins must be held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers
+     - Length
+   * - 0 to 7
+     - ``core_clk``
+     - Two in each engine (engine e on chains 2e and 2e+1), each followed by
+       a segment of the top's registers
+     - 2,149 flops
+   * - 8 to 11
+     - ``core_clk``
+     - The rest of the top's ``core_clk`` registers
+     - 2,150 flops
+   * - 12
+     - ``reg_clk``
+     - The top's ``reg_clk`` registers
+     - 158 flops
+
+The chains are built from inverting scan flops, so a chain may invert the
+data between ``scan_in`` and ``scan_out``. The scan-shift simulation of the
+final netlists flushes a pattern and a lone one through every chain and
+checks each chain's length and polarity (``make scan`` in ``make signoff`` at 164b111: 13 chains, longest 2,150 flops, 6,476 shift cycles). ``scan_en`` is timed
+in shift mode at the shift period, with an external delay of at most 40% of
+it counted like the other ports, and the engine's Liberty view carries its
+arcs.
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - Sustained rate
+     - 999.8 results per 1000 cycles on the slowest pipeline against the
+       goal of 1000, listed as open in the top's sign-off (see Throughput and
+       latency)
+   * - SRAM clock arrival
+     - The next-hop SRAMs are clocked from about 25 ps ahead of the
+       top's mean register arrival to about 24 ps after it, so the aim of
+       clocking each SRAM one buffer ahead of its registers is met only in
+       part. Hold at their inputs is repaired by buffers.
+   * - Hash groups
+     - The way hashes split the bucket entries into four groups by key
+       parity (see Hash functions and table load)
+   * - Power and IR figures
+     - Estimates, since the SRAM views are typical only and the activity
+       comes from a simulation without cell delays
