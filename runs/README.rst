@@ -172,3 +172,30 @@ typical-only memory views are estimates.
      - 0
      - not run
      - 10,796
+   * - Closure of the flat timing, hold and scan enable
+     - ilm_top
+     - make signoff at 164b111, OPEN (sustained rate)
+     - +29.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 10,495
+   * - Release 1.0
+     - ilm_engine
+     - make signoff with the release bars from a clean checkout, PASS
+     - +134
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 1,840
+   * - Release 1.0
+     - ilm_top
+     - make signoff with the release bars from a clean checkout, FAIL on the open goal alone
+     - +29.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 10,495
