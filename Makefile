@@ -314,14 +314,17 @@ ir-selftest:
 bump-plan:
 	python3 scripts/bump_plan.py --def $(TOP)/final.def --out doc/bump_plan.csv
 
+# a generated table against a committed one, with the DEF's path masked
+TABLE_MASK := sed -e '1s|(.*\.def)$$|(DEF)|'
+table_compare = $(TABLE_MASK) $(1) > $(1).new; $(TABLE_MASK) $(2) > $(1).old; \
+  if cmp -s $(1).old $(1).new; then echo "PASS $(2) matches $(3)"; \
+  else diff $(1).old $(1).new | head -5; echo "FAIL $(2) differs from $(3)"; false; fi
+
 # the committed bump plan must be the one that the final layout gives
 bump-plan-check:
 	@mkdir -p $(IR)
 	python3 scripts/bump_plan.py --def $(TOP)/final.def --out $(IR)/bump_plan.csv
-	@sed -e 's|(.*final.def)|(final DEF)|' $(IR)/bump_plan.csv > $(IR)/bump_plan.new
-	@sed -e 's|(.*final.def)|(final DEF)|' doc/bump_plan.csv > $(IR)/bump_plan.old
-	@if cmp -s $(IR)/bump_plan.old $(IR)/bump_plan.new; then echo 'PASS doc/bump_plan.csv matches the final layout'; \
-	else diff $(IR)/bump_plan.old $(IR)/bump_plan.new | head -5; echo 'FAIL doc/bump_plan.csv differs from the final layout'; exit 1; fi
+	@$(call table_compare,$(IR)/bump_plan.csv,doc/bump_plan.csv,the final layout)
 
 doc-ir: ir-maps bump-plan
 	for map in VDD_peak VDD_scaled VSS_peak VSS_scaled; do cp $(IR)/$$map.png doc/ir_$$map.png; done
@@ -331,19 +334,13 @@ grid-plan:
 	python3 scripts/grid_plan.py --def $(ENGINE)/final.def --out doc/grid_engine.csv
 	python3 scripts/grid_plan.py --def $(TOP)/final.def --out doc/grid_top.csv
 
-# a generated table against a committed one, with the DEF's path masked
-GRID_MASK := sed -e '1s|(.*\.def)$$|(DEF)|'
-grid_compare = $(GRID_MASK) $(1) > $(1).new; $(GRID_MASK) $(2) > $(1).old; \
-  if cmp -s $(1).old $(1).new; then echo "PASS $(2) matches $(3)"; \
-  else diff $(1).old $(1).new | head -5; echo "FAIL $(2) differs from $(3)"; false; fi
-
 # the committed grid tables must be the ones that the final layouts give
 grid-plan-check:
 	@mkdir -p $(IR)
 	@status=0; \
 	for level in engine top; do \
 	  python3 scripts/grid_plan.py --def $(BUILD)/ilm_$$level/final.def --out $(IR)/grid_$$level.csv \
-	    && { $(call grid_compare,$(IR)/grid_$$level.csv,doc/grid_$$level.csv,the final layout); } || status=1; \
+	    && { $(call table_compare,$(IR)/grid_$$level.csv,doc/grid_$$level.csv,the final layout); } || status=1; \
 	done; \
 	exit $$status
 
@@ -358,11 +355,11 @@ grid-plan-selftest:
 	@mkdir -p $(GRID_SELFTEST)
 	@sed -e 's/NEW M5 96 /NEW M5 120 /' $(GRID_CASE).def > $(GRID_SELFTEST)/repaired.def
 	@python3 scripts/grid_plan.py --def $(GRID_SELFTEST)/repaired.def --out $(GRID_SELFTEST)/repaired.csv > /dev/null
-	@{ $(call grid_compare,$(GRID_SELFTEST)/repaired.csv,$(GRID_CASE).expected.csv,the repaired case); } \
+	@{ $(call table_compare,$(GRID_SELFTEST)/repaired.csv,$(GRID_CASE).expected.csv,the repaired case); } \
 	  > $(GRID_SELFTEST)/repaired.log || { cat $(GRID_SELFTEST)/repaired.log; \
 	  echo 'FAIL the grid check does not accept the case at the right width'; exit 1; }
 	@python3 scripts/grid_plan.py --def $(GRID_CASE).def --out $(GRID_SELFTEST)/width.csv > /dev/null
-	@if { $(call grid_compare,$(GRID_SELFTEST)/width.csv,$(GRID_CASE).expected.csv,the strap of the wrong width); } \
+	@if { $(call table_compare,$(GRID_SELFTEST)/width.csv,$(GRID_CASE).expected.csv,the strap of the wrong width); } \
 	  > $(GRID_SELFTEST)/width.log; then echo 'FAIL the grid check passed the strap of the wrong width'; exit 1; fi
 	@grep -q '^> stripe,VDD,M5,.*0\.096' $(GRID_SELFTEST)/width.log || { cat $(GRID_SELFTEST)/width.log; \
 	  echo 'FAIL the grid check missed the strap of the wrong width'; exit 1; }
@@ -373,7 +370,6 @@ grid-plan-selftest:
 	  echo 'FAIL the grid table missed the truncated DEF'; exit 1; }
 	@cat $(GRID_SELFTEST)/width.log $(GRID_SELFTEST)/truncated.log
 	@echo 'PASS the grid check failed on the strap of the wrong width and on the truncated DEF'
-
 
 # hand-off views
 # each level's final views are copied as built. The constraints of each

@@ -102,15 +102,13 @@ if {$step eq "sdc"} {
       $level $clock $corner_tag($corner) [dict get $figures mean] [dict get $figures min] \
       [dict get $figures max] [dict get $figures registers] [dict get $figures reference]]
   }
-}
 
-# self-contained constraints
-# every budget that at_mean_arrival counted from the mean arrival gets the
-# reference pin that it picks at this corner, since sign-off times one
-# corner a session, and each clock gets its insertion at this corner. a
-# single pin for both corners would differ in its shared clock path, whose
-# pessimism removal moved output setup at FF by 8 ps in the engine
-if {$step eq "sdc"} {
+  # self-contained constraints
+  # every budget that at_mean_arrival counted from the mean arrival gets the
+  # reference pin that it picks at this corner, since sign-off times one
+  # corner a session, and each clock gets its insertion at this corner. a
+  # single pin for both corners would differ in its shared clock path, whose
+  # pessimism removal moved output setup at FF by 8 ps in the engine
   set replacements {}
   set notes {}
   dict for {variable clock} [budget_clocks $project_sdc] {
@@ -195,7 +193,7 @@ proc port_slacks {scene} {
 }
 
 if {$step eq "check"} {
-  set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$out_dir/$level.$mode.check.txt"}]
+  set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$out_dir/$level.$mode.$corner_tag($corner).check.txt"}]
   set tolerance 0.1
   set libraries [liberty_files $corner]
   if {$level eq "ilm_top"} {
@@ -240,7 +238,10 @@ if {$step eq "check"} {
   dict for {clock pin} $project_pins {
     set pattern [format {^\s*set_(?:input|output)_delay\s+-clock\s+%s\s+-reference_pin\s+\[get_pins \{([^\}]+)\}\]} $clock]
     set references [lsort -unique [lmap {match reference} [regexp -all -line -inline $pattern $text] {set reference}]]
-    if {$references ne [list $pin]} {
+    if {$references eq {}} {
+      lappend lines "FAIL   $clock budgets name no reference pin, where the project's constraints pick $pin"
+      incr failed
+    } elseif {$references ne [list $pin]} {
       lappend lines "FAIL   $clock budgets count from [join $references ", "], where the project's constraints pick $pin"
       incr failed
     } else {
@@ -260,7 +261,6 @@ if {$step eq "check"} {
     set before [dict get $project $key]
     set after [dict get $handoff $key]
     set diff [expr {$after - $before}]
-
     set verdict [expr {abs($diff) <= $tolerance ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} {
       incr failed
