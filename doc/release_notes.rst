@@ -67,91 +67,91 @@ another run is named.
    * - Sign-off command, engine
      - SIGNOFF PASS
      - PASS (28 checks passed)
-     - make signoff
+     - make signoff at 164b111
    * - Sign-off command, top
      - SIGNOFF PASS
      - OPEN, only the sustained-rate goal open (28 checks passed)
-     - make signoff
+     - make signoff at 164b111
    * - Throughput, sustained workload, slowest pipeline
      - 1000 results per 1000 cycles
      - 999.8 (open), 998.0 over the first 45,000 cycles
-     - bench ``+test=workload +seed=12``
+     - bench ``+test=workload +seed=12``, make signoff at 164b111
    * - Latency, single level, no bank conflict
      - 13 cycles
      - 13
-     - bench ``+test=latency``
+     - bench ``+test=latency``, make signoff at 164b111
    * - Lookup loop per level
      - 6 cycles
      - 5
-     - bench ``+test=multilevel``
+     - bench ``+test=multilevel``, make signoff at 164b111
    * - Top setup and hold, sign-off, SS and FF
      - 0 ps
      - +29.2 ps and +6.0 ps
-     - make signoff
+     - make signoff at 164b111
    * - Engine setup and hold, sign-off, SS and FF
      - 0 ps
      - +133.6 ps and +9.6 ps
-     - make signoff
+     - make signoff at 164b111
    * - Flat setup across the hierarchy, SS, func and shift
      - 0 ps
      - +23.5 ps and +3,809.9 ps
-     - ``make hierarchy``
+     - ``make hierarchy`` in make signoff at 164b111
    * - Flat hold across the hierarchy, SS and FF
      - 0 ps
      - +26.9 ps and +6.2 ps
-     - ``make hierarchy``
+     - ``make hierarchy`` in make signoff at 164b111
    * - Clock insertion across the hierarchy, SS
      - 595 ps
      - 499.5 ps (317.0 ps at FF)
-     - ``make hierarchy``
+     - ``make hierarchy`` in make signoff at 164b111
    * - Clock skew across the hierarchy, SS
      - 100 ps
      - 62.6 ps (41.5 ps at FF)
-     - ``make hierarchy``
+     - ``make hierarchy`` in make signoff at 164b111
    * - SLVT share of all cells
      - 25%
      - 7.8%
-     - ``make hierarchy``
+     - ``make hierarchy`` in make signoff at 164b111
    * - Static IR, bump to cell pin, 1.25 times peak
      - 3% per rail
      - 1.46% (VDD), 1.12% (VSS), estimate
-     - ``make ir-maps``
+     - ``make ir-maps`` in make signoff at 164b111
    * - Static IR of each level at peak, sign-off
      - 1.8% top, 0.6% engine
      - 1.16% and 0.42%, estimate
-     - make signoff
+     - make signoff at 164b111
    * - Outline, engine and top
      - 23,740 and 151,100 um2
      - 23,736 and 151,096 um2
-     - make signoff
+     - make signoff at 164b111
    * - Engine utilization
      - 54% at the start
      - 55.5% placed
-     - make signoff
+     - make signoff at 164b111
    * - Placed cells, whole block
      - about 104,000
      - 107,809 (see Cell counts)
-     - ``scripts/cell_counts.py``
+     - ``scripts/cell_counts.py`` on the layout of 164b111
    * - Power at the sustained workload, TT
      - none
      - 175.9 mW for the block, 31.8 mW an engine, estimate
-     - make signoff
+     - make signoff at 164b111
    * - Coverage, lines and branches
      - 90%
      - 100% and 100% at both levels
-     - make signoff
+     - make signoff at 164b111
    * - Mutants caught, top (all and control)
      - 26 of 30 and 14 of 20
      - 28 and 17
-     - make signoff
+     - make signoff at 164b111
    * - Mutants caught, engine (all and control)
      - 26 of 30 and 14 of 20
      - 29 and 20
-     - make signoff
+     - make signoff at 164b111
    * - Scan chains
      - balanced
      - 12 core_clk chains of 2,149 or 2,150 flops, 158 on reg_clk, shift simulation passes
-     - ``make scan`` on the final netlists
+     - ``make scan`` on the final netlists in make signoff at 164b111
    * - Hand-off constraints against the project's
      - equal slack
      - every port group within 0.00 ps, eight files

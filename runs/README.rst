@@ -199,3 +199,12 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 10,495
+   * - Hand-off constraints for the integrator
+     - both
+     - hand-off constraint check, one pin for both corners failed at FF, one file a corner passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
