@@ -26,11 +26,23 @@ reference = gatesyn ref --top $(1) --threads $(THREADS) \
   $(foreach box,$(4),--blackbox $(box)) $(foreach port,$(5),--remove-port $(port)) \
   --findings $(3).findings -o $(3) $(2)
 
-# $(call equivalence,FOLDER,TOP,CLOCKS,CONTROL_RULE,RESET,GOLDEN_X)
+# settings of each level's equivalence job
+# with several clocks the control rule is off, and glitches and crossings
+# are then left to the crossing check
+EQUIV_CONTROL_RULE.ilm_engine := on
+EQUIV_CONTROL_RULE.ilm_top := off
+EQUIV_GOLDEN_X.ilm_engine := free
+EQUIV_GOLDEN_X.ilm_top := dont_care
+
+# $(call equivalence,FOLDER,TOP,CLOCKS,RESETS)
 # eqcheck takes no path through a link and no input in its own folder, so
-# the job runs in the real build folder with its inputs one level below
-equivalence = cd "$$(realpath $(1))" && \
-  sed -e "s|@TOP@|$(2)|" -e "s|@CLOCKS@|$(3)|" -e "s|@CONTROL_RULE@|$(4)|" -e "s|@RESET@|$(5)|" -e "s|@GOLDEN_X@|$(6)|" \
+# the job runs in the real build folder with its inputs one level below.
+# gatesyn's stage files of the level serve as hints
+equivalence = rm -rf $(1)/in/stages && cp -r $(1)/../1_synth.stages $(1)/in/stages && \
+  cd "$$(realpath $(1))" && \
+  sed -e "s|@TOP@|$(2)|" -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(3),'$(clock)'))|" \
+      -e "s|@CONTROL_RULE@|$(EQUIV_CONTROL_RULE.$(2))|" -e "s|@GOLDEN_X@|$(EQUIV_GOLDEN_X.$(2))|" \
+      -e "s|@RESET@|$(subst ~, ,$(subst $(space),$(comma) ,$(foreach reset,$(4),$(reset):~0)))|" \
       -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SS) $(MEMORY_LIBERTY),'$(lib)'))|" \
       -e "s|@THREADS@|$(THREADS)|" \
       $(CURDIR)/tools/equiv.yaml.in > job.yaml && \
