@@ -58,7 +58,7 @@ units: $(ENGINE)/1_synth.units.txt $(TOP)/1_synth.units.txt
 # each stage reads the database of the one before and writes its own
 define layout_stage
 $(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(3) $(4) FORCE
-	$$(call checksum,$(BUILD)/$(1)/$(3) flow/$(2).tcl $(wildcard flow/$(2).$(1).tcl) flow/common.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4),$(1))
+	$$(call checksum,$(BUILD)/$(1)/$(3) flow/$(2).tcl $(wildcard flow/$(2).$(1).tcl) flow/common.tcl tools/layout_steps.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4),$(1))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	$$(call layout,$(1),flow/$(2).tcl,$(BUILD)/$(1)/$(2).log)
@@ -170,16 +170,14 @@ equiv-engine: $(ENGINE_NETLIST)
 	mkdir -p $(ENGINE)/equiv/in
 	$(call reference,ilm_engine,$(ENGINE_RTL),$(ENGINE)/equiv/in/ref.v,,scan_out)
 	python3 scripts/remove_ports.py $(ENGINE_NETLIST) $(ENGINE)/equiv/in/net.v --module ilm_engine --port scan_out
-	cp -r $(ENGINE)/1_synth.stages $(ENGINE)/equiv/in/stages
-	$(call equivalence,$(ENGINE)/equiv,ilm_engine,'core_clk',on,rst_n: 0,free)
+	$(call equivalence,$(ENGINE)/equiv,ilm_engine,core_clk,rst_n)
 
 equiv-top: $(TOP_NETLIST)
 	rm -rf $(TOP)/equiv
 	mkdir -p $(TOP)/equiv/in
 	$(call reference,ilm_top,$(TOP_RTL),$(TOP)/equiv/in/ref.v,ilm_engine,scan_out)
 	python3 scripts/remove_ports.py $(TOP_NETLIST) $(TOP)/equiv/in/net.v --module ilm_top --port scan_out
-	cp -r $(TOP)/1_synth.stages $(TOP)/equiv/in/stages
-	$(call equivalence,$(TOP)/equiv,ilm_top,'core_clk'$(comma) 'reg_clk',off,core_rst_n: 0$(comma) reg_rst_n: 0,dont_care)
+	$(call equivalence,$(TOP)/equiv,ilm_top,core_clk reg_clk,core_rst_n reg_rst_n)
 
 # sign-off
 # the early checks take the placed DEF where the level has one

@@ -16,7 +16,7 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
-detailed_route -check_only -output_drc $build/10_fill.drc.rpt
+report_route_violations $build/10_fill.drc.rpt
 
 save_stage 10_fill
 stage_time 10_fill $start

@@ -13,7 +13,7 @@ foreach scene {slow fast shift_slow shift_fast} {
   report_checks -path_delay min -scenes $scene -format end -digits 1
 }
 foreach corner {slow fast} {
-  report_clock_latency -corner $corner
+  report_clock_latency -scenes $corner
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -96,10 +96,10 @@ global_connect
 puts "ports wired to a block through one buffer beside its pin: $feedthroughs"
 
 # electrical repair with ideal clocks
-# test_mode is constant in both modes, and the repair would leave its net
-# unbuffered without -case_ports, though it changes between tests
+# test_mode is constant in both modes, but its net is buffered too, because
+# it changes between tests
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 
 # legal placement
 set_placement_padding -global -left 1 -right 1

@@ -13,7 +13,7 @@ foreach region [$block getRegions] {
 # one tree from the port at the southwest corner, which the builder buffers
 # out to the engines, whose own latency it takes from their timing views,
 # and to the registers of both columns and the band
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 40 -apply_ndr none
+build_clock_tree 40 -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -apply_ndr none
 
 # engine clock pins
 # the builder aims each engine's latest register, from its view's

@@ -175,13 +175,13 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold
-report_clock_latency -corner slow
-report_clock_latency -corner fast
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
 
 # timing repair at both corners and in both modes
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -setup_margin 5
-repair_design -case_ports -slew_margin 15 -cap_margin 10
+repair_design_with_case_ports -slew_margin 15 -cap_margin 10
 
 # legal placement
 set_placement_padding -global -left 1 -right 1

@@ -20,7 +20,7 @@ puts "antenna violations: $antenna_violations"
 
 # timing repair on the global routes at both corners and in both modes
 estimate_parasitics -global_routing
-report_clock_latency -corner slow
+report_clock_latency -scenes slow
 report_worst_slack -max
 report_worst_slack -min
 repair_design
@@ -28,7 +28,7 @@ repair_timing -setup -hold -hold_margin $hold_margin -setup_margin 5
 
 # hold buffers on long wires can break the slew limit once the wires are
 # routed, so slews keep a margin after the repair
-repair_design -case_ports -slew_margin 15 -cap_margin 10
+repair_design_with_case_ports -slew_margin 15 -cap_margin 10
 
 # routes again for the cells that the repair moved or added
 global_route -start_incremental
@@ -40,8 +40,8 @@ global_route -end_incremental -congestion_report_file $build/8_grt.congestion.rp
 
 estimate_parasitics -global_routing
 report_clock_skew
-report_clock_latency -corner slow
-report_clock_latency -corner fast
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -7,6 +7,9 @@ set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 set_thread_count $threads
 
+# steps that need the router's own commands
+source tools/layout_steps.tcl
+
 # kit files read in place
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \

@@ -31,7 +31,7 @@ proc register_latency {clock} {
   set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
   set arrivals {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_property $pin instance]
+    set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_macro]} {
       continue
     }

@@ -88,13 +88,13 @@ proc arrivals {pin} {
 set registers {}
 set memories {}
 foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_property [get_property $pin instance] ref_name]
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {[regexp {^(SDF|DFF|ASYNC_DFF)} $cell]} {
     lappend registers $pin
   }
 }
 foreach pin [get_pins -hierarchical */clk] {
-  if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend memories $pin
   }
 }

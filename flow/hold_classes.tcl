@@ -37,7 +37,7 @@ proc master_kind {master} {
       dict set master_kinds $name none
     } elseif {[get_property [lindex $cells 0] is_buffer] || [get_property [lindex $cells 0] is_inverter]} {
       dict set master_kinds $name buffer
-    } elseif {[get_property [lindex $cells 0] is_sequential]} {
+    } elseif {[$master isSequential]} {
       dict set master_kinds $name register
     } else {
       dict set master_kinds $name logic
@@ -82,14 +82,27 @@ proc chain_ends {net} {
 }
 
 # clock domains of the registers that capture at an instance
+# timing pin of a database pin or port
+proc timing_pin {term} {
+  if {[string match *dbBTerm* $term]} {
+    set pins [get_ports -quiet [$term getName]]
+  } else {
+    set pins [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+  }
+  if {[llength $pins] != 1} {
+    error "no timing pin for [$term getName]"
+  }
+  return $pins
+}
+
 set capture_clocks {}
 proc capture_domains {inst} {
   global capture_clocks
   if {![dict exists $capture_clocks $inst]} {
     set clocks {}
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
-        foreach clock [get_property [sta::db_to_sta_pin $iterm] clocks] {
+      if {[$iterm isInputSignal] && [get_property [timing_pin $iterm] is_register_clock]} {
+        foreach clock [get_property [timing_pin $iterm] clocks] {
           lappend clocks [get_name $clock]
         }
       }
@@ -133,7 +146,7 @@ proc end_class {end launch} {
     return [list 1 engine [pin_group $master $pin]]
   }
   set kind [master_kind [$inst getMaster]]
-  if {$kind eq "none" || [get_property [sta::db_to_sta_pin $end] is_register_clock]} {
+  if {$kind eq "none" || [get_property [timing_pin $end] is_register_clock]} {
     return {9 unclassified {}}
   }
   if {$kind eq "register" && $pin eq "SI"} {
@@ -157,7 +170,7 @@ foreach key {{0 sram} {1 engine} {2 scan} {3 crossing} {4 others}} {
 set unclassified {}
 foreach inst $holds {
   set output [$inst findITerm Y]
-  set launch [lsort -unique [lmap clock [get_property [sta::db_to_sta_pin $output] clock_domains] {get_name $clock}]]
+  set launch [lsort -unique [lmap clock [get_property [timing_pin $output] clock_domains] {get_name $clock}]]
   set best {9 unclassified {}}
   set groups {}
   foreach end [chain_ends [$output getNet]] {

@@ -111,13 +111,12 @@ Routing
 =======
 
 The first routed top left 2,946 router violations after four rounds, and
-extraction refused the layout (``RCX-0577 632 faults of the layout``). Two
-causes stood out:
+extraction refused the layout for its 632 faults. Two causes stood out
+in the router's violation report:
 
 .. code-block:: text
 
    Short  M6  1,300   (about 1,040 of them against u_engine0 to u_engine3)
-   violations at obstructions, pins or supply wires do not move
    Outside Die  M9  22
 
 The engine's abstract closed every layer over the whole block, 23 nm past
