@@ -2,6 +2,7 @@ source flow/common.tcl
 set start [clock milliseconds]
 load_stage 5_stitch
 set_dont_use $dont_use
+repair_scope_to_limits
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # port buffers

@@ -2,6 +2,7 @@ source flow/common.tcl
 set start [clock milliseconds]
 load_stage 7_cts {slow fast}
 set_dont_use $dont_use
+repair_scope_to_limits
 
 # routing layers
 # the 0.25 adjustment is the one that the band's height is sized against,

@@ -2,6 +2,7 @@ source flow/common.tcl
 set start [clock milliseconds]
 load_stage 8_grt {slow fast}
 set_dont_use $dont_use
+repair_scope_to_limits
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 detailed_route -output_drc $build/9_drt.drc.rpt -droute_end_iter 64 -verbose 1
