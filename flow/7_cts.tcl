@@ -173,6 +173,9 @@ foreach record $memory_buffers {
 # constraints again, with the port budgets on the built tree
 set ::clock_tree_built 1
 read_constraints
+
+# scan chains in the order of the clock leaves
+source flow/scan_order.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold
