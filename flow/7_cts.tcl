@@ -34,10 +34,10 @@ source [file join [file dirname [info script]] 7_cts.$level.tcl]
 # the SRAM clock pins lie at the far corners of the macros, about 100 um
 # from the flops, so each pin gets a buffer of its own beside it, and the
 # long wire is on that buffer's input. the buffer is fed from the input net
-# of the leaf buffer nearest to the pin or from the net above it, whichever
-# brings the pin nearer the leaf's input arrival, so that the memory is
-# clocked about one buffer delay ahead of its flops. nets higher up are not
-# used, because several long wires on them slow the edges of the whole tree.
+# of the leaf buffer nearest to the pin or from one of the three nets above
+# it, whichever brings the pin nearest to a set lead ahead of the leaf's
+# input arrival, so that the memory is clocked ahead of the registers that
+# launch into it
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -116,6 +116,13 @@ proc insert_memory_buffer {iterm location index} {
   return [get_full_name $buffer]
 }
 
+# the memories' 50 ps hold, against the short paths from the write data
+# registers, asked for a hold buffer on nearly every data pin with the
+# memories clocked at their leaf. aimed 20 ps ahead of the nearest leaf's
+# input, they are clocked about 50 ps ahead of the registers at the slow
+# corner, which left no hold buffer at the memories after the tree. a lead
+# of 40 ps left 5 ps less setup slack there
+set memory_lead 20.0
 set index 0
 set memory_buffers {}
 foreach pair $memory_pins {
@@ -132,15 +139,19 @@ foreach pair $memory_pins {
     }
   }
   set leaf [lindex $best 1]
-  set target [dict get $targets [$leaf getName]]
+  set target [expr {[dict get $targets [$leaf getName]] - $memory_lead}]
   set feeds [list [[$leaf findITerm A] getNet]]
-  set parent [clock_driver [lindex $feeds 0]]
-  if {$parent ne "NULL" && [string match BUF* [[$parent getMaster] getName]]} {
+  for {set level 0} {$level < 3} {incr level} {
+    set parent [clock_driver [lindex $feeds end]]
+    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+      break
+    }
     set above [[$parent findITerm A] getNet]
     set driver [clock_driver $above]
-    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
-      lappend feeds $above
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
     }
+    lappend feeds $above
   }
 
   # the buffer stands in the channel, clear of the macro's halo
