@@ -243,6 +243,19 @@ $(TOP)/hold_classes.txt: $(ENGINE_VIEWS)
 hold-classes: $(ENGINE)/hold_classes.txt $(TOP)/hold_classes.txt
 	@cat $^
 
+# cells added after synthesis by reason and net class, with sign-off's
+# power of each instance at the sustained workload
+$(BUILD)/%/buffer_classes.txt: $(BUILD)/%/11_final.odb $(BUILD)/%/final.spef $(BUILD)/signoff/%/power/instances.tsv \
+  flow/buffer_classes.tcl flow/common.tcl
+	INSTANCE_POWER=$(BUILD)/signoff/$*/power/instances.tsv REPORT=$@.part \
+	  $(call layout,$*,flow/buffer_classes.tcl,$(BUILD)/$*/buffer_classes.log)
+	@mv $@.part $@
+
+$(TOP)/buffer_classes.txt: $(ENGINE_VIEWS)
+
+buffer-classes: $(ENGINE)/buffer_classes.txt $(TOP)/buffer_classes.txt
+	@cat $^
+
 # utilization and floorplan of each level as routed
 utilization: $(ENGINE)/final.def $(TOP)/final.def
 	python3 scripts/check_floorplan.py --level ilm_engine --def $(ENGINE)/final.def --chains
@@ -257,6 +270,7 @@ signoff: engine-final top-final top-views
 	signoff run signoff/ilm_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ilm_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k hierarchy utilization xcheck ir-maps bump-plan-check grid-plan-check handoff handoff-selftest \
+	  hold-classes buffer-classes \
 	  IR_RUN='make signoff at $(COMMIT)' || status=1; \
 	$(MAKE) -k scan SCAN_ENGINE_NETLIST=$(ENGINE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v || status=1; \
 	exit $$status
@@ -466,7 +480,7 @@ ci: validate check-engine check-top model-test floorplan-selftest floorplan-chec
 clean:
 	rm -rf $(ENGINE) $(TOP)
 
-.PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff ir-maps ir-selftest bump-plan bump-plan-check doc-ir top-views handoff handoff-manifest handoff-selftest grid-plan grid-plan-check grid-plan-selftest
+.PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff ir-maps ir-selftest bump-plan bump-plan-check doc-ir top-views handoff handoff-manifest handoff-selftest grid-plan grid-plan-check grid-plan-selftest hold-classes buffer-classes
 .PHONY: all synth units engine-place engine-views engine-final top-place top-final picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean
 
 include tools/scan.mk
