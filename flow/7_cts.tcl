@@ -195,7 +195,7 @@ report_clock_latency -scenes fast
 
 # timing repair at both corners and in both modes
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin -setup_margin 5
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
 repair_design_with_case_ports -slew_margin 15 -cap_margin 10
 
 # legal placement

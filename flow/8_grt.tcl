@@ -25,7 +25,7 @@ report_clock_latency -scenes slow
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin -setup_margin 5
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # hold buffers on long wires can break the slew limit once the wires are
 # routed, so slews keep a margin after the repair

@@ -27,6 +27,14 @@ set tap_distance 25
 # the fast corner, and a block's paths read 4 to 6 ps worse inside the flat
 # top than alone, so the engine keeps 6 ps and the top 3 ps
 set hold_margin [dict get {ilm_engine 6 ilm_top 3} $level]
+
+# setup slack that repair aims for
+# the engine's worst paths, from the reset and the other inputs at 40% of
+# the period, kept about 125 ps in the layout of release 1.0, where the
+# cures against switching neighbours sharpened their edges as a side
+# effect. without the cures the repair stopped at its 5 ps margin and left
+# them 20 ps slower, so the engine's repair aims at that slack itself
+set setup_margin [dict get {ilm_engine 125 ilm_top 5} $level]
 set top_layer [dict get {ilm_engine M6 ilm_top M7} $level]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*DC*}
 set filler_masters [lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]
