@@ -421,3 +421,86 @@ own logs, not by a reader, and are listed here with the same columns.
        is removed.
      - ``scripts/cell_counts.py`` on that run's netlists and DEFs, and the
        size check of both sign-off reports.
+
+Cases from the recovery of release 1.1
+======================================
+
+Release 1.0 placed 66,381 cells in the top against 41,222 synthesized.
+Counting the added cells by the reason in their names and the net they
+serve (``make buffer-classes``) and reading the repair logs found these
+causes, listed with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 32 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The router's repair also cured nets into and over hardened blocks,
+       resets and long nets against switching neighbours. The sign-off
+       command times no crosstalk and no limit of the specification asks
+       for these cures, yet one call at the top's global route added
+       13,538 buffers for them, and the top carried 13,730 such buffers
+       (1,246 um2, 4.6 mW at the sustained workload).
+     - minor
+     - Every repairing stage keeps the repair to the sign-off limits of
+       slew, capacitance and fanout, through the tool layer's repair
+       scope.
+     - ``make buffer-classes`` and the electrical items of both sign-off
+       reports (run record Release 1.1 recovery).
+   * - 30
+     - The engine's reset and input paths kept 126 ps of setup slack in
+       release 1.0 only because those cures sharpened their edges. Without
+       them the repair stopped at its 5 ps margin and left 105.9 ps, 20 ps
+       worse than the release.
+     - minor
+     - The engine's repair aims at 125 ps of setup slack, the top's at 5 ps.
+     - The engine's setup item of its sign-off report (run record Release
+       1.1 recovery).
+   * - 31
+     - The scan chains were stitched by place before the tree, so
+       consecutive flops hung under different clock leaves and hold
+       repair padded nearly every shift step (2,298 buffers in the top and
+       549 in the engine).
+     - minor
+     - After the tree each chain is ordered by clock leaf, with the same
+       flops, ports and synchronizer pairs, so that a delay cell is needed
+       only where a chain moves to the next leaf.
+     - ``make hold-classes``, ``make scan`` on the final netlists and the
+       shift-mode hold items of both sign-off reports.
+   * - 32
+     - The next-hop SRAMs were clocked from their nearest leaf's input or
+       the net above it, about at the registers' mean, so their 50 ps hold
+       took a hold buffer on nearly every write-data pin (285).
+     - minor
+     - Each SRAM's clock buffer is fed from the leaf's input or one of the
+       three nets above it, aimed 20 ps ahead of the leaf's input.
+     - ``make hold-classes`` (SRAM class) and the top's sign-off hold items.
+   * - 33
+     - The layout scripts called the router's own commands and options
+       outside the tool layer (``repair_design -case_ports``,
+       ``finish_route``, ``repair_routed_timing`` and eight more).
+     - minor
+     - Each such call goes through a procedure of the tool layer, and the
+       scripts use OpenROAD's forms elsewhere.
+     - The tool layer's notes (Layout steps).
+   * - 34
+     - The top's grid differed from an earlier build in one M6 strap of the
+       band, which was not traced. The grid generator keeps each band
+       strap clear of the engine's own M6 shapes by the engine's 2 um halo
+       plus the wide-metal spacing, and the engine's abstract keeps its
+       wires within 1 um of its edge. An engine wire at the north edge
+       (its scan output at y = 0.40 um) therefore cut the VDD strap at
+       y = 163.2 um, and the strap's ends move whenever the engine is
+       routed again.
+     - minor
+     - The shorter strap is the grid's rule at work, and the grid tables
+       are generated again from every final layout. The ends of the band's
+       M6 straps are not fixed by the scripts, which the power grid
+       document states.
+     - ``make grid-plan-check`` and the IR check from bump to cell pin in
+       ``make signoff``.

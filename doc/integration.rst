@@ -94,7 +94,7 @@ The chip's tree must balance the block's clock pins to the insertion below,
 so that the block's registers and those of the parser and the rewrite stage
 are clocked together. The figures are the propagated arrival at the
 rising-edge registers of the whole block, the engines' included, from the
-routed netlists and parasitics of both levels (``make hierarchy`` in ``make signoff`` at 164b111). Skew is the
+routed netlists and parasitics of both levels (``make hierarchy`` in ``make signoff`` at 8834b9f). Skew is the
 spread between the earliest and the latest register. The ``core_clk``
 figures are late arrivals over all 25,792 registers of the block, and the
 ``reg_clk`` figures, of the top's 158 registers alone, are midway between
@@ -112,34 +112,34 @@ limits the insertion to 595 ps and the skew to 100 ps at SS.
      - Skew
    * - ``core_clk``
      - SS
-     - 469.8 ps
-     - 436.9 ps
-     - 499.5 ps
-     - 62.6 ps
+     - 487.0 ps
+     - 454.2 ps
+     - 516.5 ps
+     - 62.4 ps
    * - ``core_clk``
      - FF
-     - 298.0 ps
-     - 275.5 ps
-     - 317.0 ps
-     - 41.5 ps
+     - 303.6 ps
+     - 282.7 ps
+     - 329.4 ps
+     - 46.7 ps
    * - ``reg_clk``
      - SS
-     - 62.7 ps
-     - 61.6 ps
-     - 64.0 ps
+     - 64.4 ps
+     - 63.2 ps
+     - 65.6 ps
      - 2.4 ps
    * - ``reg_clk``
      - FF
-     - 37.5 ps
-     - 36.4 ps
-     - 38.4 ps
-     - 2.0 ps
+     - 38.6 ps
+     - 37.3 ps
+     - 39.8 ps
+     - 2.5 ps
 
 The mean is the reference from which every port budget counts (see Port
 timing). The next-hop and bucket SRAMs are clocked from the same tree and
-are left out of the figures, since they are meant to be clocked ahead of
-their registers. In the same flat run the SRAMs' clock pins arrive at
-444.4 to 492.7 ps at SS.
+are left out of the figures, since they are clocked ahead of their
+registers. In the same flat run the SRAMs' clock pins arrive at 405.8 to
+443.9 ps at SS.
 
 Resets
 ------
@@ -176,8 +176,8 @@ whole block, the engines' included, which is the reference that the chip's
 clock is balanced to. The top's tree places the mean of each engine's
 registers at the mean of the top's own, so the top's sign-off against the
 engine views and the flat analysis of the block take the same reference
-within a few ps (469.8 ps for all registers and 468.9 ps for the top's at SS,
-run record Closure of the flat timing, hold and scan enable).
+within a few ps (487.0 ps for all registers and 487.5 ps for the top's at
+SS, ``make hierarchy`` in ``make signoff`` at 8834b9f).
 
 Each input is timed with a BUFx4_ASAP7_75t_L driver, and each output with
 the load below. The budget is the time that the neighbour and the wires
@@ -263,7 +263,7 @@ clock path that it shares with the launching registers changes the
 pessimism removal, which moved the engine's output setup at FF by 8 ps.
 ``make handoff`` times both sets of constraints in one session a corner and
 fails unless every port group's worst setup and hold slack agree within
-0.1 ps (all eight files agreed to 0.00 ps in ``make handoff`` on the layout of 164b111).
+0.1 ps (all eight files agreed to 0.00 ps in ``make handoff`` on the layout of 8834b9f).
 
 Every descriptor and result port is registered at the block's edge, and the
 ready outputs come from flip-flops. The neighbours can therefore register
@@ -533,7 +533,7 @@ Throughput and latency
 
 Each pipeline accepts one descriptor a cycle and completes at most one
 result a cycle. The figures below are the bench's, from the self-checking
-top-level testbench on the RTL (the sign-off command's bench runs in ``make signoff`` at 164b111).
+top-level testbench on the RTL (the sign-off command's bench runs in ``make signoff`` at 8834b9f).
 
 .. list-table::
    :header-rows: 1
@@ -586,8 +586,9 @@ M1 to M7 for its own signals.
 
 The static drop inside the block, from bump to cell pin, is signed off
 within the specification's limit at 1.25 times the peak workload power. Drop
-in the package, ahead of the bumps, is the chip's. Each engine draws 26.8 mW
-at its sign-off (estimate, typical-only SRAM views), and the block's power at
+in the package, ahead of the bumps, is the chip's. Each engine draws 31.8 mW
+at the sustained workload in its sign-off at 8834b9f (estimate, typical-only
+SRAM views), and the block's power at
 the peak workload comes from the top's static IR run (see the runs table,
 Runs).
 
@@ -652,7 +653,7 @@ mode both pins must be held at 0.
 The chains are built from inverting scan flops, so a chain may invert the
 data between ``scan_in`` and ``scan_out``. The scan-shift simulation of the
 final netlists flushes a pattern and a lone one through every chain and
-checks each chain's length and polarity (``make scan`` in ``make signoff`` at 164b111: 13 chains, longest 2,150 flops, 6,476 shift cycles). ``scan_en`` is timed
+checks each chain's length and polarity (``make scan`` in ``make signoff`` at 8834b9f: 13 chains, longest 2,150 flops, 6,476 shift cycles). ``scan_en`` is timed
 in shift mode at the shift period, with an external delay of at most 40% of
 it counted like the other ports, and the engine's Liberty view carries its
 arcs.
@@ -669,11 +670,6 @@ Open items
      - 999.8 results per 1000 cycles on the slowest pipeline against the
        goal of 1000, listed as open in the top's sign-off (see Throughput and
        latency)
-   * - SRAM clock arrival
-     - The next-hop SRAMs are clocked from about 25 ps ahead of the
-       top's mean register arrival to about 24 ps after it, so the aim of
-       clocking each SRAM one buffer ahead of its registers is met only in
-       part. Hold at their inputs is repaired by buffers.
    * - Hash groups
      - The way hashes split the bucket entries into four groups by key
        parity (see Hash functions and table load)

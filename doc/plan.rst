@@ -853,13 +853,12 @@ The SRAM clock pins are taken off the clock net before the tree is built,
 because the builder would otherwise give the memories a tree of their own,
 clocked well apart from the flops. After the tree is built each pin gets a
 buffer of its own beside it, fed from the input net of the nearest leaf
-buffer or from the net above it, whichever brings it nearer the leaf's input
-arrival. The memories are meant to be clocked about one buffer delay ahead
-of their flops, which eases hold at the SRAM inputs. In the top the buffer
-and its wire add more than the leaf buffer that they stand in for, and the
-next-hop SRAMs are clocked from 25 ps ahead of the top's mean arrival to
-24 ps after it (run record Closure of the flat timing, hold and scan
-enable), so the aim is met only in part.
+buffer or from one of the three nets above it, whichever brings it nearest
+to 20 ps ahead of the leaf's input arrival. The memories are clocked ahead
+of the registers that launch into them, which meets the SRAMs' 50 ps hold
+at their inputs without a buffer on most pins. In the top of release 1.1
+the next-hop SRAMs are clocked 36 to 57 ps ahead of the top's mean arrival
+at SS (run record Release 1.1 recovery).
 
 .. list-table::
    :header-rows: 1
@@ -981,7 +980,11 @@ Scan
 
 The block has full scan with one clock domain in each chain. The scan flops
 are swapped in after the floorplan, and the chains are stitched by location
-after a first global placement.
+after a first global placement. Once the clock tree is built, the flops of
+each chain are ordered again by the clock leaf that drives them, keeping
+each chain's flops, ports and synchronizer pairs, so that a shift path
+crosses from one leaf to another only where the chain moves on to the next
+leaf (run record Release 1.1 recovery).
 
 .. list-table::
    :header-rows: 1

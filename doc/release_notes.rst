@@ -1,13 +1,97 @@
 ===================================
-ILM lookup block release 1.0 notes
+ILM lookup block release 1.1 notes
 ===================================
 
-Release 1.0 of the ILM lookup block is the hardened top level ``ilm_top``
+Release 1.1 of the ILM lookup block is the hardened top level ``ilm_top``
 with its four placements of the engine partition ``ilm_engine``, in ASAP7
-at 1.06 GHz (943 ps), as built from the release commit that the run record Release 1.0 names.
-The engine gives SIGNOFF PASS. The top gives SIGNOFF OPEN, with the sustained-rate goal as
-its only open item. The release record (runs table, Release 1.0) holds the
-run from a clean checkout that these figures come from.
+at 1.06 GHz (943 ps). It keeps the RTL, outlines, constraints and power
+grid scripts of release 1.0 and recovers the cells, area and power that the
+layout added without a limit or path that needs them. The engine gives
+SIGNOFF PASS. The top gives SIGNOFF OPEN, with the sustained-rate goal as
+its only open item. The release record (runs table, Release 1.1) holds the
+run from a clean checkout.
+
+Changes from release 1.0
+========================
+
+- The layout repairs keep to the sign-off limits. The router's cures of
+  nets into and over hardened blocks, resets and long nets against
+  switching neighbours, which no limit asks for, are turned off at every
+  repairing stage. They had put 13,730 buffers into the top.
+- The engine's repair aims at 125 ps of setup slack, which the cures had
+  given its reset paths as a side effect.
+- The scan chains are ordered again by clock leaf once the tree is built,
+  so that hold delay cells are needed only where a chain moves to another
+  leaf.
+- The next-hop SRAMs are clocked ahead of the registers that write them,
+  from a net up to three levels above their nearest leaf.
+- The router's own commands and options are reached only through the tool
+  layer.
+- The cause of the shorter M6 strap in the top's band is traced (power
+  grid document, Generated tables), and the grid tables follow the new
+  layout.
+
+Figures from ``make signoff SIGNOFF_FLAGS=--record`` at 164b111 (release
+1.0) and at 8834b9f (release 1.1), power at the sustained workload at TT
+(run record Release 1.1 recovery):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engine, 1.0
+     - Engine, 1.1
+     - Top, 1.0
+     - Top, 1.1
+   * - Placed cells
+     - 10,357
+     - 9,665
+     - 66,381
+     - 52,019
+   * - Cells added by layout
+     - 2,984
+     - 2,352
+     - 25,531
+     - 11,321
+   * - Area of the added cells (um2)
+     - 283.0
+     - 239.2
+     - 2,364.1
+     - 1,025.9
+   * - Power of the added cells (mW)
+     - 1.47
+     - 1.48
+     - 12.92
+     - 9.92
+   * - Standard cell area (um2)
+     - 1,840.5
+     - 1,790.7
+     - 10,495.3
+     - 9,144.6
+   * - Hold buffers
+     - 911
+     - 296
+     - 3,564
+     - 1,567
+   * - Leakage (mW)
+     - 1.036
+     - 1.038
+     - 1.174
+     - 1.089
+   * - Power, level with its blocks (mW)
+     - 31.76
+     - 31.77
+     - 175.85
+     - 173.49
+   * - Setup at SS and hold at FF (ps)
+     - +133.6 and +9.6
+     - +204.5 and +11.5
+     - +29.2 and +6.0
+     - +53.7 and +6.9
+
+The whole block places 90,679 cells against 107,809. The engine's power
+and leakage rose by 0.01 mW, from the cells that its higher setup aim
+upsized.
 
 Deliverables
 ============
@@ -53,7 +137,7 @@ Targets
 =======
 
 Limits are the specification's, timing is at SS with hold at FF, and every
-figure comes from ``make signoff SIGNOFF_FLAGS=--record`` at 164b111, whose
+figure comes from ``make signoff SIGNOFF_FLAGS=--record`` at 8834b9f, whose
 design, flow and constraints the release commit keeps unchanged, unless
 another run is named.
 
@@ -66,96 +150,96 @@ another run is named.
      - Run
    * - Sign-off command, engine
      - SIGNOFF PASS
-     - PASS (28 checks passed)
-     - make signoff at 164b111
+     - PASS (29 checks passed)
+     - make signoff at 8834b9f
    * - Sign-off command, top
      - SIGNOFF PASS
-     - OPEN, only the sustained-rate goal open (28 checks passed)
-     - make signoff at 164b111
+     - OPEN, only the sustained-rate goal open (29 checks passed)
+     - make signoff at 8834b9f
    * - Throughput, sustained workload, slowest pipeline
      - 1000 results per 1000 cycles
      - 999.8 (open), 998.0 over the first 45,000 cycles
-     - bench ``+test=workload +seed=12``, make signoff at 164b111
+     - bench ``+test=workload +seed=12``, make signoff at 8834b9f
    * - Latency, single level, no bank conflict
      - 13 cycles
      - 13
-     - bench ``+test=latency``, make signoff at 164b111
+     - bench ``+test=latency``, make signoff at 8834b9f
    * - Lookup loop per level
      - 6 cycles
      - 5
-     - bench ``+test=multilevel``, make signoff at 164b111
+     - bench ``+test=multilevel``, make signoff at 8834b9f
    * - Top setup and hold, sign-off, SS and FF
      - 0 ps
-     - +29.2 ps and +6.0 ps
-     - make signoff at 164b111
+     - +53.7 ps and +6.9 ps
+     - make signoff at 8834b9f
    * - Engine setup and hold, sign-off, SS and FF
      - 0 ps
-     - +133.6 ps and +9.6 ps
-     - make signoff at 164b111
+     - +204.5 ps and +11.5 ps
+     - make signoff at 8834b9f
    * - Flat setup across the hierarchy, SS, func and shift
      - 0 ps
-     - +23.5 ps and +3,809.9 ps
-     - ``make hierarchy`` in make signoff at 164b111
+     - +32.7 ps and +4,415.3 ps
+     - ``make hierarchy`` in make signoff at 8834b9f
    * - Flat hold across the hierarchy, SS and FF
      - 0 ps
-     - +26.9 ps and +6.2 ps
-     - ``make hierarchy`` in make signoff at 164b111
+     - +24.7 ps and +6.7 ps
+     - ``make hierarchy`` in make signoff at 8834b9f
    * - Clock insertion across the hierarchy, SS
      - 595 ps
-     - 499.5 ps (317.0 ps at FF)
-     - ``make hierarchy`` in make signoff at 164b111
+     - 516.5 ps (329.4 ps at FF)
+     - ``make hierarchy`` in make signoff at 8834b9f
    * - Clock skew across the hierarchy, SS
      - 100 ps
-     - 62.6 ps (41.5 ps at FF)
-     - ``make hierarchy`` in make signoff at 164b111
+     - 62.4 ps (46.7 ps at FF)
+     - ``make hierarchy`` in make signoff at 8834b9f
    * - SLVT share of all cells
      - 25%
-     - 7.8%
-     - ``make hierarchy`` in make signoff at 164b111
+     - 4.6%
+     - ``make hierarchy`` in make signoff at 8834b9f
    * - Static IR, bump to cell pin, 1.25 times peak
      - 3% per rail
-     - 1.46% (VDD), 1.12% (VSS), estimate
-     - ``make ir-maps`` in make signoff at 164b111
+     - 1.39% (VDD), 1.10% (VSS), estimate
+     - ``make ir-maps`` in make signoff at 8834b9f
    * - Static IR of each level at peak, sign-off
      - 1.8% top, 0.6% engine
-     - 1.16% and 0.42%, estimate
-     - make signoff at 164b111
+     - 1.11% and 0.42%, estimate
+     - make signoff at 8834b9f
    * - Outline, engine and top
      - 23,740 and 151,100 um2
      - 23,736 and 151,096 um2
-     - make signoff at 164b111
+     - make signoff at 8834b9f
    * - Engine utilization
      - 54% at the start
-     - 55.5% placed
-     - make signoff at 164b111
+     - 55.3% placed
+     - make signoff at 8834b9f
    * - Placed cells, whole block
      - about 104,000
-     - 107,809 (see Cell counts)
-     - ``scripts/cell_counts.py`` on the layout of 164b111
+     - 90,679 (README, Cell counts)
+     - ``scripts/cell_counts.py`` on the layout of 8834b9f
    * - Power at the sustained workload, TT
      - none
-     - 175.9 mW for the block, 31.8 mW an engine, estimate
-     - make signoff at 164b111
+     - 173.5 mW for the block, 31.8 mW an engine, estimate
+     - make signoff at 8834b9f
    * - Coverage, lines and branches
      - 90%
      - 100% and 100% at both levels
-     - make signoff at 164b111
+     - make signoff at 8834b9f
    * - Mutants caught, top (all and control)
      - 26 of 30 and 14 of 20
      - 28 and 17
-     - make signoff at 164b111
+     - make signoff at 8834b9f
    * - Mutants caught, engine (all and control)
      - 26 of 30 and 14 of 20
      - 29 and 20
-     - make signoff at 164b111
+     - make signoff at 8834b9f
    * - Scan chains
      - balanced
      - 12 core_clk chains of 2,149 or 2,150 flops, 158 on reg_clk, shift simulation passes
-     - ``make scan`` on the final netlists in make signoff at 164b111
+     - ``make scan`` on the final netlists in make signoff at 8834b9f
    * - Hand-off constraints against the project's
      - equal slack
      - every port group within 0.00 ps, eight files
-     - ``make handoff``, layout of 164b111
+     - ``make handoff``, layout of 8834b9f
 
 
 Open items
@@ -174,22 +258,15 @@ Open items
        a maximum matching in the cycle model) did not remove the loss on
        every seed (run record Sustained rate at the top). Listed in
        ``signoff/pending``.
-   * - SRAM clock arrival at the top
-     - The next-hop SRAMs are clocked from about 25 ps ahead of the top's
-       mean register arrival to about 24 ps after it, so the aim of clocking
-       each SRAM one buffer ahead is met only in part, and hold at their
-       inputs is repaired by buffers.
-   * - Repair buffers at global route
-     - About 13,500 buffers are added by the repair at global route on nets
-       into or over the engines. Their cause has not been examined.
-   * - Run time of the top's clocks check
-     - The sign-off command's clocks check takes about 45 minutes on the
-       top. The cause has not been examined.
+   * - Run time of the top's sign-off
+     - The sign-off command's whole run on the top takes about 70 minutes
+       (its routing check ended at 4,144 s in the run at 8834b9f, against
+       4,626 s in release 1.0). The cause has not been examined.
 
 Known weaknesses
 ================
 
-- Surviving mutants. In the sign-off at 164b111, mutants 2 and 14 of the
+- Surviving mutants. In the sign-off at 8834b9f, as at 164b111, mutants 2 and 14 of the
   top's full draw, 96, 105 and 109 of its control draw, and 26 of the
   engine's survive the bench. Each was judged unobservable at the ports
   under the specification's clock ratio and minimum reset lengths by
@@ -208,6 +285,13 @@ Known weaknesses
   mean of 97.9% of the bucket entries before the first failed insertion
   (worst 95.3% over 16 seeds, 90.7% over 500), and structured key sets can
   fill less (integration notes, Hash functions and table load).
-- Cell counts. The block places 107,809 cells against the specification's
+- Cell counts. The block places 90,679 cells against the specification's
   estimate of about 104,000, with the engine far under its estimate and the
   top far over it (README, Cell counts).
+- Band straps. The ends of the top's M6 straps next to the engine rows
+  follow the engine's own wires along its edge and move when the engine is
+  routed again (power grid document, Generated tables).
+- Repair margins. The repairs after the tree and at global route keep 15%
+  of each slew limit and 10% of each capacitance limit in hand. They added
+  no buffer in the top and one in the engine in release 1.1, and were not
+  set from a correlation of the flow's extraction with sign-off's.

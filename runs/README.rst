@@ -208,3 +208,21 @@ typical-only memory views are estimates.
      - n/a
      - n/a
      - n/a
+   * - Release 1.1 recovery
+     - ilm_engine
+     - make signoff at 8834b9f, PASS
+     - +205
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,791
+   * - Release 1.1 recovery
+     - ilm_top
+     - make signoff at 8834b9f, OPEN (sustained rate)
+     - +53.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,145
