@@ -8,8 +8,8 @@ at 1.06 GHz (943 ps). It keeps the RTL, outlines, constraints and power
 grid scripts of release 1.0 and recovers the cells, area and power that the
 layout added without a limit or path that needs them. The engine gives
 SIGNOFF PASS. The top gives SIGNOFF OPEN, with the sustained-rate goal as
-its only open item. The release record (runs table, Release 1.1) holds the
-run from a clean checkout.
+its only open item. The release commit is 79ffdba, and the release record
+(runs table, Release 1.1) holds its run from a clean checkout.
 
 Changes from release 1.0
 ========================

@@ -226,3 +226,21 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 9,145
+   * - Release 1.1
+     - ilm_engine
+     - make signoff with the release bars from a clean checkout, PASS
+     - +205
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,791
+   * - Release 1.1
+     - ilm_top
+     - make signoff with the release bars from a clean checkout, FAIL on the open goal alone
+     - +53.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,145
