@@ -1,15 +1,18 @@
 XCHECK := $(BUILD)/xcheck
 XCHECK_SEED ?= 1
 XCHECK_MODELS := $(XCHECK)/models/fakeram_256x128.v $(XCHECK)/models/fakeram_256x64.v $(XCHECK)/models/ICGx2_ASAP7_75t_L.v
-XCHECK_TOP_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tests/xcheck/ilm_xcheck_tb.sv
-XCHECK_ENGINE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ilm_engine.json"))["files"]))') tests/xcheck/ilm_xcheck_engine_tb.sv
+XCHECK_TOP_DESIGN ?= design.json
+XCHECK_ENGINE_DESIGN ?= designs/ilm_engine.json
+XCHECK_BENCHES ?= tests/xcheck
+XCHECK_TOP_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XCHECK_TOP_DESIGN)"))["files"]))') $(XCHECK_BENCHES)/ilm_xcheck_tb.sv
+XCHECK_ENGINE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XCHECK_ENGINE_DESIGN)"))["files"]))') $(XCHECK_BENCHES)/ilm_xcheck_engine_tb.sv
 
 # file lists from the design descriptions, so a new RTL file needs no edit here
-$(XCHECK)/top.f: design.json FORCE
+$(XCHECK)/top.f: $(XCHECK_TOP_DESIGN) FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(XCHECK_TOP_SOURCES) > $@
 
-$(XCHECK)/engine.f: designs/ilm_engine.json FORCE
+$(XCHECK)/engine.f: $(XCHECK_ENGINE_DESIGN) FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(XCHECK_ENGINE_SOURCES) > $@
 
