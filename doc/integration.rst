@@ -365,23 +365,11 @@ popped entry.
 Way hashes
 ----------
 
-Way w (0 to 3) rotates the key left by 7w bits within 30 bits and folds the
-rotated value into an 8-bit bucket row by XOR. Way 0 uses the key as it is.
+Row bit i of way w (0 to 3) is the parity of the key bits that its 30-bit
+mask selects, ``h_w(k)[i] = ^(k & M[w][i])``. The masks are the same in
+every engine. Each selects six or seven key bits, 219 in all.
 
-.. code-block:: c
-
-   unsigned way_hash(unsigned way, uint32_t k)
-   {
-       unsigned shift = 7 * way;
-       uint32_t r = shift ? ((k << shift) | (k >> (30 - shift))) & 0x3fffffff : k;
-
-       return (r ^ (r >> 8) ^ (r >> 16) ^ (r >> 24)) & 0xff;
-   }
-
-The key must be below 2^30. Each row bit is the XOR of the key bits listed
-below.
-
-.. list-table:: Key bits of each row bit
+.. list-table:: Key masks of the row bits
    :header-rows: 1
 
    * - Row bit
@@ -390,45 +378,80 @@ below.
      - Way 2
      - Way 3
    * - 0
-     - 24 16 8 0
-     - 23 17 9 1
-     - 24 16 10 2
-     - 25 17 9 3
+     - 0x110E0410
+     - 0x08042470
+     - 0x14601440
+     - 0x03840440
    * - 1
-     - 25 17 9 1
-     - 24 18 10 2
-     - 25 17 11 3
-     - 26 18 10 4
+     - 0x04102468
+     - 0x17210004
+     - 0x00990122
+     - 0x00B00B01
    * - 2
-     - 26 18 10 2
-     - 25 19 11 3
-     - 26 18 12 4
-     - 27 19 11 5
+     - 0x0048214A
+     - 0x0440410B
+     - 0x004A0C81
+     - 0x01496008
    * - 3
-     - 27 19 11 3
-     - 26 20 12 4
-     - 27 19 13 5
-     - 28 20 12 6
+     - 0x200C7020
+     - 0x00A6080C
+     - 0x044E8008
+     - 0x19120180
    * - 4
-     - 28 20 12 4
-     - 27 21 13 5
-     - 28 20 14 6
-     - 29 21 13 7
+     - 0x04C08114
+     - 0x11008209
+     - 0x08886090
+     - 0x04150490
    * - 5
-     - 29 21 13 5
-     - 28 22 14 6
-     - 29 21 15 7
-     - 22 14 8 0
+     - 0x01289880
+     - 0x20818840
+     - 0x20501220
+     - 0x00C28012
    * - 6
-     - 22 14 6
-     - 29 15 7
-     - 22 8 0
-     - 23 15 1
+     - 0x03021281
+     - 0x10101087
+     - 0x1200C904
+     - 0x08201225
    * - 7
-     - 23 15 7
-     - 16 8 0
-     - 23 9 1
-     - 24 16 2
+     - 0x080B4050
+     - 0x021820A8
+     - 0x038808A0
+     - 0x30804920
+
+The function below computes the row of way w for a key below 2^30 and
+compiles as C99.
+
+.. code-block:: c
+
+   #include <stdint.h>
+
+   static const uint32_t way_masks[4][8] = {
+       {0x110E0410, 0x04102468, 0x0048214A, 0x200C7020,
+        0x04C08114, 0x01289880, 0x03021281, 0x080B4050},
+       {0x08042470, 0x17210004, 0x0440410B, 0x00A6080C,
+        0x11008209, 0x20818840, 0x10101087, 0x021820A8},
+       {0x14601440, 0x00990122, 0x004A0C81, 0x044E8008,
+        0x08886090, 0x20501220, 0x1200C904, 0x038808A0},
+       {0x03840440, 0x00B00B01, 0x01496008, 0x19120180,
+        0x04150490, 0x00C28012, 0x08201225, 0x30804920},
+   };
+
+   unsigned way_hash(unsigned way, uint32_t k)
+   {
+       unsigned row = 0;
+
+       for (unsigned i = 0; i < 8; i++) {
+           uint32_t x = k & way_masks[way][i];
+
+           x ^= x >> 16;
+           x ^= x >> 8;
+           x ^= x >> 4;
+           x ^= x >> 2;
+           x ^= x >> 1;
+           row |= (x & 1u) << i;
+       }
+       return row;
+   }
 
 .. list-table:: Example rows
    :header-rows: 1
@@ -441,22 +464,90 @@ below.
      - Way 3
    * - 0x00001
      - 0x000
-     - 0x04
-     - 0x02
+     - 0x03
      - 0x01
-     - 0x02
+     - 0x05
+     - 0x11
    * - 0x00010
      - 0x005
-     - 0x45
-     - 0xA2
-     - 0x51
-     - 0x80
+     - 0xD8
+     - 0x1A
+     - 0x14
+     - 0x86
    * - 0xABCDE
      - 0x123
-     - 0x83
-     - 0xC1
-     - 0x4F
-     - 0x94
+     - 0x3B
+     - 0x17
+     - 0x21
+     - 0x40
+   * - 0xFFFFF
+     - 0x3FF
+     - 0xFF
+     - 0xCF
+     - 0xDF
+     - 0xDE
+
+The hashes are linear in the key over GF(2), and the masks have the ranks
+below. The project's rule check (``scripts/hash_rules.py``) holds the RTL,
+the testbench, the reference model, the code above and both mask tables to
+the generated table ``eco/way_hash/masks.txt`` and checks these ranks.
+
+.. list-table:: Ranks of the masks
+   :header-rows: 1
+
+   * - Masks
+     - Rank
+     - Consequence for a load
+   * - each way
+     - 8
+     - every bucket of a way can be reached
+   * - every pair of ways
+     - 16
+     - no parity of key bits can be formed from the row bits of two ways
+   * - all four ways
+     - 30
+     - two different keys never share their bucket in every way
+   * - each way on key bits [17:10], [21:14], [25:18] and [29:22]
+     - 8
+     - an aligned block of 256 labels at a stride of 1, 16, 256 or 4,096 in
+       one context falls in 256 different buckets of each way
+   * - each way on key bits [7:0] and [9:2]
+     - 8
+     - one label in an aligned block of 256 contexts at a stride of 1 or 4
+       falls in 256 different buckets of each way
+
+The rank on key bits [7:0] and [9:2] lets one label be stored in many
+contexts, since the keys of one label in all 1,024 contexts reach 256 buckets
+of every way. It is a rule of the project. A first mask set without it (seed
+0, at most five key bits a row bit) had rank 3 to 5 on key bits [9:0] in each
+way, so one label fitted in at most 376 contexts (run record Table load of the
+way hashes).
+
+The mask search (``scripts/hash_masks.py``, 400,000 steps from a seed) found
+no masks that meet every rule above with at most five or at most six key bits
+a row bit, from seeds 0 to 3, and found masks with at most seven from seeds 0
+and 1. Seven is the fewest that it found, and the table holds the masks of
+seed 1. Seven inputs take three levels of two-input XOR, as the five of the
+first set did, so the address path keeps its depth.
+
+Release 1.1 hash
+----------------
+
+Parts of release 1.1 use the fold hash, and software that loads them must
+use it. Way w rotates the key left by 7w bits within 30 bits and folds it
+into 8 bits by XOR.
+
+.. code-block:: text
+
+   r      = k rotated left by 7*w bits, within 30 bits
+   h_w(k) = r[7:0] ^ r[15:8] ^ r[23:16] ^ {2'b00, r[29:24]}
+
+Label 0x00001 in context 0x000 has the rows 0x04, 0x02, 0x01 and 0x02 in
+ways 0 to 3. Every row bit of the fold hash takes key bits of one parity of
+position. The parities of the even and of the odd key bits (masks 0x15555555
+and 0x2AAAAAAA) therefore confine a key to a quarter of the rows, the same
+quarter in every way, and the bucket entries form four tables of 1,024 entries that
+share only the stash. The four hashes together have rank 26.
 
 Bucket and entry addresses
 --------------------------
@@ -470,63 +561,82 @@ entry s has the address ``0x9000 | t << 8 | s``, for s below the stash depth
 of the configuration register. The hashes are the same in every engine, so
 one placement can be written to all four engines with target 4.
 
-The hashes are linear in the key over GF(2), and every row bit folds key
-bits of one parity of position. The even-numbered row bits of ways 0 and 2
-fold only even-numbered key bits, and those of ways 1 and 3 only
-odd-numbered key bits. The odd-numbered row bits fold the other half. The
-parity of the even-numbered key bits and the parity of the odd-numbered key
-bits (masks 0x15555555 and 0x2AAAAAAA) therefore select one of four groups,
-and in every way a key can reach only the 64 rows of its group. The bucket
-entries form four separate tables of 1,024 entries, and only the stash is
-shared between them. A key set with more keys in one group than 1,024 plus
-the free stash entries cannot be placed, however empty the other groups are.
-Software can count its keys by group ahead of a load.
-
-The four hashes together have rank 26. The 16 keys ``k ^ x``, for x in the
-span of 0x0000101, 0x000AAAA, 0x0550055 and 0x2A800AA, therefore have the
-same row in every way and can fill their four buckets exactly. The same label
-in contexts c and c ^ 0x101 is one such pair.
-
 Table load
 ----------
 
 The load figures come from the reference model's builder. It places one
 key at a time by a random walk of at most 200 kicks, and puts the last
-displaced entry into the stash when the walk finds no free entry. Random
-distinct keys, uniform over all 2^30 values, were inserted into an empty
-engine table with a 24-entry stash until the first insertion failed, for
-seeds 1 to 16 (``python3 -m model.table_load --seeds 16``). The first
-failure always comes with the stash full.
+displaced entry into the stash when the walk finds no free entry. Keys were
+inserted into an empty engine table with a 24-entry stash until the first
+insertion failed, which always came with the stash full, or until the set
+ran out of keys. The load is the share of the 4,096 bucket entries in use at
+that point. The random sets are distinct keys, uniform over all 2^30 values,
+for seeds 1 to 500. The structured sets are inserted in a fixed order:
 
-.. list-table:: Load at the first failed insertion, 16 seeds
+- labels in sequence from 0, in context 0,
+- labels 0 to 255 in each of contexts 0 to 15, context by context (4,096
+  keys),
+- labels from 0 at a stride of 2, 16 or 256, in context 0 (the stride of 256
+  gives 4,096 keys),
+- labels 0 to 15 in each of contexts 0 to 255, context by context (4,096
+  keys).
+
+The figures are from the table-load model at ``python3 -m model.table_load
+--hash mask fold --seeds 500 --jobs 3`` (run record Table load of the way
+hashes).
+
+.. list-table:: Load of the bucket entries
    :header-rows: 1
 
-   * - Figure
-     - Mean
-     - Worst
-     - Best
-   * - Keys placed (bucket and stash entries)
-     - 4,033
-     - 3,929
-     - 4,116
-   * - Bucket entries in use, of 4,096
-     - 4,009 (0.979)
-     - 3,905 (0.953)
-     - 4,092 (0.999)
-   * - Stash entries in use
-     - 24
-     - 24
-     - 24
-   * - Keys placed when the stash is first used
-     - 3,948
-     - 3,824
-     - 4,049
+   * - Key set
+     - Release 1.2
+     - Release 1.1
+     - Goal
+   * - random, mean of 500 seeds
+     - 0.9999
+     - 0.9811
+     - 0.995
+   * - random, worst seed
+     - 0.9990
+     - 0.9065
+     - 0.990
+   * - random, best seed
+     - 1.0000
+     - 1.0000
+     -
+   * - labels in sequence
+     - 1.0000
+     - 0.8125
+     - 0.990
+   * - 256 labels in 16 contexts
+     - 1.0000, every key placed
+     - 1.0000, every key placed
+     - 0.990
+   * - stride 2
+     - 1.0000
+     - 0.8750
+     - 0.990
+   * - stride 16
+     - 1.0000
+     - 1.0000
+     - 0.990
+   * - stride 256
+     - 1.0000, every key placed
+     - 0.8750
+     - 0.990
+   * - 16 labels in 256 contexts
+     - 0.9993, every key placed
+     - 1.0000, every key placed
+     - 0.990
 
-The first failure is set by the fullest of the four groups, not by the kick
-limit. With 1,000 kicks the figures are the same within 0.0005 of the bucket
-entries. Over seeds 1 to 500 the mean load is 0.981 and the worst 0.907
-(3,737 keys). A set of keys that is not random, such as label spaces in
-contexts that differ by 0x101, can load less.
+With the release 1.2 hash, 389 of the 500 random seeds fill every bucket
+entry, and the worst (seed 171) places 4,116 keys. Every structured set meets
+its goal. The sets of 4,096 keys end with every key placed, so they show no
+load beyond their own size. With the release 1.1 hash the fullest of the four
+parity groups ends the load, and the worst seed places 3,737 keys. Labels in
+sequence and at strides of 2 and 256 load less in release 1.1 because one
+way has rank 6 or 7 on the label bits that vary, so it reaches only 64 or
+128 rows.
 
 Throughput and latency
 ======================
@@ -671,8 +781,9 @@ Open items
        goal of 1000, listed as open in the top's sign-off (see Throughput and
        latency)
    * - Hash groups
-     - The way hashes split the bucket entries into four groups by key
-       parity (see Hash functions and table load)
+     - Closed in release 1.2, whose hash meets every load goal, the set of
+       16 labels in 256 contexts included (see Table load). Parts of
+       release 1.1 keep the parity groups (see Release 1.1 hash)
    * - Power and IR figures
      - Estimates, since the SRAM views are typical only and the activity
        comes from a simulation without cell delays

@@ -184,12 +184,72 @@ Way hashes
 ----------
 
 The key of a level is the 30-bit value ``k = {label, context}``, with the
-label in the upper 20 bits. Way w (0 to 3) reads bucket row ``h_w(k)``:
+label in the upper 20 bits. Way w (0 to 3) reads bucket row ``h_w(k)``, whose
+bit i (0 to 7) is the parity of the key bits selected by the mask
+``M[w][i]`` of the table below:
 
 .. code-block:: text
 
-   r      = k rotated left by 7*w bits, within 30 bits
-   h_w(k) = r[7:0] ^ r[15:8] ^ r[23:16] ^ {2'b00, r[29:24]}
+   h_w(k)[i] = ^(k & M[w][i])
+
+.. list-table:: Key masks of the row bits
+   :header-rows: 1
+
+   * - Row bit
+     - Way 0
+     - Way 1
+     - Way 2
+     - Way 3
+   * - 0
+     - 0x110E0410
+     - 0x08042470
+     - 0x14601440
+     - 0x03840440
+   * - 1
+     - 0x04102468
+     - 0x17210004
+     - 0x00990122
+     - 0x00B00B01
+   * - 2
+     - 0x0048214A
+     - 0x0440410B
+     - 0x004A0C81
+     - 0x01496008
+   * - 3
+     - 0x200C7020
+     - 0x00A6080C
+     - 0x044E8008
+     - 0x19120180
+   * - 4
+     - 0x04C08114
+     - 0x11008209
+     - 0x08886090
+     - 0x04150490
+   * - 5
+     - 0x01289880
+     - 0x20818840
+     - 0x20501220
+     - 0x00C28012
+   * - 6
+     - 0x03021281
+     - 0x10101087
+     - 0x1200C904
+     - 0x08201225
+   * - 7
+     - 0x080B4050
+     - 0x021820A8
+     - 0x038808A0
+     - 0x30804920
+
+In every way the row takes all 256 values when the key bits of one window
+run through their 256 values and the other key bits stay fixed. The windows
+are the label bits [17:10], [21:14], [25:18] and [29:22] and the context bits
+[7:0] and [9:2]. The integration notes list the ranks of the masks under Hash
+functions and table load.
+
+Release 1.1 used the fold hash instead, in which ``r`` is ``k`` rotated left
+by 7w bits within 30 bits and ``h_w(k) = r[7:0] ^ r[15:8] ^ r[23:16] ^
+{2'b00, r[29:24]}``.
 
 Lookup
 ------

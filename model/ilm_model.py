@@ -50,7 +50,8 @@ def key_of(label, context):
     return (label << 10) | context
 
 
-def way_hash(way, key):
+# release 1.1: the key rotated left by 7w bits and folded into 8 bits
+def fold_hash(way, key):
     shift = (7 * way) % KEY_BITS
     mask = (1 << KEY_BITS) - 1
     rotated = ((key << shift) | (key >> (KEY_BITS - shift))) & mask if shift else key
@@ -58,9 +59,40 @@ def way_hash(way, key):
             ^ field(rotated, 16, 8) ^ field(rotated, 24, 6))
 
 
-def way_buckets(label, context):
+# release 1.2: row bit i of way w is the parity of the key bits in WAY_MASKS[w][i]
+WAY_MASKS = (
+    (0x110E0410, 0x04102468, 0x0048214A, 0x200C7020,
+     0x04C08114, 0x01289880, 0x03021281, 0x080B4050),
+    (0x08042470, 0x17210004, 0x0440410B, 0x00A6080C,
+     0x11008209, 0x20818840, 0x10101087, 0x021820A8),
+    (0x14601440, 0x00990122, 0x004A0C81, 0x044E8008,
+     0x08886090, 0x20501220, 0x1200C904, 0x038808A0),
+    (0x03840440, 0x00B00B01, 0x01496008, 0x19120180,
+     0x04150490, 0x00C28012, 0x08201225, 0x30804920),
+)
+
+
+def mask_hash(way, key):
+    row = 0
+    for bit, mask in enumerate(WAY_MASKS[way]):
+        row |= ((key & mask).bit_count() & 1) << bit
+    return row
+
+
+WAY_HASHES = {"fold": fold_hash, "mask": mask_hash}
+
+# hash of the current release, 1.2 (the frozen 1.1 bench has its own copy)
+SELECTED_HASH = "mask"
+
+
+def way_hash(way, key):
+    return WAY_HASHES[SELECTED_HASH](way, key)
+
+
+def way_buckets(label, context, hash_name=None):
+    hash_function = WAY_HASHES[hash_name or SELECTED_HASH]
     key = key_of(label, context)
-    return [way_hash(way, key) for way in range(WAYS)]
+    return [hash_function(way, key) for way in range(WAYS)]
 
 
 # entry, descriptor and result layouts

@@ -4,6 +4,7 @@ import random
 import unittest
 from dataclasses import asdict
 from pathlib import Path
+from unittest import mock
 
 from model import ilm_model as ilm
 from model import nexthop_cycles as cycles
@@ -74,14 +75,68 @@ def load_through_registers(block, case):
         block.register_write(ilm.nexthop_address(int(index)), number(word))
 
 
+# rows of the release 1.2 hash, from the C code of the integration notes
+MASK_ROWS = (
+    (0x00001, 0x000, (0x03, 0x01, 0x05, 0x11)),
+    (0x00010, 0x005, (0xD8, 0x1A, 0x14, 0x86)),
+    (0xABCDE, 0x123, (0x3B, 0x17, 0x21, 0x40)),
+    (0xFFFFF, 0x3FF, (0xFF, 0xCF, 0xDF, 0xDE)),
+)
+
+
+def matrix(hash_function):
+    return [[sum(((hash_function(way, 1 << bit) >> row) & 1) << bit for bit in range(ilm.KEY_BITS))
+             for row in range(8)] for way in range(ilm.WAYS)]
+
+
 class HashTest(unittest.TestCase):
 
-    def test_way_buckets(self):
+    def test_fold_rows(self):
         for case in load_cases()["hashes"]:
             with self.subTest(label=case["label"], context=case["context"]):
                 expected = [number(bucket) for bucket in case["buckets"]]
-                self.assertEqual(ilm.way_buckets(number(case["label"]), number(case["context"])),
-                                 expected)
+                self.assertEqual(ilm.way_buckets(number(case["label"]), number(case["context"]),
+                                                 "fold"), expected)
+
+    def test_mask_rows(self):
+        for label, context, buckets in MASK_ROWS:
+            with self.subTest(label=label, context=context):
+                self.assertEqual(ilm.way_buckets(label, context, "mask"), list(buckets))
+
+    def test_mask_matrix(self):
+        self.assertEqual(matrix(ilm.mask_hash), [list(masks) for masks in ilm.WAY_MASKS])
+        rng = random.Random(3)
+        for _ in range(200):
+            way = rng.randrange(ilm.WAYS)
+            first = rng.getrandbits(ilm.KEY_BITS)
+            second = rng.getrandbits(ilm.KEY_BITS)
+            self.assertEqual(ilm.mask_hash(way, first ^ second),
+                             ilm.mask_hash(way, first) ^ ilm.mask_hash(way, second))
+
+    def test_context_rows(self):
+        # contexts 0 to 255 and contexts at a stride of 4 of one label
+        for label in (0x00000, 0xABCDE):
+            for contexts in (range(256), range(0, 1024, 4)):
+                with self.subTest(label=label, stride=contexts.step):
+                    rows = [ilm.way_buckets(label, context, "mask") for context in contexts]
+                    for way in range(ilm.WAYS):
+                        self.assertEqual(len({row[way] for row in rows}), 256)
+
+    def test_fold_groups(self):
+        # every fold row bit takes key bits of one parity, the fault that release 1.2 removes
+        even = 0x15555555
+        for way, masks in enumerate(matrix(ilm.fold_hash)):
+            for mask in masks:
+                self.assertIn(mask & even, (0, mask), f"way {way} mask {mask:#010x}")
+
+    def test_selection(self):
+        self.assertEqual(ilm.SELECTED_HASH, "mask")
+        key = ilm.key_of(0xABCDE, 0x123)
+        self.assertEqual([ilm.way_hash(way, key) for way in range(ilm.WAYS)],
+                         [ilm.mask_hash(way, key) for way in range(ilm.WAYS)])
+        with mock.patch.object(ilm, "SELECTED_HASH", "fold"):
+            self.assertEqual(ilm.way_buckets(0xABCDE, 0x123),
+                             [ilm.fold_hash(way, key) for way in range(ilm.WAYS)])
 
 
 class LayoutTest(unittest.TestCase):
@@ -137,10 +192,14 @@ class LookupTest(unittest.TestCase):
                                      (fields["status"], fields["popped"]))
 
     def test_loaded_directly(self):
-        self.check(load_directly)
+        for name in ilm.WAY_HASHES:
+            with self.subTest(hash=name), mock.patch.object(ilm, "SELECTED_HASH", name):
+                self.check(load_directly)
 
     def test_loaded_through_registers(self):
-        self.check(load_through_registers)
+        for name in ilm.WAY_HASHES:
+            with self.subTest(hash=name), mock.patch.object(ilm, "SELECTED_HASH", name):
+                self.check(load_through_registers)
 
     def test_stash_lookup_after_reset(self):
         block = ilm.IlmBlock()
@@ -234,18 +293,47 @@ class CuckooTest(unittest.TestCase):
 
 class TableLoadTest(unittest.TestCase):
 
-    def test_engine_hash_load(self):
-        results = [table_load.fill(seed) for seed in range(1, 5)]
-        self.assertEqual(table_load.load_problems(results, 0.90, 1.0), [])
+    def check_random(self, hash_name, low):
+        results = [table_load.fill(seed, hash_name=hash_name) for seed in range(1, 5)]
+        self.assertEqual(table_load.count_problems(results), [])
         for result in results:
+            self.assertGreaterEqual(result.load, low)
+            self.assertFalse(result.exhausted)
             self.assertEqual(result.stash_entries, ilm.STASH_DEPTH)
             self.assertLessEqual(result.longest_walk, 200)
+
+    def test_fold_hash_load(self):
+        self.check_random("fold", 0.90)
+
+    def test_mask_hash_load(self):
+        self.check_random("mask", table_load.GOAL_RANDOM_WORST)
+
+    def test_structured_sets(self):
+        for name in table_load.STRUCTURED_SETS:
+            with self.subTest(key_set=name):
+                result = table_load.fill(1, hash_name="mask", key_set=name)
+                self.assertEqual(table_load.count_problems([result]), [])
+                self.assertGreaterEqual(result.load, table_load.GOAL_STRUCTURED)
+
+        # the fold hash gives labels in sequence only 64 rows of way 2
+        result = table_load.fill(1, hash_name="fold", key_set="sequence")
+        self.assertLess(result.load, 0.9)
+        self.assertFalse(result.exhausted)
+
+    def test_set_sizes(self):
+        expected = {"contexts": 4096, "stride-256": 4096, "stride-16": 65536,
+                    "shared-labels": 4096}
+        for name, size in expected.items():
+            with self.subTest(key_set=name):
+                keys = list(table_load.structured_keys(name))
+                self.assertEqual(len(keys), size)
+                self.assertEqual(len(set(keys)), size)
 
     def test_broken_hash_collapses(self):
         results = [table_load.fill(seed, hash_name="zero") for seed in range(1, 3)]
         for result in results:
             self.assertEqual(result.keys, ilm.WAYS * ilm.BUCKET_ENTRIES + ilm.STASH_DEPTH)
-        self.assertEqual(len(table_load.load_problems(results, 0.90, 1.0)), len(results))
+            self.assertLess(result.load, table_load.GOAL_RANDOM_WORST)
 
 
 class CycleModelTest(unittest.TestCase):
