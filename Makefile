@@ -191,17 +191,21 @@ equiv-top: $(TOP_NETLIST)
 ENGINE_EARLY ?= $(ENGINE)/6_dpl.def
 TOP_EARLY ?= $(TOP)/1_synth.v
 
+# partial runs write to folders of their own, since a run empties its
+# folder and the whole sign-off's reports stay in build/signoff
+PARTIAL := $(BUILD)/signoff-partial
+
 early-engine: $(ENGINE_EARLY)
-	signoff run signoff/ilm_engine.toml --early $<
+	signoff run signoff/ilm_engine.toml --early $< --out $(PARTIAL)/early/ilm_engine
 
 early-top: $(TOP_EARLY)
-	signoff run signoff/ilm_top.toml --early $<
+	signoff run signoff/ilm_top.toml --early $< --out $(PARTIAL)/early/ilm_top
 
 check-engine:
-	signoff run signoff/ilm_engine.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/ilm_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out $(PARTIAL)/check/ilm_engine
 
 check-top:
-	signoff run signoff/ilm_top.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/ilm_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(PARTIAL)/check/ilm_top
 
 validate:
 	signoff validate signoff/ilm_engine.toml
@@ -639,21 +643,21 @@ equiv-engine-hash: $(ECO_ENGINE)/1_synth.v
 	$(call equivalence,$(ECO_ENGINE)/equiv,ilm_engine,core_clk,rst_n)
 
 early-engine-hash: $(ECO_ENGINE)/1_synth.v
-	signoff run signoff/ilm_engine_hash.toml --early $<
+	signoff run signoff/ilm_engine_hash.toml --early $< --out $(PARTIAL)/early/ilm_engine_hash
 
 check-engine-hash: $(ECO_SOURCES)/patched
-	signoff run signoff/ilm_engine_hash.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/ilm_engine_hash.toml --only lock,design,bench,coverage,mutants -j 8 --out $(PARTIAL)/check/ilm_engine_hash
 
 check-top-hash: $(ECO_SOURCES)/patched
-	signoff run signoff/ilm_top_hash.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/ilm_top_hash.toml --only lock,design,bench,coverage,mutants -j 8 --out $(PARTIAL)/check/ilm_top_hash
 
 # the frozen configurations' RTL and bench cannot change, so CI runs their
 # lock, design and bench only
 check-engine-base:
-	signoff run signoff/ilm_engine.toml --only lock,design,bench -j 8
+	signoff run signoff/ilm_engine.toml --only lock,design,bench -j 8 --out $(PARTIAL)/check/ilm_engine
 
 check-top-base:
-	signoff run signoff/ilm_top.toml --only lock,design,bench -j 8
+	signoff run signoff/ilm_top.toml --only lock,design,bench -j 8 --out $(PARTIAL)/check/ilm_top
 
 # the masks that the patched RTL and bench, the model and the integration
 # notes hold, and the rules on them
