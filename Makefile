@@ -354,8 +354,9 @@ bump-plan-check:
 	python3 scripts/bump_plan.py --def $(TOP)/final.def --out $(IR)/bump_plan.csv
 	@$(call table_compare,$(IR)/bump_plan.csv,doc/bump_plan.csv,the final layout)
 
-doc-ir: ir-maps bump-plan
-	for map in VDD_peak VDD_scaled VSS_peak VSS_scaled; do cp $(IR)/$$map.png doc/ir_$$map.png; done
+# the committed maps are release 1.2's, with the ECO'd engine
+doc-ir: eco-ir-maps bump-plan
+	for map in VDD_peak VDD_scaled VSS_peak VSS_scaled; do cp $(ECO)/ir/$$map.png doc/ir_$$map.png; done
 
 # the grid tables committed under doc/
 grid-plan:
