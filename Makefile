@@ -714,8 +714,28 @@ eco-xcheck: $(ECO_SOURCES)/patched
 	$(MAKE) xcheck XCHECK=$(ECO)/xcheck XCHECK_TOP_DESIGN=designs/ilm_top_hash.json XCHECK_ENGINE_DESIGN=designs/ilm_engine_hash.json \
 	  XCHECK_BENCHES=$(ECO_SOURCES)/tests/xcheck
 
-eco-checks: eco-hierarchy eco-utilization eco-ir-maps bump-plan-check eco-grid-plan-check eco-cell-counts hash-rules hash-rules-selftest \
+# the top's own layout kept whole: the ECO top's DEF, netlist and parasitics
+# are those of the frozen top. it stands in for the sign-off frozen check,
+# which refuses a start equal to the final layout
+ECO_TOP_KEPT := final.def final.v final.spef
+
+eco-top-frozen: $(addprefix $(ECO_TOP)/,$(ECO_TOP_KEPT)) $(addprefix $(TOP)/,$(ECO_TOP_KEPT))
+	@status=0; for file in $(ECO_TOP_KEPT); do \
+	  if cmp -s $(TOP)/$$file $(ECO_TOP)/$$file; then echo "PASS $(ECO_TOP)/$$file equals the frozen top's"; \
+	  else echo "FAIL $(ECO_TOP)/$$file differs from the frozen top's"; status=1; fi; \
+	done; exit $$status
+
+# the bad input: the ECO top's DEF with the x coordinate of one component changed
+eco-top-frozen-selftest: $(ECO_TOP)/final.def
+	@mkdir -p $(ECO)/frozen_selftest
+	awk 'moved == 0 && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "&1"); moved = 1 } { print }' \
+	  $(ECO_TOP)/final.def > $(ECO)/frozen_selftest/final.def
+	@if $(MAKE) --no-print-directory eco-top-frozen ECO_TOP=$(ECO)/frozen_selftest ECO_TOP_KEPT=final.def; then \
+	  echo 'FAIL the kept-top check passed a moved component'; exit 1; fi
+	@echo 'PASS the kept-top check failed on a moved component'
+
+eco-checks: eco-top-frozen eco-top-frozen-selftest eco-hierarchy eco-utilization eco-ir-maps bump-plan-check eco-grid-plan-check eco-cell-counts hash-rules hash-rules-selftest \
   equiv-engine-hash
 
 .PHONY: eco-views equiv-engine-hash early-engine-hash check-engine-hash check-top-hash check-engine-base check-top-base
-.PHONY: hash-rules hash-rules-selftest eco-hierarchy eco-utilization eco-ir-maps eco-grid-plan-check eco-cell-counts eco-scan eco-xcheck eco-checks
+.PHONY: eco-top-frozen eco-top-frozen-selftest hash-rules hash-rules-selftest eco-hierarchy eco-utilization eco-ir-maps eco-grid-plan-check eco-cell-counts eco-scan eco-xcheck eco-checks

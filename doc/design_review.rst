@@ -504,3 +504,93 @@ causes, listed with the same columns.
        document states.
      - ``make grid-plan-check`` and the IR check from bump to cell pin in
        ``make signoff``.
+
+Review of the way-hash ECO
+==========================
+
+The ECO of release 1.2, which replaces the engine's way hashes on the
+routed layout of release 1.1, was reviewed by reading, with the
+requirements, the ECO's plan and the project at release 1.1. The plan was
+corrected for every finding below before the ECO was built. Row 40 was
+found afterwards by the table-load model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 32 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 35
+     - With all four ways at rank 30, exactly one key reaches a given set
+       of four buckets, so a stash test that steers keys by whole rows
+       builds six keys, the stash never fills, the overflow check fails
+       and the core reset with a full stash goes untested. The conflict
+       groups went on with a random key when a steer failed.
+     - serious
+     - The stash test fixes row bits [4:0] of every way (1,024 keys in 8
+       buckets a way), and the conflict groups take their target rows from
+       a real key and fail when no key reaches them.
+     - The patched bench's ``+test=stash`` (152 entries in buckets and
+       stash, 24 in the stash, 16 refused) and every run's conflict-group
+       line, with coverage and mutants of the ECO configurations.
+   * - 36
+     - Masks could meet every rule and keep three ways off key bits
+       [25:18], so that labels at a stride of 16 loaded 10.9%, since those
+       ways had rank 4 on key bits [25:14].
+     - serious
+     - Each way has rank 8 on the label windows [7:0], [11:4], [15:8] and
+       [19:12], and the structured sets are goals at 99.0%.
+     - ``make hash-rules`` and the table-load runs of the structured sets
+       (Table load of the way hashes).
+   * - 37
+     - ECO placement on the filled database loses the floorplan's hard
+       blockages, so a new cell could land in the bottom row under the
+       input pins (a buffer there once gave 0.81% VSS drop against the
+       engine's 0.6%) or in the 1 um edge band that the abstract leaves
+       open, which the top was routed against.
+     - serious
+     - The ECO starts from the routed database before fill, whose bottom
+       row is still blocked, checks that no new cell lies within 1 um of
+       the other edges, keeps the wires of nets in that band that only
+       lost loads, and the ECO configuration holds the engine's LEF equal
+       to the committed view.
+     - The ECO configuration's ``ir`` and ``rebuilt`` items and the
+       placement item of ``[frozen]``.
+   * - 38
+     - CI ran lock, design and bench only on the ECO configurations, whose
+       sources are the only ones that can still change, while the frozen
+       ones ran coverage and mutants too; the lock covers the base bench
+       and not the patched copy.
+     - serious
+     - CI runs lock, design, bench, coverage and mutants on the ECO
+       configurations, lock, design and bench on the frozen ones, and
+       synthesizes the patched engine with an early check and an
+       equivalence proof.
+     - ``make ci`` and its time in the runs table (Runs).
+   * - 39
+     - The keep list of the ECO's ``[frozen]`` table left placement out,
+       and ``cells_removed`` counts the intended cone removals too, so a
+       neighbour moved or removed by the insertion would have passed.
+     - serious
+     - Placement is kept with the old cone cells as the named exception,
+       and a goal holds ``cells_moved`` at 0.
+     - The ``frozen`` check and the ``cells_moved`` goal of the engine's ECO
+       configuration.
+   * - 40
+     - The first masks met every rule of the ECO but gave each way rank 3
+       to 5 on the context bits, so one label fitted in at most 376
+       contexts (16 labels in 256 contexts loaded 18.75%), where the fold
+       hash had allowed every context.
+     - serious
+     - Each way also has rank 8 on key bits [7:0] and [9:2], and the masks
+       were searched again (at most 7 key bits a row bit).
+     - ``make hash-rules`` and the shared-labels set (Table load of the way
+       hashes).
+
+One minor finding: the plan said that the XOR of row bits 0, 2, 4 and 6
+of the fold hash is the parity of the even key bits in every way, where in
+ways 1 and 3 it is that of the odd ones. The project's documents do not
+carry that statement.
