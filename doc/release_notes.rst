@@ -1,6 +1,104 @@
-===================================
-ILM lookup block release 1.1 notes
-===================================
+==================================
+ILM lookup block release notes
+==================================
+
+Release 1.2
+===========
+
+Release 1.2 replaces the four way hashes of the engine partition
+``ilm_engine`` by a functional ECO on the signed-off layout of release 1.1.
+Nothing else in the function changes. The release 1.1 hash folded every
+eighth key bit, so every row bit took key bits of one parity, the four
+ways had rank 26 over the 30 key bits and a key reached only a quarter of
+each way. The mask hash of release 1.2 makes row bit i of way w the parity
+of the key bits that a 30-bit mask selects, with 32 masks that give each
+way rank 8, every pair of ways rank 16, all four rank 30, and rank 8 on the
+label windows and on two context windows (interface specification, Way
+hashes). Software that computes bucket rows must use the new masks
+(integration notes, Hash functions and table load).
+
+Changes from release 1.1
+------------------------
+
+- The engine's hash module has a new body (``eco/way_hash/rtl.patch``).
+  Its ports, the way instances and every register are unchanged, and the
+  top's RTL does not change.
+- The engine's layout is that of release 1.1 with the 106 cells of the old
+  hash cones removed and 226 cells added. No other cell moved, the clock
+  tree, pins and outline are unchanged, and the LEF abstract equals release
+  1.1's. The top's own layout is unchanged and is merged again with the new
+  engine GDS.
+- The engine's and the top's Liberty views are new (``views/ilm_engine_hash``,
+  ``views/ilm_top_hash``); the engine's LEF stays ``views/ilm_engine``.
+- The bench's way hash and the key steering of the stash test and the
+  conflict groups are patched (``eco/way_hash/tb.patch``).
+- The model carries both hashes by name, and ``scripts/hash_rules.py``
+  checks the masks of every copy.
+
+Figures of release 1.2 come from the ECO configurations' sign-off runs
+with ``--record`` on the ECO'd layout of 1759d8b and from the project's
+checks on it, those of release 1.1 from ``make signoff
+SIGNOFF_FLAGS=--record`` at 8834b9f (run record Way-hash ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Engine verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Top verdict
+     - SIGNOFF OPEN, sustained-rate goal
+     - SIGNOFF OPEN, frozen check (tool row)
+   * - Engine setup at SS and hold at FF
+     - +204.5 ps and +11.5 ps
+     - +201.8 ps and +12.4 ps
+   * - Top setup at SS and hold at FF
+     - +53.7 ps and +6.9 ps
+     - +53.7 ps and +6.9 ps
+   * - Flat setup and hold across the hierarchy, functional mode
+     - +32.7 ps (SS) and +6.7 ps (FF)
+     - +32.5 ps (SS) and +6.7 ps (FF)
+   * - Sustained rate, slowest pipeline
+     - 999.8
+     - 1000.0
+   * - Engine cells placed
+     - 9,665
+     - 9,785
+   * - Table load, 500 random seeds, mean and worst
+     - 98.1% and 90.7%
+     - 99.99% and 99.90%
+   * - Table load, labels in sequence in one context
+     - 81.3%
+     - 100%
+   * - Power at the sustained workload, block, estimate
+     - 173.5 mW
+     - 175.0 mW
+
+Open items and known weaknesses of release 1.2
+----------------------------------------------
+
+- The top's frozen check cannot compare a layout kept byte for byte with
+  itself ("frozen.start is the final layout itself") and stands open as a
+  tool row in ``signoff/pending``. ``make eco-top-frozen`` stands in.
+- The frozen configurations keep the sustained-rate item of release 1.1
+  (999.8). The ECO configuration meets the goal on the patched bench's
+  workload, without a change to the next-hop allocator where release 1.1
+  loses its result.
+- The row multiplexers' select logic exists twice in the ECO'd engine, once
+  for the SRAM enables and once in the new cones.
+- One net in the engine's edge band keeps its old wire, which ends in a via
+  where a removed cell's pin stood.
+- The mask search found no masks at five or six key bits a row bit within
+  its budget, which does not show that none exist.
+- The surviving mutants, typical-only SRAM views, activity, cell counts,
+  band straps and repair margins of release 1.1 below still hold. The
+  hash-group weakness of release 1.1 is removed.
+
+Release 1.1
+===========
 
 Release 1.1 of the ILM lookup block is the hardened top level ``ilm_top``
 with its four placements of the engine partition ``ilm_engine``, in ASAP7
@@ -12,7 +110,7 @@ its only open item. The release commit is 79ffdba, and the release record
 (runs table, Release 1.1) holds its run from a clean checkout.
 
 Changes from release 1.0
-========================
+------------------------
 
 - The layout repairs keep to the sign-off limits. The router's cures of
   nets into and over hardened blocks, resets and long nets against
@@ -94,7 +192,7 @@ and leakage rose by 0.01 mW, from the cells that its higher setup aim
 upsized.
 
 Deliverables
-============
+------------
 
 ``make handoff`` builds every deliverable of both levels from a clean
 checkout into ``build/handoff/<level>/``. The manifest
@@ -134,7 +232,7 @@ file with its size, checksum, commit and run.
      - ``doc/``
 
 Targets
-=======
+-------
 
 Limits are the specification's, timing is at SS with hold at FF, and every
 figure comes from ``make signoff SIGNOFF_FLAGS=--record`` at 8834b9f, whose
@@ -243,7 +341,7 @@ another run is named.
 
 
 Open items
-==========
+----------
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +362,7 @@ Open items
        4,626 s in release 1.0). The cause has not been examined.
 
 Known weaknesses
-================
+----------------
 
 - Surviving mutants. In the sign-off at 8834b9f, as at 164b111, mutants 2 and 14 of the
   top's full draw, 96, 105 and 109 of its control draw, and 26 of the

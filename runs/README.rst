@@ -244,3 +244,30 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 9,145
+   * - Table load of the way hashes
+     - ilm_engine
+     - table-load model, both hashes, 500 seeds and the structured sets; the first masks failed the shared-labels set (18.75%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Way-hash ECO (1.2)
+     - ilm_engine
+     - ECO stage on the routed engine of 1.1, signoff --record, PASS
+     - +202
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,803
+   * - Way-hash ECO (1.2)
+     - ilm_top
+     - top kept whole with the ECO'd engine, signoff --record, frozen check could not run (tool row), rest passed
+     - +53.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,145
