@@ -243,8 +243,8 @@ bit i (0 to 7) is the parity of the key bits selected by the mask
 
 In every way the row takes all 256 values when the key bits of one window
 run through their 256 values and the other key bits stay fixed. The windows
-are the label bits [17:10], [21:14], [25:18] and [29:22] and the context bits
-[7:0] and [9:2]. The integration notes list the ranks of the masks under Hash
+are key bits [17:10], [21:14], [25:18] and [29:22] (label bits [7:0],
+[11:4], [15:8] and [19:12]) and key bits [7:0] and [9:2] (context bits). The integration notes list the ranks of the masks under Hash
 functions and table load.
 
 Release 1.1 used the fold hash instead, in which ``r`` is ``k`` rotated left
