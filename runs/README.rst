@@ -271,3 +271,21 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 9,145
+   * - Release 1.2
+     - ilm_engine (ECO)
+     - make signoff with the release bars from a clean checkout of 55aa65e, PASS
+     - +202
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,803
+   * - Release 1.2
+     - ilm_top (ECO)
+     - make signoff with the release bars from a clean checkout of 55aa65e, FAIL on the frozen check alone (tool row)
+     - +53.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,145
