@@ -15,7 +15,11 @@ of the key bits that a 30-bit mask selects, with 32 masks that give each
 way rank 8, every pair of ways rank 16, all four rank 30, and rank 8 on the
 label windows and on two context windows (interface specification, Way
 hashes). Software that computes bucket rows must use the new masks
-(integration notes, Hash functions and table load).
+(integration notes, Hash functions and table load). The release run from a
+clean checkout of 55aa65e (run record Release 1.2) gave SIGNOFF PASS for
+the ECO'd engine and failed the ECO's top under the release bars on its
+frozen check alone, which cannot compare a layout kept byte for byte, so
+the block is not signed off.
 
 Changes from release 1.1
 ------------------------
