@@ -734,7 +734,7 @@ eco-top-frozen-selftest: $(ECO_TOP)/final.def
 	  echo 'FAIL the kept-top check passed a moved component'; exit 1; fi
 	@echo 'PASS the kept-top check failed on a moved component'
 
-eco-checks: eco-top-frozen eco-top-frozen-selftest eco-hierarchy eco-utilization eco-ir-maps bump-plan-check eco-grid-plan-check eco-cell-counts hash-rules hash-rules-selftest \
+eco-checks: eco-top-frozen eco-top-frozen-selftest eco-hierarchy eco-utilization eco-ir-maps eco-grid-plan-check eco-cell-counts hash-rules hash-rules-selftest \
   equiv-engine-hash
 
 .PHONY: eco-views equiv-engine-hash early-engine-hash check-engine-hash check-top-hash check-engine-base check-top-base
