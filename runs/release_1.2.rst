@@ -9,8 +9,10 @@ the lock check compares them, with an empty build folder and an empty
 from the RTL, applied the ECO's patches to a copy, ran the ECO stage and
 built the ECO'd engine and the top with it, ran the sign-off command on the
 four configurations with the release bars, and then every check of the
-project's own. Later commits change only the documents, this record, the
-manifest and the IR maps, which come from this run.
+project's own. Later commits change the documents, this record, the
+manifest and the IR maps, which come from this run, and take out of the
+ECO's checks the second run of the bump-plan check on the same top DEF
+(2427bc6), which the frozen checks keep.
 
 The rebuilt layouts equal those of the recorded runs from which the
 README's figures come: the final DEFs of both frozen levels and of the
