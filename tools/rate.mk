@@ -1,0 +1,34 @@
+# sustained rate of the workload run over many seeds, for the base and the
+# ECO configuration of the top, built as the sign-off's bench is built
+RATE := $(BUILD)/rate
+RATE_SEEDS ?= $(shell seq 12 43)
+RATE_JOBS ?= 8
+RATE_MODELS := $(XCHECK_MODELS)
+rate_sources = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+rate_period = $(shell python3 -c 'import json; print(json.load(open("$(1)"))["clocks"][0]["period_ns"])')
+
+# $(call rate_run,DESIGN,FOLDER)
+define rate_run
+	rm -rf $(2)
+	mkdir -p $(2)
+	poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module ilm_tb -o bench \
+	  --Mdir $(2)/obj -j $(RATE_JOBS) $(RATE_MODELS) $(call rate_sources,$(1)) > $(2)/build.log 2>&1 \
+	  || { tail -20 $(2)/build.log; exit 1; }
+	printf '%s\n' $(RATE_SEEDS) | xargs -P $(RATE_JOBS) -I SEED sh -c \
+	  '$(2)/obj/bench +verilator+seed+1 +test=workload +seed=SEED +period_ns=$(call rate_period,$(1)) > $(2)/seedSEED.log 2>&1'
+endef
+
+rate-base: $(RATE_MODELS)
+	$(call rate_run,design.json,$(RATE)/base)
+
+rate-hash: $(RATE_MODELS) $(ECO_SOURCES)/patched
+	$(call rate_run,designs/ilm_top_hash.json,$(RATE)/hash)
+
+rate-seeds:
+	-$(MAKE) --no-print-directory rate-base
+	-$(MAKE) --no-print-directory rate-hash
+	python3 scripts/rate_seeds.py --config ilm_top $(RATE)/base --config ilm_top_hash $(RATE)/hash \
+	  --seeds '$(RATE_SEEDS)' --out $(RATE)/seeds.csv
+
+.PHONY: rate-base rate-hash rate-seeds
