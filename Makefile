@@ -501,7 +501,7 @@ handoff-selftest: $(HANDOFF_SDC)/ilm_engine.func.SS.check.txt $(HANDOFF_SDC)/ilm
 
 ci: validate check-engine-base check-top-base check-engine-hash check-top-hash model-test floorplan-selftest floorplan-check \
   equiv-engine early-engine early-top eco-synth early-engine-hash equiv-engine-hash hash-rules hash-rules-selftest \
-  xcheck xcheck-selftest eco-xcheck scan-engine scan-selftest ir-selftest grid-plan-selftest
+  xcheck xcheck-selftest eco-xcheck scan-engine scan-selftest ir-selftest grid-plan-selftest rate-seeds-selftest
 	@echo 'ci: $(words $^) passed, 0 failed'
 
 clean:
@@ -512,6 +512,27 @@ clean:
 
 include tools/scan.mk
 include tools/xcheck.mk
+include tools/rate.mk
+
+# the rate table must refuse a failed run, a log without its figure and a
+# missing log, and pass on a good one
+RATE_BAD := $(BUILD)/rate/selftest
+rate-seeds-selftest:
+	@rm -rf $(RATE_BAD) && mkdir -p $(RATE_BAD)
+	@printf 'FIGURE levels_per_kcycle 1000.0\nFIGURE start_levels_per_kcycle 998.04\nBENCH PASS\n' > $(RATE_BAD)/seed1.log
+	@printf 'FIGURE levels_per_kcycle 999.8\nBENCH PASS\n' > $(RATE_BAD)/seed2.log
+	@printf 'FIGURE levels_per_kcycle 999.8\nFIGURE start_levels_per_kcycle 998.04\nBENCH FAIL lost result\n' > $(RATE_BAD)/seed3.log
+	@python3 scripts/rate_seeds.py --config good $(RATE_BAD) --seeds 1 > $(RATE_BAD)/good.log 2>&1 \
+	  || { cat $(RATE_BAD)/good.log; echo 'FAIL the rate table refused a good log'; exit 1; }
+	@if python3 scripts/rate_seeds.py --config bad $(RATE_BAD) --seeds 1,2,3,4 > $(RATE_BAD)/bad.log 2>&1; then \
+	  cat $(RATE_BAD)/bad.log; echo 'FAIL the rate table passed bad logs'; exit 1; fi
+	@grep '^FAIL' $(RATE_BAD)/bad.log
+	@grep -q 'seed 2: no figure start_levels_per_kcycle' $(RATE_BAD)/bad.log && grep -q 'seed 3: the run did not pass' $(RATE_BAD)/bad.log \
+	  && grep -q 'seed 4: .* is missing' $(RATE_BAD)/bad.log && ! grep -q 'seed 1:' $(RATE_BAD)/bad.log \
+	  || { echo 'FAIL the rate table missed a fault of the bad logs'; exit 1; }
+	@echo 'PASS the rate table failed on a failed run, a missing figure and a missing log'
+
+.PHONY: rate-seeds-selftest
 include tools/hierarchy.mk
 
 # the pictures committed under doc/, scaled down from each level's picture
