@@ -65,9 +65,12 @@ SIGNOFF_FLAGS=--record`` at 8834b9f (run record Way-hash ECO):
    * - Flat setup and hold across the hierarchy, functional mode
      - +32.7 ps (SS) and +6.7 ps (FF)
      - +32.5 ps (SS) and +6.7 ps (FF)
-   * - Sustained rate, slowest pipeline
+   * - Sustained rate, slowest pipeline, sign-off seed
      - 999.8
      - 1000.0
+   * - Sustained rate, seeds 12 to 43 at 1000.0 (``make rate-seeds`` at 0ab43bb)
+     - 23 of 32
+     - 17 of 32
    * - Engine cells placed
      - 9,665
      - 9,785
@@ -86,11 +89,20 @@ Open items and known weaknesses of release 1.2
 
 - The top's frozen check cannot compare a layout kept byte for byte with
   itself ("frozen.start is the final layout itself") and stands open as a
-  tool row in ``signoff/pending``. ``make eco-top-frozen`` stands in.
-- The frozen configurations keep the sustained-rate item of release 1.1
-  (999.8). The ECO configuration meets the goal on the patched bench's
-  workload, without a change to the next-hop allocator where release 1.1
-  loses its result.
+  tool row in ``signoff/pending``. ``make eco-top-frozen`` stands in. The
+  command at 1.6d gives the same message when tried again, and cannot read
+  the release 1.1 top's database as a start.
+- The sustained-rate item of release 1.1 stands for both configurations.
+  The ECO configuration meets the goal on the sign-off's workload seed only
+  by that seed's draw: over seeds 12 to 43, 17 of 32 windows reach 1000.0
+  with the ECO and 23 of 32 without it, and every other window loses one
+  result (run record Sustained rate at the top, Seed spread in the
+  testbench). The next-hop allocator is unchanged.
+- The top's sign-off takes about 67 minutes. The file times of the release
+  run's check folders put 55 of them in the timing group (six scenes in 22
+  minutes, then the command's audit of each mode at SS in 23 and 28), and
+  the routing check's rule runs started as it ended. Nothing in the project was
+  changed for it.
 - The row multiplexers' select logic exists twice in the ECO'd engine, once
   for the SRAM enables and once in the new cones.
 - One net in the engine's edge band keeps its old wire, which ends in a via

@@ -215,6 +215,11 @@ bench's workload for release 1.2):
      - 28, 17
      - 28, 17
 
+The sustained rate of the ECO configuration is 1000.0 on the sign-off's
+seed only: over seeds 12 to 43, 17 of 32 windows reach 1000.0 with the ECO
+and 23 of 32 without it (run record Sustained rate at the top, Seed spread
+in the testbench).
+
 The engine's timing views change by the new row paths only. The top's
 slack at both corners is the same to 0.1 ps, and its worst paths are the
 same, since no path through an engine port runs through the hash.

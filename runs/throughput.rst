@@ -270,3 +270,60 @@ and the same two lines with ``--traffic workload``, each in under two
 minutes on one core. Not modelled: the bucket-write burst, the one-cycle
 hiding of a one-entry list after a pop, and the late use of the first pass,
 which can find a deep list drained by the late pass of the cycle in between.
+
+Seed spread in the testbench, release 1.2
+=========================================
+
+The ECO configuration of release 1.2 meets the goal on the sign-off's
+workload run (1000.0 at ``+seed=12``) where release 1.1 gives 999.8, although
+the next-hop stage is the same RTL in both. ``make rate-seeds`` builds the
+testbench of each configuration as the sign-off's bench is built (same
+options, memory models with plain writes) and runs the workload over seeds
+12 to 43. Its table at 0ab43bb (about two minutes on 8 cores):
+
+.. list-table:: Lowest pipeline's results per 1000 cycles, seeds 12 to 43
+   :header-rows: 1
+
+   * - Configuration
+     - Seeds at 1000.0
+     - Seeds below
+     - Lowest
+     - Mean over the first 45,000 cycles
+   * - ``ilm_top`` (release 1.1 hash)
+     - 23 of 32
+     - 9 (12, 16, 19, 22, 23, 25, 26, 35, 37)
+     - 999.8
+     - 998.16
+   * - ``ilm_top_hash`` (release 1.2 hash)
+     - 17 of 32
+     - 15 (16, 17, 19, 20, 22, 26, 27, 28, 29, 34, 36, 40, 41, 42, 43)
+     - 999.8
+     - 998.00
+
+The script's lines for it::
+
+   config         seeds at goal below  lowest     mean start mean
+   ilm_top           32      23     9   999.8   999.94     998.16
+   ilm_top_hash      32      17    15   999.8   999.91     998.00
+   PASS 64 runs read
+
+The bench binaries that the sign-off command built in the release 1.2 run
+(run record Release 1.2) gave, over the same seeds, 24 of 32 at 1000.0 for
+``ilm_top`` (seeds 12, 16, 19, 22, 26, 29 and 37 at 999.8, seed 24 at
+999.5) and 22 of 32 for ``ilm_top_hash``. Every window below the goal loses
+one result, two in the one at 999.5.
+
+So the ECO does not change the rate: both configurations lose one result in
+a quarter to a half of the windows, which is the loss that the cycle model
+shows (Remaining loss). Seed 12 draws another workload from the patched
+bench, whose key steering uses the new hash, and that workload happens to
+lose nothing in its window. The goal of the ECO configuration passes on
+that draw alone, and the open row of release 1.1 stands for both.
+
+The two builds give different figures for some seeds. A probe on the top's
+ports in a scratch build of each (not committed) showed, for seed 23 of
+``ilm_top``, the same handshakes until cycle 64,323 but different labels
+from the first accepted descriptors on, so the bench draws its random
+labels in an order that depends on the simulator's process scheduling. A
+seed therefore names a workload only for one simulator build, and the
+recorded figure is the sign-off's own build.
