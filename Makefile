@@ -288,7 +288,7 @@ signoff: engine-final top-final top-views eco-engine-final eco-top-final
 	$(MAKE) -k hierarchy utilization xcheck ir-maps bump-plan-check grid-plan-check hold-classes buffer-classes \
 	  IR_RUN='make signoff at $(COMMIT)' || status=1; \
 	$(MAKE) -k scan SCAN_ENGINE_NETLIST=$(ENGINE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v || status=1; \
-	$(MAKE) -k eco-checks eco-xcheck eco-scan handoff handoff-selftest IR_RUN='make signoff at $(COMMIT)' || status=1; \
+	$(MAKE) -k eco-checks eco-xcheck eco-scan handoff handoff-selftest view-corners IR_RUN='make signoff at $(COMMIT)' || status=1; \
 	exit $$status
 
 # checks of the project's own scripts, each seen to fail on a bad input
@@ -501,7 +501,8 @@ handoff-selftest: $(HANDOFF_SDC)/ilm_engine.func.SS.check.txt $(HANDOFF_SDC)/ilm
 
 ci: validate check-engine-base check-top-base check-engine-hash check-top-hash model-test floorplan-selftest floorplan-check \
   equiv-engine early-engine early-top eco-synth early-engine-hash equiv-engine-hash hash-rules hash-rules-selftest \
-  xcheck xcheck-selftest eco-xcheck scan-engine scan-selftest ir-selftest grid-plan-selftest rate-seeds-selftest
+  xcheck xcheck-selftest eco-xcheck scan-engine scan-selftest ir-selftest grid-plan-selftest rate-seeds-selftest \
+  view-corners view-corners-selftest
 	@echo 'ci: $(words $^) passed, 0 failed'
 
 clean:
@@ -533,6 +534,27 @@ rate-seeds-selftest:
 	@echo 'PASS the rate table failed on a failed run, a missing figure and a missing log'
 
 .PHONY: rate-seeds-selftest
+
+# every committed timing view must be faster at FF than at TT and at TT
+# than at SS. a view written with several corners loaded gets the slow
+# clock-to-output at every corner, which hides hold misses at the top
+VIEW_FOLDERS := views/ilm_engine views/ilm_engine_hash views/ilm_top views/ilm_top_hash
+VIEWS_BAD := $(BUILD)/views_bad
+
+view-corners:
+	python3 scripts/view_corners.py $(VIEW_FOLDERS)
+
+view-corners-selftest:
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@cp views/ilm_engine/ilm_engine_SS.lib views/ilm_engine/ilm_engine_TT.lib $(VIEWS_BAD)/
+	@cp views/ilm_engine/ilm_engine_SS.lib $(VIEWS_BAD)/ilm_engine_FF.lib
+	@if python3 scripts/view_corners.py $(VIEWS_BAD) > $(VIEWS_BAD).log 2>&1; then \
+	  cat $(VIEWS_BAD).log; echo 'FAIL the corner order passed a fast view with slow delays'; exit 1; fi
+	@grep '^FAIL' $(VIEWS_BAD).log | tail -1
+	@grep -q 'arcs not faster at FF' $(VIEWS_BAD).log || { cat $(VIEWS_BAD).log; echo 'FAIL the corner order failed for another reason'; exit 1; }
+	@echo 'PASS the corner order failed on a fast view with the slow delays'
+
+.PHONY: view-corners view-corners-selftest
 include tools/hierarchy.mk
 
 # the pictures committed under doc/, scaled down from each level's picture

@@ -45,3 +45,23 @@ layout of 164b111 and again in the release run from a clean checkout of
 ``make handoff-selftest`` shows the check failing on a budget 1 ps longer,
 on the latest register as the reference, and on constraints that still
 source the procedure, and the manifest failing on an incomplete folder.
+
+Corner order of the timing views
+================================
+
+The Liberty views are written in one session a corner (``flow/views.tcl``),
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output, which hides hold misses at the top. ``make view-corners``
+now holds every committed view to that order: each clock-to-output and
+clock-tree arc must be faster at FF than at TT and at TT than at SS. On the
+views committed at 0073837::
+
+    PASS views/ilm_engine: 308 arcs in corner order, FF at 0.50 to 0.64 of SS
+    PASS views/ilm_engine_hash: 308 arcs in corner order, FF at 0.50 to 0.64 of SS
+    PASS views/ilm_top: 2144 arcs in corner order, FF at 0.48 to 0.65 of SS
+    PASS views/ilm_top_hash: 2144 arcs in corner order, FF at 0.48 to 0.65 of SS
+
+The engine's ``ready`` output, for example, leaves 325.1 ps after the clock
+at SS and 164.7 ps at FF (first table entry). ``make view-corners-selftest``
+gives the check an FF view that is a copy of the SS view and sees it fail
+on all 308 arcs.
