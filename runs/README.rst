@@ -289,3 +289,12 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 9,145
+   * - Sustained rate at the top (seed spread)
+     - ilm_top, both hashes
+     - make rate-seeds at 0ab43bb, workload over seeds 12 to 43: 23 of 32 windows at 1000.0 with the 1.1 hash, 17 of 32 with the 1.2 hash, the rest 999.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
