@@ -293,7 +293,18 @@ Not checked
   equivalent nets inside the old logic was not tried.
 - The top's ``[frozen]`` check cannot run on a layout that is kept byte
   for byte (tool row in ``signoff/pending``); ``make eco-top-frozen`` stands
-  in.
+  in. It was tried again at 45ee461 with the command at 1.6d on the release 1.2
+  layouts with ``signoff run signoff/ilm_top_hash.toml --only frozen`` and
+  its own ``--out``::
+
+     OPEN  frozen       0 of 1 items passed, 34 s
+             error run: frozen.start is the final layout itself
+
+  A scratch copy of the configuration (not committed) with the release 1.1
+  top's ``11_final.odb`` as the start stopped in the command's reader::
+
+     ERROR frozen       0 of 1 items passed, 99 s
+             error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
 - The mutants of the ECO configurations drew three in the hash module (two
   inverted mask bits in the engine's draw, a row bit stuck at 0 in the
   top's), and the bench caught all three. The engine's survivor is the one
