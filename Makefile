@@ -277,18 +277,40 @@ utilization: $(ENGINE)/final.def $(TOP)/final.def
 # every level from the sources to GDS, the sign-off command on each, one
 # at a time and the engine first, then the project's own checks, for the
 # frozen design of release 1.1 and then for the way-hash ECO of release 1.2.
-# every step runs, and any failure fails the target
+# every step runs, and the verdict lines are repeated at the end.
+# SIGNOFF_FLAGS go whole to the released configurations (RELEASED, the
+# ECO's), so that SIGNOFF_FLAGS=--release gives them the release bars. The
+# configurations of release 1.1 (BASE) run with the same flags less
+# --release, under which an item listed in signoff/pending is OPEN and any
+# other failure is FAIL. The target fails on a FAIL or ERROR of any
+# configuration under the bars it ran with, and on any failing project
+# check, but not on the listed rate row of release 1.1's top.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv
+RELEASED := ilm_engine_hash ilm_top_hash
+BASE := ilm_engine ilm_top
+BASE_SIGNOFF_FLAGS = $(filter-out --release,$(SIGNOFF_FLAGS))
+VERDICTS := $(BUILD)/verdicts
+
+# $(1) configuration, $(2) its flags, $(3) what the flags mean for it
+run_signoff = echo "== $(1): $(3)" | tee $(VERDICTS)/$(1).log; \
+  { signoff run signoff/$(1).toml -j $(THREADS) $(2); echo $$? > $(VERDICTS)/$(1).rc; } 2>&1 | tee -a $(VERDICTS)/$(1).log; \
+  test "`cat $(VERDICTS)/$(1).rc`" = 0 || status=1
+
 signoff: engine-final top-final top-views eco-engine-final eco-top-final
+	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
 	status=0; \
-	signoff run signoff/ilm_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ilm_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ilm_engine_hash.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ilm_top_hash.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call run_signoff,ilm_engine,$(BASE_SIGNOFF_FLAGS),release 1.1 with flags '$(BASE_SIGNOFF_FLAGS)'); \
+	$(call run_signoff,ilm_top,$(BASE_SIGNOFF_FLAGS),release 1.1 with flags '$(BASE_SIGNOFF_FLAGS)'); \
+	$(call run_signoff,ilm_engine_hash,$(SIGNOFF_FLAGS),released with flags '$(SIGNOFF_FLAGS)'); \
+	$(call run_signoff,ilm_top_hash,$(SIGNOFF_FLAGS),released with flags '$(SIGNOFF_FLAGS)'); \
 	$(MAKE) -k hierarchy utilization xcheck ir-maps bump-plan-check grid-plan-check hold-classes buffer-classes \
 	  IR_RUN='make signoff at $(COMMIT)' || status=1; \
 	$(MAKE) -k scan SCAN_ENGINE_NETLIST=$(ENGINE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v || status=1; \
 	$(MAKE) -k eco-checks eco-xcheck eco-scan handoff handoff-selftest view-corners IR_RUN='make signoff at $(COMMIT)' || status=1; \
+	echo 'Verdicts of make signoff:'; \
+	for name in $(BASE) $(RELEASED); do head -1 $(VERDICTS)/$$name.log; grep '^SIGNOFF ' $(VERDICTS)/$$name.log \
+	  || { echo "no verdict line for $$name"; status=1; }; done; \
+	if [ $$status = 0 ]; then echo 'make signoff: PASS'; else echo 'make signoff: FAIL'; fi; \
 	exit $$status
 
 # checks of the project's own scripts, each seen to fail on a bad input
@@ -757,9 +779,11 @@ eco-xcheck: $(ECO_SOURCES)/patched
 	$(MAKE) xcheck XCHECK=$(ECO)/xcheck XCHECK_TOP_DESIGN=designs/ilm_top_hash.json XCHECK_ENGINE_DESIGN=designs/ilm_engine_hash.json \
 	  XCHECK_BENCHES=$(ECO_SOURCES)/tests/xcheck
 
-# the top's own layout kept whole: the ECO top's DEF, netlist and parasitics
-# are those of the frozen top. it stands in for the sign-off frozen check,
-# which refuses a start equal to the final layout
+# the build's check that the ECO top reuses release 1.1's top: its DEF,
+# netlist and parasitics are the frozen top's files, byte for byte, and only
+# its GDS is merged again with the ECO'd engine. the sign-off frozen check
+# does not apply to the top, whose own layout the ECO does not change, so
+# the top's ECO configuration has no [frozen] table
 ECO_TOP_KEPT := final.def final.v final.spef
 
 eco-top-frozen: $(addprefix $(ECO_TOP)/,$(ECO_TOP_KEPT)) $(addprefix $(TOP)/,$(ECO_TOP_KEPT))

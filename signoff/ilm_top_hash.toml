@@ -60,18 +60,18 @@ what = "unread_input"
 names = ["desc0_data", "desc1_data", "desc2_data", "desc3_data"]
 reason = "the traffic class and TTL fields of each label stack entry belong to the rewrite stage, and the block reads only the label and the bottom-of-stack bit"
 
-# the committed abstract and timing views, as the top and the chip read them
-# the top's own layout of release 1.1, kept whole around the ECO'd engines
-[frozen]
-start = "build/ilm_top/final.def"
-keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the way-hash ECO of release 1.2 changes only the engine; the top is merged again with the ECO'd engine's GDS and timed against its new views"
+# no [frozen] table: the ECO leaves the top's own layout as release 1.1
+# built it (its DEF, netlist and parasitics are the frozen top's files,
+# and only the GDS is merged again with the ECO'd engine), and the frozen
+# check judges a layout that a fix or an ECO changed against its start.
+# make eco-top-frozen shows in the build that the top's files are reused.
 
 # setup within 10 ps of release 1.1 (+53.7 ps at SS)
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.0437
 
+# the committed abstract and timing views, as the top and the chip read them
 [[rebuilt]]
 committed = "views/ilm_top_hash/ilm_top.lef"
 built = "build/eco/ilm_top/ilm_top.lef"
