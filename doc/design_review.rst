@@ -594,3 +594,40 @@ One minor finding: the plan said that the XOR of row bits 0, 2, 4 and 6
 of the fold hash is the parity of the even key bits in every way, where in
 ways 1 and 3 it is that of the odd ones. The project's documents do not
 carry that statement.
+
+Review of release 1.2 as landed
+===============================
+
+Release 1.2 as landed (project main 3434ff3) was read against the ECO's
+plan: the ECO's configurations, patches, ECO stage, run records and README.
+No flow was run for the reading. The ECO's plan was corrected for the
+finding below, and release 1.2.1 carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 32 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 41
+     - The top's ECO configuration carried a ``[frozen]`` table whose start,
+       release 1.1's top DEF, has the content of the final DEF, since the
+       ECO does not change the top's own layout. The frozen check stopped
+       with "frozen.start is the final layout itself", the release bars
+       failed the top on that item alone, and the block was not signed off
+       although every other check passed. The pending row called this a
+       fault of the check, but the check is for a layout that a fix or an
+       ECO changed, and it rightly refuses a start that it cannot tell from
+       the layout being judged. The table came from the ECO's plan.
+     - serious
+     - The top's ECO configuration has no ``[frozen]`` table, and its
+       'tool:' row in ``signoff/pending`` is gone. ``make eco-top-frozen``
+       stays, as the build's check that the ECO top's DEF, netlist and
+       parasitics are release 1.1's files, with its failing case (a DEF
+       with one component moved). ``make signoff`` gives the release bars
+       to the released configurations only.
+     - The release run of 1.2.1 from a clean checkout, with the verdicts
+       of both ECO configurations recorded (run record Release 1.2.1).

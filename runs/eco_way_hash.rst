@@ -158,7 +158,7 @@ bench's workload for release 1.2):
      - PASS
      - PASS
      - OPEN (rate goal)
-     - OPEN (frozen, tool row)
+     - OPEN (frozen, tool row); 1.2.1 without the frozen table: PASS
    * - Placed cells
      - 9,665
      - 9,785
@@ -291,11 +291,18 @@ Not checked
 - The select logic of the row multiplexers now exists twice (old copy for
   the SRAM enables, new copy in the cones). Joining the new cones at
   equivalent nets inside the old logic was not tried.
-- The top's ``[frozen]`` check cannot run on a layout that is kept byte
-  for byte (tool row in ``signoff/pending``); ``make eco-top-frozen`` stands
-  in. It was tried again at 45ee461 with the command at 1.6d on the release 1.2
-  layouts with ``signoff run signoff/ilm_top_hash.toml --only frozen`` and
-  its own ``--out``::
+- Release 1.2's top configuration carried a ``[frozen]`` table whose start
+  was release 1.1's top DEF, the final DEF's content, and listed the
+  check's refusal as a tool row in ``signoff/pending``, with ``make
+  eco-top-frozen`` as a stand-in. That reason was wrong: the frozen check
+  judges a layout that a fix or an ECO changed, and the ECO does not change
+  the top's own layout. Release 1.2.1 takes the table and the row out
+  (design review table, row 41), and ``make eco-top-frozen`` is the build's
+  check that the top's DEF, netlist and parasitics are reused. The top
+  configuration without the table gave SIGNOFF PASS with ``--record`` at
+  45713a5 (run record Release 1.2.1). The refusal as it was seen at 45ee461
+  with the command at 1.6d on the release 1.2 layouts, with ``signoff run
+  signoff/ilm_top_hash.toml --only frozen`` and its own ``--out``::
 
      OPEN  frozen       0 of 1 items passed, 34 s
              error run: frozen.start is the final layout itself
