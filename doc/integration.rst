@@ -668,18 +668,35 @@ top-level testbench on the RTL (the sign-off command's bench runs in ``make sign
      - Random single-level lookups over about 220 entries on all four
        pipelines, results taken at once, a 4,000-cycle window after 45,000
        cycles (``+test=workload +seed=12``)
-     - 999.8 results per 1000 cycles, against the goal of 1000 (open)
+     - Release 1.2 and 1.2.1: 1000.0 results per 1000 cycles, the goal met
+       on this seed only; 999.8 in 15 of the windows of seeds 12 to 43.
+       Release 1.1: 999.8, against the goal of 1000 (open)
    * - Rate from the first accepted descriptor
      - The same workload, over its first 45,000 cycles
      - 998.0 results per 1000 cycles (997.98 to 998.27 over seeds 12 to 16)
 
 A lookup behind bank conflicts or a stalled result port has no latency
-bound, and results may leave in any order. The sustained rate falls short of
-one result a cycle because a pipeline completes at most one result a cycle
-and the next-hop banks are matched to the pipelines by a maximal, not a
-maximum, matching, so a completion lost to a bank conflict is not made up.
-The four attempts to remove the loss are in the run record Sustained rate at
-the top.
+bound, and results may leave in any order.
+
+The sustained rate is a weakness of the design in every release, and the
+top's SIGNOFF PASS of release 1.2.1 does not remove it. A pipeline
+completes at most one result a cycle and the input offers one lookup a
+cycle, so a cycle in which the result port idles is never made up. The port
+idles when one next-hop bank holds the only waiting results of two
+pipelines, which no matching of banks to pipelines and no second completion
+a cycle avoids (cycle model of the next-hop stage). Such a cycle costs one
+result in the window in a quarter to a half of the seeds: over seeds 12 to
+43 (``make rate-seeds`` at 0ab43bb), 17 of 32 windows reach 1000.0 with the
+hash of release 1.2 and 23 of 32 with that of release 1.1, and every other
+window gives 999.8. The sign-off's seed 12 gives 1000.0 with the new hash
+by its draw, since the patched bench steers keys with the new hash and so
+draws another workload; the next-hop allocator is release 1.1's. Four
+attempts did not remove the loss: the slot count with the deep-first
+allocator, the Latin-square row order, a reservation, and a second
+completion a cycle or a maximum matching (run record Sustained rate at the
+top). A chip that needs one result every cycle on every pipeline cannot
+count on it: with the release 1.2 hash, the slowest pipeline lost one
+result in the 4,000-cycle window of 15 of those 32 seeds.
 
 Power and bumps
 ===============
@@ -777,9 +794,11 @@ Open items
    * - Item
      - State
    * - Sustained rate
-     - 999.8 results per 1000 cycles on the slowest pipeline against the
-       goal of 1000, listed as open in the top's sign-off (see Throughput and
-       latency)
+     - A weakness of the design: one result lost in a 4,000-cycle window
+       on 15 of seeds 12 to 43 with the release 1.2 hash (999.8 against the
+       goal of 1000). The ECO's top passes the goal on the sign-off's seed
+       12 (1000.0), and release 1.1's top lists it as open in its sign-off
+       (999.8) (see Throughput and latency)
    * - Hash groups
      - Closed in release 1.2, whose hash meets every load goal, the set of
        16 labels in 256 contexts included (see Table load). Parts of

@@ -2,6 +2,53 @@
 ILM lookup block release notes
 ==================================
 
+Release 1.2.1
+=============
+
+Release 1.2.1 signs off the design of release 1.2 without changing it. The
+RTL, bench, ECO patches, layout scripts, constraints and layouts are
+release 1.2's, and the GDS, netlists, parasitics and views of the hand-off
+have release 1.2's checksums (run record Release 1.2.1). Two things change:
+
+- The top's ECO configuration (``signoff/ilm_top_hash.toml``) has no
+  ``[frozen]`` table. The ECO does not change the top's own layout, so the
+  table's start had the final layout's content, and the frozen check, which
+  judges a layout that a fix or an ECO changed, rightly refused it. Release
+  1.2 listed that refusal as a tool row in ``signoff/pending``, which was
+  wrong; the row is gone (design review table, row 41). ``make
+  eco-top-frozen`` stays as the build's check that the ECO top's DEF,
+  netlist and parasitics are release 1.1's files.
+- ``make signoff`` gives ``SIGNOFF_FLAGS`` whole to the released
+  configurations, ``ilm_engine_hash`` and ``ilm_top_hash``, and the same
+  flags less ``--release`` to release 1.1's, repeats the four verdict
+  lines at the end, and fails on a FAIL or ERROR under the bars each
+  configuration ran with or on any project check, not on the listed rate
+  row of release 1.1's top.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of 45713a5 (run record Release 1.2.1), rebuilt release 1.2's
+layouts with the same checksums and gave SIGNOFF PASS under the release
+bars for both released levels, the ECO'd engine (31 checks) and the top
+with it (31 checks), and every check of the project's own passed. Release
+1.2.1 is signed off. Release 1.1's configurations ran beside them with the
+ordinary bars: the engine SIGNOFF PASS, the top SIGNOFF OPEN on its listed
+rate row.
+
+Open items and known weaknesses of release 1.2.1
+------------------------------------------------
+
+- The sustained rate. The ECO's top meets the goal of 1000 results per
+  1000 cycles on the sign-off's workload (seed 12, 1000.0), but 15 of seeds
+  12 to 43 give 999.8, since the next-hop allocator is unchanged: a
+  pipeline completes at most one result a cycle and the input offers one
+  lookup a cycle, so a cycle in which the result port idles is never made
+  up, and it idles when one bank holds the only waiting results of two
+  pipelines. Four attempts did not remove the loss (slot count with the
+  deep-first allocator, Latin-square row order, a reservation, a second
+  completion or a maximum matching; run record Sustained rate at the top).
+  Release 1.1's top keeps the item open in ``signoff/pending`` (999.8).
+- The weaknesses of release 1.2 below other than its tool row still hold.
+
 Release 1.2
 ===========
 
@@ -91,7 +138,9 @@ Open items and known weaknesses of release 1.2
   itself ("frozen.start is the final layout itself") and stands open as a
   tool row in ``signoff/pending``. ``make eco-top-frozen`` stands in. The
   command at 1.6d gives the same message when tried again, and cannot read
-  the release 1.1 top's database as a start.
+  the release 1.1 top's database as a start. (Withdrawn in release 1.2.1:
+  the check was right to refuse, and the table should not have been
+  there.)
 - The sustained-rate item of release 1.1 stands for both configurations.
   The ECO configuration meets the goal on the sign-off's workload seed only
   by that seed's draw: over seeds 12 to 43, 17 of 32 windows reach 1000.0

@@ -289,6 +289,33 @@ typical-only memory views are estimates.
      - 0
      - 0
      - 9,145
+   * - Release 1.2.1
+     - ilm_top (ECO)
+     - no frozen table, signoff --record at 45713a5 on the release 1.2 layout, PASS, figures unchanged
+     - +53.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,145
+   * - Release 1.2.1
+     - ilm_engine (ECO)
+     - make signoff with the release bars on the released levels from a clean checkout of 45713a5, PASS
+     - +202
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,803
+   * - Release 1.2.1
+     - ilm_top (ECO)
+     - make signoff with the release bars on the released levels from a clean checkout of 45713a5, PASS (release 1.1's top OPEN on its rate row under the ordinary bars)
+     - +53.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,145
    * - Sustained rate at the top (seed spread)
      - ilm_top, both hashes
      - make rate-seeds at 0ab43bb, workload over seeds 12 to 43: 23 of 32 windows at 1000.0 with the 1.1 hash, 17 of 32 with the 1.2 hash, the rest 999.8
