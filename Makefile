@@ -5,12 +5,6 @@ include tools/tools.mk
 
 ENGINE := $(BUILD)/ilm_engine
 TOP := $(BUILD)/ilm_top
-ECO := $(BUILD)/eco
-ECO_SOURCES := $(ECO)/way_hash
-ECO_ENGINE := $(ECO)/ilm_engine
-ECO_TOP := $(ECO)/ilm_top
-ECO_ENGINE_VIEWS := $(ECO_ENGINE)/ilm_engine.lef $(ECO_ENGINE)/ilm_engine_SS.lib $(ECO_ENGINE)/ilm_engine_TT.lib \
-  $(ECO_ENGINE)/ilm_engine_FF.lib $(ECO_ENGINE)/ilm_engine_SS.latency
 ENGINE_VIEWS := $(ENGINE)/ilm_engine.lef $(ENGINE)/ilm_engine_SS.lib $(ENGINE)/ilm_engine_TT.lib $(ENGINE)/ilm_engine_FF.lib \
   $(ENGINE)/ilm_engine_SS.latency
 
@@ -20,7 +14,6 @@ TOP_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print("
 
 $(ENGINE)/% equiv-engine: MEMORIES := fakeram_256x128
 $(TOP)/% equiv-top: MEMORIES := fakeram_256x64
-$(ECO_ENGINE)/% equiv-engine-hash: MEMORIES := fakeram_256x128
 
 all: synth
 
@@ -153,6 +146,11 @@ $(TOP)/ilm_top_FF.lib: $(TOP)/views.sum
 
 TOP_VIEWS := $(TOP)/ilm_top.lef $(TOP)/ilm_top_SS.lib $(TOP)/ilm_top_TT.lib $(TOP)/ilm_top_FF.lib
 
+# the views committed under views/, copied as built
+commit-views: $(ENGINE_VIEWS) $(TOP_VIEWS)
+	cp $(ENGINE)/ilm_engine.lef $(ENGINE)/ilm_engine_SS.lib $(ENGINE)/ilm_engine_TT.lib $(ENGINE)/ilm_engine_FF.lib views/ilm_engine/
+	cp $(TOP)/ilm_top.lef $(TOP)/ilm_top_SS.lib $(TOP)/ilm_top_TT.lib $(TOP)/ilm_top_FF.lib views/ilm_top/
+
 # layout pictures
 $(BUILD)/%/picture.png: $(BUILD)/%/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* ENGINE_DIR=$(ENGINE) DEF_FILE=$< IMAGE=$@ \
@@ -210,8 +208,6 @@ check-top:
 validate:
 	signoff validate signoff/ilm_engine.toml
 	signoff validate signoff/ilm_top.toml
-	signoff validate signoff/ilm_engine_hash.toml
-	signoff validate signoff/ilm_top_hash.toml
 
 # checks across the hierarchy
 # flat timing, clock insertion and skew over both levels' registers, and
@@ -274,41 +270,33 @@ utilization: $(ENGINE)/final.def $(TOP)/final.def
 	python3 scripts/check_floorplan.py --level ilm_engine --def $(ENGINE)/final.def --chains
 	python3 scripts/check_floorplan.py --level ilm_top --def $(TOP)/final.def --chains
 
-# every level from the sources to GDS, the sign-off command on each, one
-# at a time and the engine first, then the project's own checks, for the
-# frozen design of release 1.1 and then for the way-hash ECO of release 1.2.
+# every level from the sources to GDS and views, the sign-off command on
+# each, one at a time and the engine first, then the project's own checks.
 # every step runs, and the verdict lines are repeated at the end.
-# SIGNOFF_FLAGS go whole to the released configurations (RELEASED, the
-# ECO's), so that SIGNOFF_FLAGS=--release gives them the release bars. The
-# configurations of release 1.1 (BASE) run with the same flags less
-# --release, under which an item listed in signoff/pending is OPEN and any
-# other failure is FAIL. The target fails on a FAIL or ERROR of any
-# configuration under the bars it ran with, and on any failing project
-# check, but not on the listed rate row of release 1.1's top.
-# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv
-RELEASED := ilm_engine_hash ilm_top_hash
-BASE := ilm_engine ilm_top
-BASE_SIGNOFF_FLAGS = $(filter-out --release,$(SIGNOFF_FLAGS))
+# SIGNOFF_FLAGS go whole to both configurations, so that
+# SIGNOFF_FLAGS=--release gives them the release bars, and
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
+# the target fails where the sign-off command fails (FAIL or ERROR) on
+# either configuration, and on any failing project check
+CONFIGURATIONS := ilm_engine ilm_top
 VERDICTS := $(BUILD)/verdicts
 
-# $(1) configuration, $(2) its flags, $(3) what the flags mean for it
-run_signoff = echo "== $(1): $(3)" | tee $(VERDICTS)/$(1).log; \
-  { signoff run signoff/$(1).toml -j $(THREADS) $(2); echo $$? > $(VERDICTS)/$(1).rc; } 2>&1 | tee -a $(VERDICTS)/$(1).log; \
+# $(1) configuration
+run_signoff = echo "== $(1) with flags '$(SIGNOFF_FLAGS)'" | tee $(VERDICTS)/$(1).log; \
+  { signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(VERDICTS)/$(1).rc; } 2>&1 | tee -a $(VERDICTS)/$(1).log; \
   test "`cat $(VERDICTS)/$(1).rc`" = 0 || status=1
 
-signoff: engine-final top-final top-views eco-engine-final eco-top-final
+PROJECT_CHECKS := hierarchy utilization xcheck ir-maps bump-plan-check grid-plan-check hold-classes buffer-classes \
+  hash-rules hash-rules-selftest equiv-engine cell-counts handoff handoff-selftest view-corners
+
+signoff: engine-final top-final top-views
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
 	status=0; \
-	$(call run_signoff,ilm_engine,$(BASE_SIGNOFF_FLAGS),release 1.1 with flags '$(BASE_SIGNOFF_FLAGS)'); \
-	$(call run_signoff,ilm_top,$(BASE_SIGNOFF_FLAGS),release 1.1 with flags '$(BASE_SIGNOFF_FLAGS)'); \
-	$(call run_signoff,ilm_engine_hash,$(SIGNOFF_FLAGS),released with flags '$(SIGNOFF_FLAGS)'); \
-	$(call run_signoff,ilm_top_hash,$(SIGNOFF_FLAGS),released with flags '$(SIGNOFF_FLAGS)'); \
-	$(MAKE) -k hierarchy utilization xcheck ir-maps bump-plan-check grid-plan-check hold-classes buffer-classes \
-	  IR_RUN='make signoff at $(COMMIT)' || status=1; \
+	$(foreach name,$(CONFIGURATIONS),$(call run_signoff,$(name));) \
+	$(MAKE) -k $(PROJECT_CHECKS) IR_RUN='make signoff at $(COMMIT)' || status=1; \
 	$(MAKE) -k scan SCAN_ENGINE_NETLIST=$(ENGINE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v || status=1; \
-	$(MAKE) -k eco-checks eco-xcheck eco-scan handoff handoff-selftest view-corners IR_RUN='make signoff at $(COMMIT)' || status=1; \
 	echo 'Verdicts of make signoff:'; \
-	for name in $(BASE) $(RELEASED); do head -1 $(VERDICTS)/$$name.log; grep '^SIGNOFF ' $(VERDICTS)/$$name.log \
+	for name in $(CONFIGURATIONS); do head -1 $(VERDICTS)/$$name.log; grep '^SIGNOFF ' $(VERDICTS)/$$name.log \
 	  || { echo "no verdict line for $$name"; status=1; }; done; \
 	if [ $$status = 0 ]; then echo 'make signoff: PASS'; else echo 'make signoff: FAIL'; fi; \
 	exit $$status
@@ -376,9 +364,9 @@ bump-plan-check:
 	python3 scripts/bump_plan.py --def $(TOP)/final.def --out $(IR)/bump_plan.csv
 	@$(call table_compare,$(IR)/bump_plan.csv,doc/bump_plan.csv,the final layout)
 
-# the committed maps are release 1.2's, with the ECO'd engine
-doc-ir: eco-ir-maps bump-plan
-	for map in VDD_peak VDD_scaled VSS_peak VSS_scaled; do cp $(ECO)/ir/$$map.png doc/ir_$$map.png; done
+# the committed maps, from the last sign-off runs
+doc-ir: ir-maps bump-plan
+	for map in VDD_peak VDD_scaled VSS_peak VSS_scaled; do cp $(IR)/$$map.png doc/ir_$$map.png; done
 
 # the grid tables committed under doc/
 grid-plan:
@@ -423,7 +411,7 @@ grid-plan-selftest:
 	@echo 'PASS the grid check failed on the strap of the wrong width and on the truncated DEF'
 
 # hand-off views
-# release 1.2 hands off the ECO'd engine and the top around it. each
+# the hand-off is the engine and the top around it. each
 # level's final views are copied as built. The constraints of each
 # mode and corner are written without sign-off's arrival procedures, and
 # join the hand-off only once they time every port group as the project's
@@ -439,14 +427,14 @@ HANDOFF_PLANS := $(addprefix $(HANDOFF)/,bump_plan.csv grid_engine.csv grid_top.
 HANDOFF_CONSTRAINTS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF)/$(firstword $(subst ., ,$(run)))/$(run).sdc)
 HANDOFF_CHECKS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_SDC)/$(run).check.txt)
 
-HANDOFF_DIR.ilm_engine := $(ECO_ENGINE)
-HANDOFF_DIR.ilm_top := $(ECO_TOP)
+HANDOFF_DIR.ilm_engine := $(ENGINE)
+HANDOFF_DIR.ilm_top := $(TOP)
 
-$(filter $(HANDOFF)/ilm_engine/%,$(HANDOFF_COPIES)): $(HANDOFF)/ilm_engine/%: $(ECO_ENGINE)/%
+$(filter $(HANDOFF)/ilm_engine/%,$(HANDOFF_COPIES)): $(HANDOFF)/ilm_engine/%: $(ENGINE)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(filter $(HANDOFF)/ilm_top/%,$(HANDOFF_COPIES)): $(HANDOFF)/ilm_top/%: $(ECO_TOP)/%
+$(filter $(HANDOFF)/ilm_top/%,$(HANDOFF_COPIES)): $(HANDOFF)/ilm_top/%: $(TOP)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -456,7 +444,7 @@ $(HANDOFF_PLANS): $(HANDOFF)/%: doc/%
 
 # $(call handoff_session,LEVEL,MODE.TAG,STEP,LOG), one session a corner
 handoff_session = MODE=$(basename $(2)) CORNER=$(if $(filter %.SS,$(2)),slow,fast) STEP=$(3) OUT_DIR=$(HANDOFF_SDC) \
-  $(call layout_in,$(1),$(HANDOFF_DIR.$(1)),$(ECO_ENGINE),flow/handoff.tcl,$(4))
+  $(call layout,$(1),flow/handoff.tcl,$(4))
 
 define handoff_level
 $(HANDOFF_SDC)/$(1).%.sdc: $(HANDOFF_DIR.$(1))/11_final.odb $(HANDOFF_DIR.$(1))/final.spef constraints/$(1).func.sdc constraints/$(1).shift.sdc \
@@ -474,11 +462,11 @@ $(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_SDC)/$(1).%.check.txt
 endef
 
 $(eval $(call handoff_level,ilm_engine))
-$(eval $(call handoff_level,ilm_top,$(ECO_ENGINE_VIEWS)))
+$(eval $(call handoff_level,ilm_top,$(ENGINE_VIEWS)))
 
 .SECONDARY: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_SDC)/$(run).sdc) $(HANDOFF_CHECKS)
 
-handoff: eco-engine-final eco-top-final $(HANDOFF_COPIES) $(HANDOFF_PLANS) $(HANDOFF_CONSTRAINTS)
+handoff: engine-final top-final top-views $(HANDOFF_COPIES) $(HANDOFF_PLANS) $(HANDOFF_CONSTRAINTS)
 	@cat $(HANDOFF_CHECKS)
 	python3 scripts/manifest.py --folder $(HANDOFF) --out $(HANDOFF)/manifest.csv
 
@@ -521,9 +509,9 @@ handoff-selftest: $(HANDOFF_SDC)/ilm_engine.func.SS.check.txt $(HANDOFF_SDC)/ilm
 	  && grep -q '^FAIL stray.txt is not a file' $(HANDOFF_BAD)/manifest.log || { echo 'FAIL the manifest missed a fault of the incomplete hand-off'; exit 1; }
 	@echo 'PASS the hand-off check failed on the changed budget, the other reference register and the sourced procedures, and the manifest on an incomplete hand-off'
 
-ci: validate check-engine-base check-top-base check-engine-hash check-top-hash model-test floorplan-selftest floorplan-check \
-  equiv-engine early-engine early-top eco-synth early-engine-hash equiv-engine-hash hash-rules hash-rules-selftest \
-  xcheck xcheck-selftest eco-xcheck scan-engine scan-selftest ir-selftest grid-plan-selftest rate-seeds-selftest \
+ci: validate check-engine check-top model-test floorplan-selftest floorplan-check \
+  equiv-engine early-engine early-top hash-rules hash-rules-selftest \
+  xcheck xcheck-selftest scan-engine scan-selftest ir-selftest grid-plan-selftest rate-seeds-selftest \
   view-corners view-corners-selftest
 	@echo 'ci: $(words $^) passed, 0 failed'
 
@@ -531,7 +519,7 @@ clean:
 	rm -rf $(ENGINE) $(TOP)
 
 .PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff ir-maps ir-selftest bump-plan bump-plan-check doc-ir top-views handoff handoff-manifest handoff-selftest grid-plan grid-plan-check grid-plan-selftest hold-classes buffer-classes
-.PHONY: all synth units engine-place engine-views engine-final top-place top-final picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean
+.PHONY: commit-views all synth units engine-place engine-views engine-final top-place top-final picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean
 
 include tools/scan.mk
 include tools/xcheck.mk
@@ -560,7 +548,7 @@ rate-seeds-selftest:
 # every committed timing view must be faster at FF than at TT and at TT
 # than at SS. a view written with several corners loaded gets the slow
 # clock-to-output at every corner, which hides hold misses at the top
-VIEW_FOLDERS := views/ilm_engine views/ilm_engine_hash views/ilm_top views/ilm_top_hash
+VIEW_FOLDERS := views/ilm_engine views/ilm_top
 VIEWS_BAD := $(BUILD)/views_bad
 
 view-corners:
@@ -585,224 +573,27 @@ doc/layout_%.png: $(BUILD)/ilm_%/picture.png
 
 doc-pictures: doc/layout_top.png doc/layout_engine.png
 
-# way-hash ECO of release 1.2
-# the frozen sources stay as they are, so that make still rebuilds release
-# 1.1. the ECO's RTL and bench changes are patches, applied to a copy
-ECO_PATCHES := eco/way_hash/rtl.patch eco/way_hash/tb.patch eco/way_hash/xcheck.patch
-ECO_ENGINE_RTL := $(addprefix $(ECO_SOURCES)/,$(ENGINE_RTL))
+# way hashes
+# the masks that the RTL and bench, the model and the documents hold, and
+# the rules on them
+HASH_RULES = python3 scripts/hash_rules.py --masks model/way_masks.txt \
+  --rtl rtl/ilm_engine_hash.sv --bench tb/ilm_tb_pkg.sv --notes doc/integration.rst
 
-$(ECO_SOURCES)/patched.sum: FORCE
-	$(call checksum,$(wildcard rtl/*.sv tb/*.sv tests/xcheck/*.sv) $(ECO_PATCHES),way_hash)
-
-$(ECO_SOURCES)/patched: $(ECO_SOURCES)/patched.sum
-	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/tests
-	mkdir -p $(ECO_SOURCES)/tests
-	cp -r rtl tb $(ECO_SOURCES)/
-	cp -r tests/xcheck $(ECO_SOURCES)/tests/
-	cd $(ECO_SOURCES) && for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch --forward < $(CURDIR)/$$patch || exit 1; done
-	touch $@
-
-eco-sources: $(ECO_SOURCES)/patched
-
-# the patched engine, synthesized by the project's script, is the reference
-# netlist of the ECO's equivalence
-$(ECO_ENGINE)/1_synth.sum: $(ECO_SOURCES)/patched FORCE
-	$(call checksum,$(ECO_ENGINE_RTL) constraints/ilm_engine.func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VT) $(SYNTH_DONT_USE))
-
-$(ECO_ENGINE)/1_synth.v: $(ECO_ENGINE)/1_synth.sum
-	rm -rf $(@D)/1_synth.stages
-	$(call synthesize,ilm_engine,$(@D),$(ECO_ENGINE_RTL),constraints/ilm_engine.func.sdc,,fakeram_256x128)
-
-eco-synth: $(ECO_ENGINE)/1_synth.v
-
-.PHONY: eco-sources eco-synth
-
-include tools/eco.mk
-
-# cones of the ECO
-# the SRAMs' row inputs are the only pins whose fan-in changes. the old
-# cones come from the routed database before fill, the new ones from the
-# patched netlist
-ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-ECO_ROOTS := g_way\[[0-3]\]\.u_way\.u_(upper|lower)\.u_macro/addr_in\[[0-7]\]
-
-$(ECO_ENGINE)/cones.tcl: $(ENGINE)/9_drt.v $(ECO_ENGINE)/1_synth.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py --old $(ENGINE)/9_drt.v --new $(ECO_ENGINE)/1_synth.v \
-	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --pins '$(ECO_ROOTS)' --prefix eco_hash_ --out $@
-
-# the ECO stage writes the routed database that fill and the final stage
-# of the frozen flow then take, in the ECO's own folder
-$(ECO_ENGINE)/9_drt.sum: $(ENGINE)/9_drt.odb $(ECO_ENGINE)/cones.tcl FORCE
-	$(call checksum,$(ENGINE)/9_drt.odb $(ECO_ENGINE)/cones.tcl flow/eco_way_hash.tcl flow/common.tcl tools/layout_steps.tcl \
-	  constraints/ilm_engine.func.sdc constraints/ilm_engine.shift.sdc,eco)
-
-$(ECO_ENGINE)/9_drt.odb: $(ECO_ENGINE)/9_drt.sum
-	BASE_DIR=$(ENGINE) $(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/eco_way_hash.tcl,$(ECO_ENGINE)/9_eco.log)
-
-$(ECO_ENGINE)/10_fill.odb: $(ECO_ENGINE)/9_drt.odb flow/10_fill.tcl
-	$(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/10_fill.tcl,$(ECO_ENGINE)/10_fill.log)
-
-$(ECO_ENGINE)/11_final.odb $(ECO_ENGINE)/final.def $(ECO_ENGINE)/final.v $(ECO_ENGINE)/final.spef &: $(ECO_ENGINE)/10_fill.odb flow/11_final.tcl
-	$(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/11_final.tcl,$(ECO_ENGINE)/11_final.log)
-
-eco-engine: $(ECO_ENGINE)/final.def
-.PHONY: eco-engine
-
-$(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/final.def flow/gds.py
-	$(call stream,$<,$@)
-
-# the ECO'd engine's views, one corner a session as for the frozen engine
-$(ECO_ENGINE)/views.sum: $(ECO_ENGINE)/11_final.odb FORCE
-	$(call checksum,$(ECO_ENGINE)/11_final.odb $(ECO_ENGINE)/final.spef flow/views.tcl flow/common.tcl constraints/ilm_engine.func.sdc,11_final)
-
-$(ECO_ENGINE)/ilm_engine_SS.lib $(ECO_ENGINE)/ilm_engine.lef $(ECO_ENGINE)/ilm_engine_SS.latency &: $(ECO_ENGINE)/views.sum
-	CORNER=slow VIEW_STAGE=11_final $(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/views.tcl,$(ECO_ENGINE)/views_slow.log)
-
-$(ECO_ENGINE)/ilm_engine_TT.lib: $(ECO_ENGINE)/views.sum
-	CORNER=typical VIEW_STAGE=11_final $(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/views.tcl,$(ECO_ENGINE)/views_typical.log)
-
-$(ECO_ENGINE)/ilm_engine_FF.lib: $(ECO_ENGINE)/views.sum
-	CORNER=fast VIEW_STAGE=11_final $(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/views.tcl,$(ECO_ENGINE)/views_fast.log)
-
-# the top's own layout of release 1.1 is kept whole. its GDS is merged again
-# with the ECO'd engine, and its views are written against the engine's new
-# timing views
-ECO_TOP_LAYOUT := $(addprefix $(ECO_TOP)/,11_final.odb final.def final.v final.spef)
-
-$(ECO_TOP_LAYOUT): $(ECO_TOP)/%: $(TOP)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/ilm_engine.lef flow/gds.py
-	$(call stream,$<,$@,$(ECO_ENGINE)/ilm_engine.lef,$(ECO_ENGINE)/final.gds)
-
-ECO_TOP_VIEWS := $(ECO_TOP)/ilm_top.lef $(ECO_TOP)/ilm_top_SS.lib $(ECO_TOP)/ilm_top_TT.lib $(ECO_TOP)/ilm_top_FF.lib
-
-$(ECO_TOP)/views.sum: $(ECO_TOP_LAYOUT) FORCE
-	$(call checksum,$(ECO_TOP_LAYOUT) $(ECO_ENGINE_VIEWS) flow/views.tcl flow/common.tcl constraints/ilm_top.func.sdc,11_final)
-
-$(ECO_TOP)/ilm_top_SS.lib $(ECO_TOP)/ilm_top.lef &: $(ECO_TOP)/views.sum $(ECO_ENGINE_VIEWS)
-	CORNER=slow VIEW_STAGE=11_final $(call layout_in,ilm_top,$(ECO_TOP),$(ECO_ENGINE),flow/views.tcl,$(ECO_TOP)/views_slow.log)
-
-$(ECO_TOP)/ilm_top_TT.lib: $(ECO_TOP)/views.sum $(ECO_ENGINE_VIEWS)
-	CORNER=typical VIEW_STAGE=11_final $(call layout_in,ilm_top,$(ECO_TOP),$(ECO_ENGINE),flow/views.tcl,$(ECO_TOP)/views_typical.log)
-
-$(ECO_TOP)/ilm_top_FF.lib: $(ECO_TOP)/views.sum $(ECO_ENGINE_VIEWS)
-	CORNER=fast VIEW_STAGE=11_final $(call layout_in,ilm_top,$(ECO_TOP),$(ECO_ENGINE),flow/views.tcl,$(ECO_TOP)/views_fast.log)
-
-eco-engine-final: $(ECO_ENGINE)/final.def $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/final.v $(ECO_ENGINE)/final.spef $(ECO_ENGINE_VIEWS)
-eco-top-final: $(ECO_TOP_LAYOUT) $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS)
-.PHONY: eco-engine-final eco-top-final
-
-# the ECO's views of release 1.2, committed beside the frozen ones
-eco-views: $(ECO_ENGINE_VIEWS) $(ECO_TOP_VIEWS)
-	mkdir -p views/ilm_engine_hash views/ilm_top_hash
-	cp $(ECO_ENGINE)/ilm_engine_SS.lib $(ECO_ENGINE)/ilm_engine_TT.lib $(ECO_ENGINE)/ilm_engine_FF.lib views/ilm_engine_hash/
-	cp $(ECO_TOP)/ilm_top.lef $(ECO_TOP)/ilm_top_SS.lib $(ECO_TOP)/ilm_top_TT.lib $(ECO_TOP)/ilm_top_FF.lib views/ilm_top_hash/
-
-# equivalence of the patched engine's netlist with the patched RTL
-equiv-engine-hash: $(ECO_ENGINE)/1_synth.v
-	rm -rf $(ECO_ENGINE)/equiv
-	mkdir -p $(ECO_ENGINE)/equiv/in
-	$(call reference,ilm_engine,$(ECO_ENGINE_RTL),$(ECO_ENGINE)/equiv/in/ref.v,,scan_out)
-	python3 scripts/remove_ports.py $(ECO_ENGINE)/1_synth.v $(ECO_ENGINE)/equiv/in/net.v --module ilm_engine --port scan_out
-	$(call equivalence,$(ECO_ENGINE)/equiv,ilm_engine,core_clk,rst_n)
-
-early-engine-hash: $(ECO_ENGINE)/1_synth.v
-	signoff run signoff/ilm_engine_hash.toml --early $< --out $(PARTIAL)/early/ilm_engine_hash
-
-check-engine-hash: $(ECO_SOURCES)/patched
-	signoff run signoff/ilm_engine_hash.toml --only lock,design,bench,coverage,mutants -j 8 --out $(PARTIAL)/check/ilm_engine_hash
-
-check-top-hash: $(ECO_SOURCES)/patched
-	signoff run signoff/ilm_top_hash.toml --only lock,design,bench,coverage,mutants -j 8 --out $(PARTIAL)/check/ilm_top_hash
-
-# the frozen configurations' RTL and bench cannot change, so CI runs their
-# lock, design and bench only
-check-engine-base:
-	signoff run signoff/ilm_engine.toml --only lock,design,bench -j 8 --out $(PARTIAL)/check/ilm_engine
-
-check-top-base:
-	signoff run signoff/ilm_top.toml --only lock,design,bench -j 8 --out $(PARTIAL)/check/ilm_top
-
-# the masks that the patched RTL and bench, the model and the integration
-# notes hold, and the rules on them
-HASH_RULES = python3 scripts/hash_rules.py --masks eco/way_hash/masks.txt \
-  --rtl $(ECO_SOURCES)/rtl/ilm_engine_hash.sv --bench $(ECO_SOURCES)/tb/ilm_tb_pkg.sv --notes doc/integration.rst
-
-hash-rules: $(ECO_SOURCES)/patched
+hash-rules:
 	$(HASH_RULES)
 
-# the release 1.1 hash must fail the rules
-hash-rules-selftest: $(ECO_SOURCES)/patched
-	@mkdir -p $(ECO)
-	@if $(HASH_RULES) --hash release-1.1 > $(ECO)/hash_rules_bad.log 2>&1; then \
-	  cat $(ECO)/hash_rules_bad.log; echo 'FAIL the hash rules passed the release 1.1 hash'; exit 1; fi
-	@grep '^FAIL' $(ECO)/hash_rules_bad.log
+# the release 1.1 fold hash must fail the rules
+hash-rules-selftest:
+	@mkdir -p $(BUILD)
+	@if $(HASH_RULES) --hash release-1.1 > $(BUILD)/hash_rules_bad.log 2>&1; then \
+	  cat $(BUILD)/hash_rules_bad.log; echo 'FAIL the hash rules passed the release 1.1 hash'; exit 1; fi
+	@grep '^FAIL' $(BUILD)/hash_rules_bad.log
 	@echo 'PASS the hash rules failed on the release 1.1 hash'
 
-# checks across the hierarchy with the ECO'd engine
-ECO_HIERARCHY := $(ECO)/hierarchy
-ECO_HIERARCHY_INPUTS := $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_ENGINE)/final.v $(ECO_ENGINE)/final.spef \
-  flow/hierarchy.tcl flow/common.tcl constraints/ilm_top.func.sdc constraints/ilm_top.shift.sdc
+# cells of each level and of the block, from the synthesized netlists and
+# the final DEFs
+cell-counts: $(ENGINE)/1_synth.v $(ENGINE)/final.def $(TOP)/1_synth.v $(TOP)/final.def
+	python3 scripts/cell_counts.py --engine-synth $(ENGINE)/1_synth.v --engine-def $(ENGINE)/final.def \
+	  --top-synth $(TOP)/1_synth.v --top-def $(TOP)/final.def
 
-$(ECO_HIERARCHY)/%.txt: $(ECO_HIERARCHY_INPUTS)
-	@mkdir -p $(@D)
-	CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) REPORT=$@.part \
-	  $(call layout_in,ilm_top,$(ECO_TOP),$(ECO_ENGINE),flow/hierarchy.tcl,$(ECO_HIERARCHY)/$*.log)
-	@mv $@.part $@
-
-eco-hierarchy: $(foreach run,$(HIERARCHY_RUNS),$(ECO_HIERARCHY)/$(run).txt)
-	@cat $^
-
-eco-utilization: $(ECO_ENGINE)/final.def
-	python3 scripts/check_floorplan.py --level ilm_engine --def $(ECO_ENGINE)/final.def --chains
-
-eco-ir-maps:
-	python3 scripts/ir_maps.py --top $(BUILD)/signoff/ilm_top_hash --engine $(BUILD)/signoff/ilm_engine_hash \
-	  --def $(ECO_TOP)/final.def --out $(ECO)/ir --run '$(IR_RUN)'
-
-# the ECO keeps the grid, so the committed grid table still holds
-eco-grid-plan-check: $(ECO_ENGINE)/final.def
-	@mkdir -p $(ECO)/ir
-	python3 scripts/grid_plan.py --def $(ECO_ENGINE)/final.def --out $(ECO)/ir/grid_engine.csv
-	@$(call table_compare,$(ECO)/ir/grid_engine.csv,doc/grid_engine.csv,the ECO'd layout)
-
-eco-cell-counts: $(ECO_ENGINE)/final.def $(ECO_TOP)/final.def
-	python3 scripts/cell_counts.py --engine-synth $(ECO_ENGINE)/1_synth.v --engine-def $(ECO_ENGINE)/final.def \
-	  --top-synth $(TOP)/1_synth.v --top-def $(ECO_TOP)/final.def
-
-eco-scan: $(ECO_ENGINE)/final.v $(TOP)/final.v
-	$(MAKE) scan SCAN=$(ECO)/scan SCAN_ENGINE_NETLIST=$(ECO_ENGINE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v
-
-eco-xcheck: $(ECO_SOURCES)/patched
-	$(MAKE) xcheck XCHECK=$(ECO)/xcheck XCHECK_TOP_DESIGN=designs/ilm_top_hash.json XCHECK_ENGINE_DESIGN=designs/ilm_engine_hash.json \
-	  XCHECK_BENCHES=$(ECO_SOURCES)/tests/xcheck
-
-# the build's check that the ECO top reuses release 1.1's top: its DEF,
-# netlist and parasitics are the frozen top's files, byte for byte, and only
-# its GDS is merged again with the ECO'd engine. the sign-off frozen check
-# does not apply to the top, whose own layout the ECO does not change, so
-# the top's ECO configuration has no [frozen] table
-ECO_TOP_KEPT := final.def final.v final.spef
-
-eco-top-frozen: $(addprefix $(ECO_TOP)/,$(ECO_TOP_KEPT)) $(addprefix $(TOP)/,$(ECO_TOP_KEPT))
-	@status=0; for file in $(ECO_TOP_KEPT); do \
-	  if cmp -s $(TOP)/$$file $(ECO_TOP)/$$file; then echo "PASS $(ECO_TOP)/$$file equals the frozen top's"; \
-	  else echo "FAIL $(ECO_TOP)/$$file differs from the frozen top's"; status=1; fi; \
-	done; exit $$status
-
-# the bad input: the ECO top's DEF with the x coordinate of one component changed
-eco-top-frozen-selftest: $(ECO_TOP)/final.def
-	@mkdir -p $(ECO)/frozen_selftest
-	awk 'moved == 0 && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "&1"); moved = 1 } { print }' \
-	  $(ECO_TOP)/final.def > $(ECO)/frozen_selftest/final.def
-	@if $(MAKE) --no-print-directory eco-top-frozen ECO_TOP=$(ECO)/frozen_selftest ECO_TOP_KEPT=final.def; then \
-	  echo 'FAIL the kept-top check passed a moved component'; exit 1; fi
-	@echo 'PASS the kept-top check failed on a moved component'
-
-eco-checks: eco-top-frozen eco-top-frozen-selftest eco-hierarchy eco-utilization eco-ir-maps eco-grid-plan-check eco-cell-counts hash-rules hash-rules-selftest \
-  equiv-engine-hash
-
-.PHONY: eco-views equiv-engine-hash early-engine-hash check-engine-hash check-top-hash check-engine-base check-top-base
-.PHONY: eco-top-frozen eco-top-frozen-selftest hash-rules hash-rules-selftest eco-hierarchy eco-utilization eco-ir-maps eco-grid-plan-check eco-cell-counts eco-scan eco-xcheck eco-checks
+.PHONY: hash-rules hash-rules-selftest cell-counts

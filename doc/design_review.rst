@@ -631,3 +631,42 @@ finding below, and release 1.2.1 carries the fix.
        to the released configurations only.
      - The release run of 1.2.1 from a clean checkout, with the verdicts
        of both ECO configurations recorded (run record Release 1.2.1).
+
+Release 2.0
+===========
+
+Release 2.0 is a derivative of release 1.2.1 laid out again from the RTL
+(release 2.0 plan, "Release 2.0: the mask hash in the RTL, spare cells and
+decap"). Its first change folds the way-hash ECO's patches into the
+sources, after the RTL freeze of release 1.1, and the row below records
+why. Rows for the plan's review follow with the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 32 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 42
+     - The function of release 1.2 existed only as patches on the RTL and
+       bench of release 1.1 and an ECO stage on its routed engine, so the
+       RTL of record was not the netlist that shipped, and a further ECO
+       would have stacked on the patch. The RTL was frozen at release 1.1
+       (ILM lookup block plan, RTL freeze and final outline); the change
+       after the freeze is release 1.2's functional ECO of the four way
+       hashes (rows 35 to 40), and nothing else in the function changes.
+     - serious
+     - The ECO's RTL, bench and four-state bench patches are applied to
+       ``rtl/ilm_engine_hash.sv``, ``tb/`` and ``tests/xcheck/`` unchanged,
+       the locked bench is the patched one, and the ECO configurations,
+       the ECO stage and the scripts that served only them leave main.
+       ``signoff/ilm_engine.toml`` and ``signoff/ilm_top.toml`` judge the
+       folded design; both levels are laid out again from it.
+     - ``signoff lock`` beside the lock, the hash rules on the RTL's
+       constants (``make hash-rules``), the equivalence of the engine's
+       netlist with the folded RTL (``make equiv-engine``), the bench,
+       coverage and mutants in ``make ci``, and the record and release
+       runs of release 2.0.

@@ -490,7 +490,7 @@ compiles as C99.
 The hashes are linear in the key over GF(2), and the masks have the ranks
 below. The project's rule check (``scripts/hash_rules.py``) holds the RTL,
 the testbench, the reference model, the code above and both mask tables to
-the generated table ``eco/way_hash/masks.txt`` and checks these ranks.
+the generated table ``model/way_masks.txt`` and checks these ranks.
 
 .. list-table:: Ranks of the masks
    :header-rows: 1

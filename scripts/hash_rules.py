@@ -357,9 +357,9 @@ def rules(masks):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--masks", default=ROOT / "eco" / "way_hash" / "masks.txt")
-    parser.add_argument("--rtl", help="patched ilm_engine_hash.sv")
-    parser.add_argument("--bench", help="patched ilm_tb_pkg.sv")
+    parser.add_argument("--masks", default=ROOT / "model" / "way_masks.txt")
+    parser.add_argument("--rtl", default=ROOT / "rtl" / "ilm_engine_hash.sv")
+    parser.add_argument("--bench", default=ROOT / "tb" / "ilm_tb_pkg.sv")
     parser.add_argument("--integration", "--notes", dest="integration",
                         default=ROOT / "doc" / "integration.rst")
     parser.add_argument("--interface", default=ROOT / "doc" / "interface.rst")

@@ -109,6 +109,8 @@ module ilm_xcheck_engine_tb;
     end
   end
 
+  localparam logic [29:0] WAY0_MASKS [8] = '{30'h110e0410, 30'h04102468, 30'h0048214a, 30'h200c7020, 30'h04c08114, 30'h01289880, 30'h03021281, 30'h080b4050};
+
   task automatic table_access(input logic write, input logic [1:0] way, input logic [7:0] bucket,
                               input logic [4:0] entry, input logic [63:0] data);
     int waited;
@@ -192,7 +194,8 @@ module ilm_xcheck_engine_tb;
     label = 20'h0c0de;
     label_space = 10'h2a;
     key = {label, label_space};
-    row = key[7:0] ^ key[15:8] ^ key[23:16] ^ {2'b00, key[29:24]};
+    for (int index = 0; index < 8; index++)
+      row[index] = ^(key & WAY0_MASKS[index]);
     entry = {1'b1, label, label_space, 2'd1, 20'h00123, 11'd9};
     for (int e = 0; e < 4; e++) begin
       table_access(1'b1, 2'd0, row, 5'(e), (e == 0) ? entry : 64'h0);
