@@ -1,5 +1,5 @@
-# sustained rate of the workload run over many seeds, for the base and the
-# ECO configuration of the top, built as the sign-off's bench is built
+# sustained rate of the top's workload run over many seeds, built as the
+# sign-off's bench is built
 RATE := $(BUILD)/rate
 RATE_SEEDS ?= $(shell seq 12 43)
 RATE_JOBS ?= 8
@@ -19,16 +19,11 @@ define rate_run
 	  '$(2)/obj/bench +verilator+seed+1 +test=workload +seed=SEED +period_ns=$(call rate_period,$(1)) > $(2)/seedSEED.log 2>&1'
 endef
 
-rate-base: $(RATE_MODELS)
-	$(call rate_run,design.json,$(RATE)/base)
-
-rate-hash: $(RATE_MODELS) $(ECO_SOURCES)/patched
-	$(call rate_run,designs/ilm_top_hash.json,$(RATE)/hash)
+rate-top: $(RATE_MODELS)
+	$(call rate_run,design.json,$(RATE)/top)
 
 rate-seeds:
-	-$(MAKE) --no-print-directory rate-base
-	-$(MAKE) --no-print-directory rate-hash
-	python3 scripts/rate_seeds.py --config ilm_top $(RATE)/base --config ilm_top_hash $(RATE)/hash \
-	  --seeds '$(RATE_SEEDS)' --out $(RATE)/seeds.csv
+	-$(MAKE) --no-print-directory rate-top
+	python3 scripts/rate_seeds.py --config ilm_top $(RATE)/top --seeds '$(RATE_SEEDS)' --out $(RATE)/seeds.csv
 
-.PHONY: rate-base rate-hash rate-seeds
+.PHONY: rate-top rate-seeds
