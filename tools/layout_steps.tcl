@@ -29,8 +29,8 @@ proc finish_detailed_route {} {
 # repair on extracted wires
 # repair_routed_timing repairs setup, hold and the limits on extracted
 # parasitics, routes again, and undoes a round that made things worse
-proc repair_on_routed_wires {hold_margin rules} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+proc repair_on_routed_wires {hold_margin setup_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
 
 # clock tree
