@@ -69,7 +69,7 @@ $(eval $(call layout_stage,ilm_engine,3_pdn,2_floorplan.odb))
 $(eval $(call layout_stage,ilm_engine,4_scan,3_pdn.odb))
 $(eval $(call layout_stage,ilm_engine,5_gpl,4_scan.odb))
 $(eval $(call layout_stage,ilm_engine,5_stitch,5_gpl.odb))
-$(eval $(call layout_stage,ilm_engine,6_dpl,5_stitch.odb))
+$(eval $(call layout_stage,ilm_engine,6_dpl,5_stitch.odb,flow/spares.tcl scripts/spare_places.py))
 $(eval $(call layout_stage,ilm_engine,7_cts,6_dpl.odb))
 $(eval $(call layout_stage,ilm_engine,8_grt,7_cts.odb))
 $(eval $(call layout_stage,ilm_engine,9_drt,8_grt.odb))
@@ -81,7 +81,7 @@ $(eval $(call layout_stage,ilm_top,3_pdn,2_floorplan.odb))
 $(eval $(call layout_stage,ilm_top,4_scan,3_pdn.odb))
 $(eval $(call layout_stage,ilm_top,5_gpl,4_scan.odb))
 $(eval $(call layout_stage,ilm_top,5_stitch,5_gpl.odb))
-$(eval $(call layout_stage,ilm_top,6_dpl,5_stitch.odb))
+$(eval $(call layout_stage,ilm_top,6_dpl,5_stitch.odb,flow/spares.tcl scripts/spare_places.py))
 $(eval $(call layout_stage,ilm_top,7_cts,6_dpl.odb,$(ENGINE_VIEWS)))
 $(eval $(call layout_stage,ilm_top,8_grt,7_cts.odb))
 $(eval $(call layout_stage,ilm_top,9_drt,8_grt.odb))
@@ -287,7 +287,8 @@ run_signoff = echo "== $(1) with flags '$(SIGNOFF_FLAGS)'" | tee $(VERDICTS)/$(1
   test "`cat $(VERDICTS)/$(1).rc`" = 0 || status=1
 
 PROJECT_CHECKS := hierarchy utilization xcheck ir-maps bump-plan-check grid-plan-check hold-classes buffer-classes \
-  hash-rules hash-rules-selftest equiv-engine cell-counts handoff handoff-selftest view-corners
+  hash-rules hash-rules-selftest equiv-engine cell-counts handoff handoff-selftest view-corners \
+  spare-reach spare-reach-selftest spare-tables-check spare-tables-selftest
 
 signoff: engine-final top-final top-views
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
@@ -314,6 +315,90 @@ floorplan-selftest:
 	  echo 'FAIL the floorplan check passed the bad floorplan'; exit 1; fi
 	@grep -q 'FAIL' $(BUILD)/floorplan_bad.log
 	@echo 'PASS the floorplan check failed on the bad floorplan'
+
+# a spare flop stitched between two chain flops, and one whose SI reads a
+# chain flop, made from the placed engine, each fail as such and on nothing else
+SPARE_BAD := $(BUILD)/floorplan_spares
+
+floorplan-spare-selftest: $(ENGINE)/6_dpl.def
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	@for fault in stitched tapped; do \
+	  python3 tests/scan/spare_faults.py $$fault $< $(SPARE_BAD)/$$fault.def || exit 1; \
+	  if python3 scripts/check_floorplan.py --level ilm_engine --def $(SPARE_BAD)/$$fault.def --chains > $(SPARE_BAD)/$$fault.log 2>&1; then \
+	    echo "FAIL the floorplan check passed a spare flop $$fault into a chain"; exit 1; fi; \
+	done
+	@grep '^FAIL' $(SPARE_BAD)/stitched.log $(SPARE_BAD)/tapped.log
+	@grep -q '^FAIL spare flop .* shifts into the chain at ' $(SPARE_BAD)/stitched.log \
+	  && grep -q '^FAIL spare flop .* takes SI from the chain at ' $(SPARE_BAD)/tapped.log \
+	  && ! grep -q ' shifts into ' $(SPARE_BAD)/tapped.log \
+	  && ! grep -h '^FAIL' $(SPARE_BAD)/stitched.log $(SPARE_BAD)/tapped.log | grep -qv '^FAIL spare flop ' \
+	  || { echo 'FAIL the floorplan check missed a spare flop in a chain, or failed on something else'; exit 1; }
+	@echo 'PASS the floorplan check failed on a spare flop stitched into a chain and on one whose SI reads a chain'
+
+# spare cells
+# the reach of the spare clusters over each level's logic, and the cluster
+# tables committed under doc/. the top's DEF holds the engines as blocks,
+# whose own spares are in the engine's DEF
+SPARES := $(BUILD)/spares
+SPARE_LEVELS := engine top
+
+spare-reach: $(ENGINE)/final.def $(TOP)/final.def $(ENGINE)/ilm_engine.lef
+	@status=0; \
+	for level in $(SPARE_LEVELS); do \
+	  python3 scripts/spare_reach.py --def $(BUILD)/ilm_$$level/final.def --lef $(ENGINE)/ilm_engine.lef || status=1; \
+	done; \
+	exit $$status
+
+# the bad input: the engine's final DEF without the cluster whose removal
+# leaves a logic cell farthest from the others
+spare-reach-selftest: $(ENGINE)/final.def
+	@rm -rf $(SPARES)/selftest && mkdir -p $(SPARES)/selftest
+	@python3 scripts/spare_reach.py --def $< --weakest > $(SPARES)/selftest/weakest.txt \
+	  || { cat $(SPARES)/selftest/weakest.txt; echo 'FAIL no cluster of the engine is needed for the reach'; exit 1; }
+	@read cluster distance < $(SPARES)/selftest/weakest.txt; \
+	python3 tests/spares/remove_cluster.py $< $$cluster $(SPARES)/selftest/removed.def || exit 1; \
+	if python3 scripts/spare_reach.py --def $(SPARES)/selftest/removed.def > $(SPARES)/selftest/removed.log; then \
+	  cat $(SPARES)/selftest/removed.log; echo "FAIL the reach check passed the engine without cluster $$cluster"; exit 1; fi; \
+	grep '^FAIL' $(SPARES)/selftest/removed.log; \
+	grep -q "^FAIL .* beyond .* the farthest $$distance um" $(SPARES)/selftest/removed.log \
+	  || { cat $(SPARES)/selftest/removed.log; echo "FAIL the reach check failed on the engine without cluster $$cluster for another reason"; exit 1; }; \
+	echo "PASS the reach check failed on the engine without cluster $$cluster (worst reach $$distance um)"
+
+spare-tables: $(ENGINE)/final.def $(TOP)/final.def $(ENGINE)/ilm_engine.lef
+	for level in $(SPARE_LEVELS); do \
+	  python3 scripts/spare_table.py --def $(BUILD)/ilm_$$level/final.def --lef $(ENGINE)/ilm_engine.lef \
+	    --out doc/spare_clusters_$$level.csv || exit 1; \
+	done
+
+# the committed tables must be the ones that the final layouts give
+spare-tables-check: $(ENGINE)/final.def $(TOP)/final.def $(ENGINE)/ilm_engine.lef
+	@mkdir -p $(SPARES)
+	@status=0; \
+	for level in $(SPARE_LEVELS); do \
+	  python3 scripts/spare_table.py --def $(BUILD)/ilm_$$level/final.def --lef $(ENGINE)/ilm_engine.lef \
+	    --out $(SPARES)/spare_clusters_$$level.csv \
+	    && { $(call table_compare,$(SPARES)/spare_clusters_$$level.csv,doc/spare_clusters_$$level.csv,the final layout); } || status=1; \
+	done; \
+	exit $$status
+
+# the bad inputs: the engine's final DEF with a spare flop moved onto a
+# clock gate's output, and with the clock port taken off its net
+spare-tables-selftest: $(ENGINE)/final.def
+	@rm -rf $(SPARES)/tables_bad && mkdir -p $(SPARES)/tables_bad
+	@sed -e 's/ ( spare_c00_dff0 CLK )//' -e '0,/ GCLK ) /s// GCLK ) ( spare_c00_dff0 CLK ) /' $< > $(SPARES)/tables_bad/gated.def
+	@sed -e 's/( PIN core_clk ) //' $< > $(SPARES)/tables_bad/unclocked.def
+	@for case in gated unclocked; do \
+	  if python3 scripts/spare_table.py --def $(SPARES)/tables_bad/$$case.def --out $(SPARES)/tables_bad/$$case.csv \
+	    > $(SPARES)/tables_bad/$$case.log; then echo "FAIL the cluster table was written for the $$case case"; exit 1; fi; \
+	done
+	@grep -q '^FAIL spare_c00_dff0 is clocked through the clock gate' $(SPARES)/tables_bad/gated.log \
+	  || { cat $(SPARES)/tables_bad/gated.log; echo 'FAIL the cluster table missed the gated spare flop'; exit 1; }
+	@grep -q '^FAIL the clock of spare_c00_dff0/CLK reaches no port' $(SPARES)/tables_bad/unclocked.log \
+	  || { head -5 $(SPARES)/tables_bad/unclocked.log; echo 'FAIL the cluster table missed the clock without its port'; exit 1; }
+	@grep -h -m 1 '^FAIL' $(SPARES)/tables_bad/gated.log $(SPARES)/tables_bad/unclocked.log
+	@echo 'PASS the cluster table failed on a gated spare flop and on a clock without its port'
+
+.PHONY: spare-reach spare-reach-selftest spare-tables spare-tables-check spare-tables-selftest
 
 # static drop from bump to cell pin over both levels, with maps at peak and
 # at 1.25 times peak, from the sign-off runs as they stand
@@ -509,16 +594,16 @@ handoff-selftest: $(HANDOFF_SDC)/ilm_engine.func.SS.check.txt $(HANDOFF_SDC)/ilm
 	  && grep -q '^FAIL stray.txt is not a file' $(HANDOFF_BAD)/manifest.log || { echo 'FAIL the manifest missed a fault of the incomplete hand-off'; exit 1; }
 	@echo 'PASS the hand-off check failed on the changed budget, the other reference register and the sourced procedures, and the manifest on an incomplete hand-off'
 
-ci: validate check-engine check-top model-test floorplan-selftest floorplan-check \
+ci: validate check-engine check-top model-test floorplan-selftest floorplan-spare-selftest floorplan-check \
   equiv-engine early-engine early-top hash-rules hash-rules-selftest \
   xcheck xcheck-selftest scan-engine scan-selftest ir-selftest grid-plan-selftest rate-seeds-selftest \
-  view-corners view-corners-selftest
+  view-corners view-corners-selftest spare-reach-selftest spare-tables-selftest
 	@echo 'ci: $(words $^) passed, 0 failed'
 
 clean:
 	rm -rf $(ENGINE) $(TOP)
 
-.PHONY: model-test floorplan-check floorplan-selftest hierarchy hierarchy-selftest utilization signoff ir-maps ir-selftest bump-plan bump-plan-check doc-ir top-views handoff handoff-manifest handoff-selftest grid-plan grid-plan-check grid-plan-selftest hold-classes buffer-classes
+.PHONY: model-test floorplan-check floorplan-selftest floorplan-spare-selftest hierarchy hierarchy-selftest utilization signoff ir-maps ir-selftest bump-plan bump-plan-check doc-ir top-views handoff handoff-manifest handoff-selftest grid-plan grid-plan-check grid-plan-selftest hold-classes buffer-classes
 .PHONY: commit-views all synth units engine-place engine-views engine-final top-place top-final picture equiv-engine equiv-top early-engine early-top check-engine check-top validate ci clean
 
 include tools/scan.mk

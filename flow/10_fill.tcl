@@ -3,9 +3,10 @@ set start [clock milliseconds]
 load_stage 9_drt
 
 # filler cells
-# the kit has no metal fill rules, so only the rows are filled. decap cells
-# are left out because, placed after routing, their M1 can break spacing to
-# the wires already there.
+# the kit has no metal fill rules, so only the rows are filled. the decap
+# went in before the routing stage's last detailed-route pass, and plain
+# filler takes the gaps that it left, and the engine's bottom row, whose
+# blockage is lifted here
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {

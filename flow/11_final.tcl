@@ -27,6 +27,7 @@ report_design_area
 # final database, DEF and netlist
 save_stage 11_final
 write_def $build/final.def
-write_verilog -remove_cells $filler_masters $build/final.v
+# the netlist leaves out filler, decap and taps, which have no Liberty
+write_verilog -remove_cells [concat $filler_masters $decap_masters $tap_master] $build/final.v
 
 stage_time 11_final $start

@@ -86,10 +86,10 @@ proc hilbert_index {x y} {
   return $index
 }
 
-# scan flops
+# scan flops, less the spares, which stay in no chain
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set flops [$inst getName] $inst
   }
 }

@@ -102,6 +102,11 @@ puts "ports wired to a block through one buffer beside its pin: $feedthroughs"
 estimate_parasitics -placement
 repair_design_with_case_ports
 
+# spare cells, after the port buffers and the first repair, so that the
+# cover counts them too, placed in free rows and legalized with the design
+source flow/spares.tcl
+add_spare_clusters
+
 # legal placement
 set_placement_padding -global -left 1 -right 1
 join_regions

@@ -47,8 +47,9 @@ set sum 0.0
 set count 0
 set low inf
 set high -inf
+# spare flops are no registers of the function, and stay out of the mean
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[catch {slow_arrival [$inst getName]/CLK} arrival]} {

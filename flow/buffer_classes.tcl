@@ -22,8 +22,11 @@ if {[array size synthesized] == 0} {
   error "no instance read from $build/1_synth.v"
 }
 
-# cells added after synthesis, without taps, end caps and fillers
+# cells added after synthesis, without taps, end caps, fillers and decap.
+# the spare cells are counted apart, since they serve no path of the
+# function and their outputs drive no net
 set added {}
+set spares {}
 set kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -34,7 +37,11 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     continue
   }
-  if {[$master getName] eq $tap_master || [$master getName] in $filler_masters} {
+  if {[$master getName] eq $tap_master || [$master getName] in $filler_masters || [$master getName] in $decap_masters} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
     continue
   }
   lappend added $inst
@@ -444,6 +451,12 @@ set hold [worst_slack -min -scene fast]
 lappend lines ""
 lappend lines "synthesized cells: [array size synthesized], kept [expr {$kept}], removed or replaced $removed"
 lappend lines "added cells: [llength $added], of which buffers and inverters $buffers"
+set spare_area 0.0
+foreach inst $spares {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $unit / $unit}]
+}
+lappend lines [format "spare cells, apart from the added cells: %d, %.1f um2" [llength $spares] $spare_area]
 lappend lines [format "standard cell area: %.1f um2, added cells %.1f um2" $cell_area $added_area]
 lappend lines "wires over a macro: routed shapes inside its outline less [expr {$over_margin / $unit}] um,\
  pin boxes for $nets_by_pins nets without wires"

@@ -35,10 +35,22 @@ set hold_margin [dict get {ilm_engine 6 ilm_top 3} $level]
 # effect. without the cures the repair stopped at its 5 ps margin and left
 # them 20 ps slower, so the engine's repair aims at that slack itself
 set setup_margin [dict get {ilm_engine 125 ilm_top 5} $level]
+# setup slack that the repair on routed wires aims for
+# the top's release 2.0 goal is +43.7 ps at sign-off. its first layout with
+# spares and decap left +40.2 ps in the flow, which read about 4 ps under
+# sign-off in release 1.2, so the repair aims at +50 ps. the engine's
+# routed paths keep over 150 ps and need no aim
+set routed_setup_margin [dict get {ilm_engine 0 ilm_top 50} $level]
 set top_layer [dict get {ilm_engine M6 ilm_top M7} $level]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*DC*}
 set filler_masters [lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]
 set filler_masters [concat {*}$filler_masters]
+
+# decap cells of each flavour, largest first (release 2.0 plan, Decap), as
+# the filler of each flavour: a gap takes the flavour of its row's
+# implant. the kit has no Liberty for them, so no timing or power analysis
+# sees them
+set decap_masters [concat {*}[lmap size {10 6 4 2 1} { lmap vt {L R SL} { set name DECAPx${size}_ASAP7_75t_$vt } }]]
 
 # corner names follow the kit's library file names
 array set corner_tag {slow SS fast FF typical TT}

@@ -54,13 +54,14 @@ if {$corner eq "slow"} {
 
 # mean clock latency of the registers
 # the view gives only the shortest and longest tree path, and the top
-# aims the mean of the engine's registers at the mean of its own
+# aims the mean of the engine's registers at the mean of its own. spare
+# flops are no registers of the function, and stay out of the mean
 if {$corner eq "slow"} {
   set sum 0.0
   set count 0
   foreach pin [get_pins -hierarchical */CLK] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {![regexp {^(SDF|DFF|ASYNC_DFF)} $cell]} {
+    if {![regexp {^(SDF|DFF|ASYNC_DFF)} $cell] || [string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
       continue
     }
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]

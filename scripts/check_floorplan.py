@@ -28,6 +28,7 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^spare_")
 
 
 class Failures:
@@ -84,6 +85,9 @@ def read_def(path):
         pins[words[1]] = item
     nets = {}
     for words in statements(text, "NETS"):
+        # connections come before the first option, routed points after it
+        if "+" in words:
+            words = words[:words.index("+")]
         pairs = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
         nets[words[1]] = pairs
     rows = []
@@ -148,9 +152,11 @@ def check_common(design, macros, grid, level, failures, flow_dir, signoff_toml, 
     die = design["die"]
     core = (die[2] - die[0]) * (die[3] - die[1])
     cell_area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
     plain = []
     scan = []
+    spares = []
     for name, component in design["components"].items():
         master = macros.get(component["master"])
         failures.check(master is not None, "no LEF for %s (%s)" % (name, component["master"]))
@@ -162,18 +168,24 @@ def check_common(design, macros, grid, level, failures, flow_dir, signoff_toml, 
             macro_area += area
         elif not PHYSICAL.match(component["master"]):
             cell_area += area
+            if SPARE.match(name):
+                spare_area += area
         if PLAIN_FLOP.match(component["master"]):
             plain.append(name)
+        elif SCAN_FLOP.match(component["master"]) and SPARE.match(name):
+            spares.append(name)
         elif SCAN_FLOP.match(component["master"]):
             scan.append(name)
 
-    # utilization
+    # utilization, spares counted since they take rows
     utilization = (cell_area + macro_area) / core
-    print("utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" % (
-        100 * utilization, cell_area, macro_area, core))
+    print("utilization %.1f%% with spares, %.1f%% without (cells %.0f um2 of which spares %.0f um2, "
+          "macros %.0f um2, core %.0f um2, no taps, filler or decap)" % (
+              100 * utilization, 100 * (cell_area - spare_area + macro_area) / core,
+              cell_area, spare_area, macro_area, core))
     if level == "ilm_engine":
         failures.check(UTILIZATION - 0.01 <= utilization <= UTILIZATION + UTILIZATION_GROWTH,
-                       "utilization %.1f%% outside %.0f%% to %.0f%%" % (
+                       "utilization %.1f%% with spares outside %.0f%% to %.0f%%" % (
                            100 * utilization, 100 * (UTILIZATION - 0.01),
                            100 * (UTILIZATION + UTILIZATION_GROWTH)))
         setting = read_setting(os.path.join(flow_dir, "2_floorplan.ilm_engine.tcl"), "utilization")
@@ -221,10 +233,11 @@ def check_common(design, macros, grid, level, failures, flow_dir, signoff_toml, 
     failures.check(not bare, "%d rows have no tap, such as the one at %s" % (len(bare), bare[:1]))
 
     # scan flop swap and chains
-    print("scan flops %d, plain flops %d" % (len(scan), len(plain)))
+    print("scan flops %d in chains, spare flops %d apart from them, plain flops %d" % (
+        len(scan), len(spares), len(plain)))
     failures.check(not plain, "%d flops have no scan twin, such as %s" % (len(plain), plain[:3]))
     failures.check(scan, "no scan flops")
-    stitched = check_chains(design, scan, failures, engine_table)
+    stitched = check_chains(design, scan, spares, failures, engine_table)
 
     # routing layers
     top_layer = TOP_LAYER[level]
@@ -263,9 +276,12 @@ def port_index(name):
     return int(re.search(r"\[(\d+)\]$", name).group(1))
 
 
-def check_chains(design, scan, failures, engine_table):
+def check_chains(design, scan, spares, failures, engine_table):
     components = design["components"]
     scan_set = set(scan)
+    spare_set = set(spares)
+    spare_pins = {}
+    tied = set()
     engines = {n for n, c in components.items() if c["master"] == "ilm_engine"}
     driver = {}
     inputs = {}
@@ -295,11 +311,22 @@ def check_chains(design, scan, failures, engine_table):
                 clock_input[inst] = net
             if inst in scan_set and pin == "SI":
                 sinks.append((net, inst))
+            if inst in spare_set:
+                spare_pins.setdefault(inst, {})[pin] = net
+            if pin == "L" and inst in components and components[inst]["master"].startswith("TIELO"):
+                tied.add(net)
 
-    # an SI is traced back through buffers and inverters to its source
-    def source(net):
+    # an SI is traced back through buffers and inverters to its source.
+    # a spare flop in the way is passed over and noted, so that a spare
+    # stitched in fails as such and leaves the chain checks as they were
+    def source(net, passed=None):
         for _ in range(64):
             inst, pin = driver.get(net, (None, None))
+            if inst in spare_set:
+                if passed is not None:
+                    passed.append(inst)
+                net = spare_pins[inst].get("SI")
+                continue
             if inst is None or inst == "PIN" or pin == "QN" or inst in engines:
                 return inst, pin
             if not re.match(r"^(BUF|INV|HB)", components[inst]["master"]):
@@ -310,11 +337,18 @@ def check_chains(design, scan, failures, engine_table):
     def node_of(inst, pin):
         return (inst, port_index(pin)) if inst in engines else inst
 
+    def describe(node):
+        return "%s chain %d" % node if isinstance(node, tuple) else node
+
     successor = {}
+    shifts_into = {}
     unstitched = 0
     forks = 0
     for net, node in sinks:
-        origin, origin_pin = source(net)
+        passed = []
+        origin, origin_pin = source(net, passed)
+        for spare in passed:
+            shifts_into.setdefault(spare, describe(node))
         if origin == "PIN":
             key = "PIN " + origin_pin
         elif (origin in scan_set or origin in engines) and node_of(origin, origin_pin) != node:
@@ -333,10 +367,50 @@ def check_chains(design, scan, failures, engine_table):
     for net, pairs in design["nets"].items():
         for inst, pin in pairs:
             if inst == "PIN" and bus_base(pin) == "scan_out":
-                origin, origin_pin = source(net)
+                passed = []
+                origin, origin_pin = source(net, passed)
+                for spare in passed:
+                    shifts_into.setdefault(spare, pin)
                 if origin in scan_set or origin in engines:
                     port_end[pin] = node_of(origin, origin_pin)
     design["port_end"] = port_end
+
+    # a register's clock port, through buffers, inverters and clock gates
+    def clock_trace(node):
+        net = clock_input.get(node[0] if isinstance(node, tuple) else node)
+        gated = False
+        for _ in range(64):
+            if net in port_of_net:
+                return port_of_net[net], gated
+            gate, pin = driver.get(net, (None, None))
+            if gate is None or gate == "PIN" or gate in engines:
+                return None, gated
+            gated = gated or pin == "GCLK"
+            net = clock_input.get(gate) if pin == "GCLK" else inputs.get(gate)
+        return None, gated
+
+    def clock_root(node):
+        return clock_trace(node)[0]
+
+    # spare flops: tied low, in no chain, on the ungated core_clk
+    for spare in sorted(spare_set):
+        pins = spare_pins.get(spare, {})
+        loose = ["%s %s" % (pin, "on " + pins[pin] if pins.get(pin) else "unconnected")
+                 for pin in ("D", "SI", "SE") if pins.get(pin) not in tied]
+        failures.check(not loose, "spare flop %s has %s, which no TIELO cell drives" % (spare, ", ".join(loose)))
+        origin, origin_pin = source(pins.get("SI"))
+        if origin == "PIN" or origin in scan_set or origin in engines:
+            failures.items.append("spare flop %s takes SI from the chain at %s" % (
+                spare, origin_pin if origin == "PIN" else describe(node_of(origin, origin_pin))))
+        loads = [pair for pair in design["nets"].get(pins.get("QN"), []) if pair != (spare, "QN")]
+        if spare in shifts_into:
+            failures.items.append("spare flop %s shifts into the chain at %s" % (spare, shifts_into[spare]))
+        else:
+            failures.check(not loads, "spare flop %s drives %s from QN" % (
+                spare, ", ".join(" ".join(pair) for pair in loads[:3])))
+        root, gated = clock_trace(spare)
+        failures.check(root == "core_clk" and not gated, "spare flop %s is clocked from %s%s, not the ungated core_clk" % (
+            spare, root, " through a clock gate" if gated else ""))
 
     heads = [s for s in successor if isinstance(s, str) and s.startswith("PIN ")]
     if not any(isinstance(node, str) for node in successor.values()):
@@ -344,18 +418,6 @@ def check_chains(design, scan, failures, engine_table):
         return False
     failures.check(unstitched == 0, "%d scan inputs take SI from no chain" % unstitched)
     failures.check(forks == 0, "%d scan flops or engine chains shift into more than one scan input" % forks)
-
-    # a register's clock port, through buffers, inverters and clock gates
-    def clock_root(node):
-        net = clock_input.get(node[0] if isinstance(node, tuple) else node)
-        for _ in range(64):
-            if net in port_of_net:
-                return port_of_net[net]
-            gate, pin = driver.get(net, (None, None))
-            if gate is None or gate == "PIN" or gate in engines:
-                return None
-            net = clock_input.get(gate) if pin == "GCLK" else inputs.get(gate)
-        return None
 
     # chains are balanced within each clock domain, which has chains of its
     # own; a chain through an engine counts the engine chain's flops too

@@ -23,6 +23,9 @@ def main():
     text = open(args.netlist).read()
     flops = []
     for match in FLOP.finditer(text):
+        # spare flops are in no chain
+        if match.group(2).lstrip("\\").startswith("spare_"):
+            continue
         pins = {name: net.strip() for name, net in PIN.findall(match.group(3))}
         flops.append((match, pins))
     outputs = {pins["QN"]: match.group(2) for match, pins in flops if "QN" in pins}
