@@ -638,8 +638,11 @@ Release 2.0
 Release 2.0 is a derivative of release 1.2.1 laid out again from the RTL
 (release 2.0 plan, "Release 2.0: the mask hash in the RTL, spare cells and
 decap"). Its first change folds the way-hash ECO's patches into the
-sources, after the RTL freeze of release 1.1, and the row below records
-why. Rows for the plan's review follow with the release.
+sources, after the RTL freeze of release 1.1, and row 42 records why.
+Rows 43 to 47 are the serious findings of the review of the release 2.0
+plan, which worked cases through the plan by reading; the plan was fixed
+for each before the layout, and each row names the test or run that
+covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -670,3 +673,64 @@ why. Rows for the plan's review follow with the release.
        netlist with the folded RTL (``make equiv-engine``), the bench,
        coverage and mutants in ``make ci``, and the record and release
        runs of release 2.0.
+   * - 43
+     - Spare flops are scan flops by cell. The chain stitch took every
+       ``SDFH*`` instance into a chain, so spares placed before it would be
+       stitched; left out, their tied scan inputs and their count would fail
+       the floorplan and scan check on the placed and the final DEFs.
+     - serious
+     - The stitch, the floorplan and scan check and the shift simulation's
+       broken-chain case tell spare flops apart by their ``spare_`` name.
+       The check counts them apart from the chain flops and holds their
+       D, SI and SE to a tie cell and their QN to no chain.
+     - ``make floorplan-check`` and ``make utilization`` on the placed and
+       final DEFs, and ``make floorplan-spare-selftest``, which sees the
+       check fail once on a spare stitched into a chain and once on a spare
+       whose SI comes from a chain.
+   * - 44
+     - The final stage removed only filler from the written netlist, so
+       decap would have stayed in ``final.v``, where the shift simulation
+       has no model for it and the hand-off netlist would carry cells
+       without Liberty.
+     - serious
+     - The final stage writes the netlist without filler, decap and taps.
+     - The scan-shift simulation of both final netlists in ``make
+       signoff``, and the hand-off netlists of the release run.
+   * - 45
+     - A spare flop clocked from the nearest leaf of the tree would often
+       sit behind a clock gate or on ``reg_clk``, so an ECO that uses it
+       would clock under an unrelated enable or in the wrong domain, and
+       mending that needs a new clock wire.
+     - serious
+     - Each spare flop's clock pin joins the ungated ``core_clk`` net from
+       the port when the spare is created, before the tree is built, so
+       the tree builder gives it an ungated leaf.
+     - The cluster tables (``make spare-tables-check``), which trace every
+       spare flop's clock to the ``core_clk`` port through no clock gate
+       and fail on a gated one (``make spare-tables-selftest``), and the
+       flat timing runs, which time the spares as ``core_clk`` sinks.
+   * - 46
+     - The plan's first targets were goals of the sign-off configurations
+       that the command does not measure on one level: flat timing,
+       insertion and skew across the hierarchy, the bump-to-pin drop at
+       1.25 times peak and the block's cell count without spares (the
+       command's placed cell count includes them). A goal that cannot be
+       judged fails.
+     - serious
+     - The configurations bound only per-level setup, hold and power. The
+       other figures stay with the project's scripts (``make hierarchy``,
+       ``make ir-maps``, ``make cell-counts``), which fail ``make signoff``
+       where a figure misses its bound.
+     - ``signoff validate`` and the record runs of both configurations,
+       and those scripts in the release run.
+   * - 47
+     - Decap in every free site before the repair on routed wires would
+       leave that repair no room: the top's paths into the next-hop SRAMs
+       needed new buffers and larger cells after routing, which could not
+       be legalized, and the top's setup goal would be missed.
+     - serious
+     - Decap goes in after the repair on routed wires and before the
+       routing stage's last detailed-route pass, which routes round its
+       M1; plain filler takes the gaps after routing.
+     - The routing and rule checks of the sign-off runs with the decap in
+       place, and the top's setup goal in its record run.

@@ -43,8 +43,8 @@ checksum and the commit and run that built it, and its committed copy is
        because the neighbours drive the pins from their own cells.
    * - Netlist
      - ``final.v``
-     - The routed netlist, without fill. The top instantiates the engine
-       as a module of its own.
+     - The routed netlist, without filler, decap and taps, with the spare
+       cells. The top instantiates the engine as a module of its own.
    * - SPEF
      - ``final.spef``
      - One extraction serves every corner, because the kit has one set of
@@ -784,6 +784,106 @@ checks each chain's length and polarity (``make scan`` in ``make signoff`` at 88
 in shift mode at the shift period, with an external delay of at most 40% of
 it counted like the other ports, and the engine's Liberty view carries its
 arcs.
+
+Spare cells
+===========
+
+Each level holds clusters of spare cells for a later metal-only ECO. A
+cluster lies in one row and contains the cells below, all LVT. The
+clusters are placed after global placement, the port buffers and the
+first electrical repair, in free rows outside the SRAM and block halos,
+the placement blockages and the 1.5 um band at the die edge, and are
+legalized with the design. Every logic cell of a level lies within 30 um
+(Manhattan) of a cluster's centre, except the few repeaters that
+legalization puts into the top's channel between the engine columns,
+where no cluster may stand (``make spare-reach``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind in the name
+     - Cell
+     - Cells a cluster
+   * - ``inv``
+     - ``INVx2``
+     - 2
+   * - ``buf``
+     - ``BUFx2``
+     - 2
+   * - ``nand``
+     - ``NAND2x1``
+     - 2
+   * - ``nor``
+     - ``NOR2x1``
+     - 2
+   * - ``and``
+     - ``AND2x2``
+     - 1
+   * - ``or``
+     - ``OR2x2``
+     - 1
+   * - ``xor``
+     - ``XOR2x1``
+     - 1
+   * - ``ao``
+     - ``AO22x1``
+     - 1
+   * - ``oai``
+     - ``OAI22x1``
+     - 1
+   * - ``dff``
+     - ``SDFHx1``
+     - 2
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+
+Instances are named ``spare_<cluster>_<kind><index>`` (for example
+``spare_c07_nand1``), and each cluster's tie cell drives the net
+``spare_<cluster>_low``. The engine holds 24 clusters (384 cells) and the
+top 85 (1,360 cells), 2,896 spare cells in the block. The cluster tables
+``doc/spare_clusters_engine.csv`` and ``doc/spare_clusters_top.csv`` give
+each cluster's centre, its cells and the clock net of each spare flop; they
+are generated from the final DEFs by ``make spare-tables``, and ``make
+signoff`` checks that they equal the layout.
+
+The gates have every input on the tie net and their output unconnected,
+and are ``dont_touch``, so repair neither uses nor removes them. A spare
+flop has D, SI and SE on the tie net and QN unconnected. Its clock pin
+joined the ungated ``core_clk`` net before the tree was built, so each
+spare flop sits on an ungated ``core_clk`` leaf, ahead of every clock gate,
+and is timed as a ``core_clk`` sink. Spare flops are in no scan chain.
+
+An ECO that uses a spare gate takes the nearest cluster from the table,
+lifts ``dont_touch`` from the gate in its session, moves the inputs that it
+needs from the tie net to the nets of the change, and connects the output.
+Inputs that the new function does not use stay on the tie net. An ECO that
+uses a spare flop moves D to the new logic and keeps the clock pin as it
+is. With SE on the tie net the flop always captures D. To put it into a
+chain, the ECO connects SI to the QN of the chain flop before it, its QN to
+the SI of the flop after it and SE to the chain's ``scan_en`` net, and the
+chain grows by one flop and one inversion. The flop has no reset and only
+an inverted output (QN), so a reset or a true output takes a spare gate.
+Only the changed nets are routed again. A metal-only ECO keeps every cell
+where it is; one that also places cells removes only the decap cells under
+them (below), and fills the gaps with plain filler after routing.
+
+Decap
+=====
+
+Every free site of both levels holds a decap cell (``DECAPx10`` to
+``DECAPx1``, of the row's flavour, largest first). They are placed after
+the routing stage's repair on routed wires, so that the repair still finds
+free sites for its buffers and larger cells, and before its last
+detailed-route pass, which routes round their M1. Plain filler fills the
+gaps that are left, after routing. The engine holds 8,588 um2 of decap and
+the top 34,255 um2 outside the engines, 68,607 um2 in the block.
+
+The decap is in the DEF and GDS of each level. The written netlists leave
+out decap, filler and taps, which have no Liberty. The kit has no Liberty
+for the decap cells, so their capacitance and leakage are in no timing,
+power or IR analysis of the project or of the sign-off command. No dynamic
+drop analysis was run, since none is available on the machine.
 
 Open items
 ==========

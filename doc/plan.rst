@@ -1021,6 +1021,38 @@ ends in a top flop drives ``scan_out`` from it through a buffer beside it.
 A scan shift simulation flushes a pattern and a lone one through every chain
 of the stitched netlist and checks its length and polarity.
 
+Spare cells and decap
+=====================
+
+Release 2.0 adds spare cells and decap to both levels and changes nothing
+else in the floorplan. A spare cluster fills 7.45 um of one row with two
+inverters, two buffers, two NAND2, two NOR2, an AND2, an OR2, an XOR2, an
+AO22, an OAI22, two scan flops and the tie cell that holds their inputs.
+Every logic cell must lie within 30 um (Manhattan) of a cluster's centre,
+so that the wire from a spare to the cell that an ECO changes stays short
+at the 943 ps period.
+
+The clusters are placed once the port buffers and the first electrical
+repair have added their cells, and before the first legalization. The
+candidate places are the points of a grid over the free rows, 2 um apart
+along every eighth row. A greedy cover takes the place that brings the
+most cells into reach until every logic cell, and every point of a grid
+over all rows, lies within 28 um of a cluster; the 2 um to the rule are for
+legalization. Covering the rows as well as the cells keeps the repair
+buffers of later stages in reach. No cluster stands in an SRAM or block
+halo, under a placement blockage (the engine's bottom row, the top's
+channel between the engine columns) or within 1.5 um of the die edge,
+where the engine's abstract leaves its own shapes open. The engine's logic
+lies in the strip under its SRAMs and in their channels, so it takes 24
+clusters (3.9% of its logic cells); the top takes 85 (2.6%). Spare cells are counted apart from the logic and
+never toward the cell budget.
+
+Decap takes every free site that can hold one, largest cell first, after
+the routing stage's repair on routed wires and before its last
+detailed-route pass, so that the repair keeps free sites for its buffers
+and the last pass routes round the decap's M1. Decap placed after the last
+pass broke M1 spacing to the wires already there.
+
 Budgets
 =======
 
