@@ -17,24 +17,6 @@ ilm_engine,setup_slack_ns,0.192027
 ilm_engine,synth_cells,7525
 ilm_engine,timed_endpoints,16449
 ilm_engine,wire_length_um,192163
-ilm_engine_hash,bench_latency_cycles,13
-ilm_engine_hash,bench_levels_per_kcycle,1000
-ilm_engine_hash,bench_loop_cycles,5
-ilm_engine_hash,bench_peak_end_ns,34071.1
-ilm_engine_hash,bench_peak_start_ns,29024.1
-ilm_engine_hash,bench_start_levels_per_kcycle,997.89
-ilm_engine_hash,cell_area_um2,1802.83
-ilm_engine_hash,core_area_um2,23736.2
-ilm_engine_hash,die_area_um2,23736.2
-ilm_engine_hash,excepted_endpoints,0
-ilm_engine_hash,exceptions,3
-ilm_engine_hash,hold_slack_ns,0.012391
-ilm_engine_hash,period_ns,0.943
-ilm_engine_hash,power_mw,31.9733
-ilm_engine_hash,setup_slack_ns,0.201842
-ilm_engine_hash,synth_cells,7525
-ilm_engine_hash,timed_endpoints,16449
-ilm_engine_hash,wire_length_um,189064
 ilm_top,bench_latency_cycles,13
 ilm_top,bench_levels_per_kcycle,1000
 ilm_top,bench_loop_cycles,5
@@ -54,22 +36,3 @@ ilm_top,setup_slack_ns,0.065375
 ilm_top,synth_cells,41222
 ilm_top,timed_endpoints,77666
 ilm_top,wire_length_um,830061
-ilm_top_hash,bench_latency_cycles,13
-ilm_top_hash,bench_levels_per_kcycle,1000
-ilm_top_hash,bench_loop_cycles,5
-ilm_top_hash,bench_peak_end_ns,34071.1
-ilm_top_hash,bench_peak_start_ns,29024.1
-ilm_top_hash,bench_start_levels_per_kcycle,997.89
-ilm_top_hash,cell_area_um2,9144.59
-ilm_top_hash,core_area_um2,151096
-ilm_top_hash,die_area_um2,151096
-ilm_top_hash,excepted_endpoints,732
-ilm_top_hash,exceptions,19
-ilm_top_hash,hold_slack_ns,0.006908
-ilm_top_hash,max_delays_ns,16.829
-ilm_top_hash,period_ns,0.943
-ilm_top_hash,power_mw,175.005
-ilm_top_hash,setup_slack_ns,0.053749
-ilm_top_hash,synth_cells,41222
-ilm_top_hash,timed_endpoints,77666
-ilm_top_hash,wire_length_um,814200
