@@ -64,3 +64,42 @@ xcheck-selftest:
 	@echo 'PASS xcheck-bad failed on unknown outputs as expected'
 
 .PHONY: xcheck xcheck-top xcheck-engine xcheck-bad xcheck-selftest
+
+# the same benches on the final netlists, with the kit's cell models as the
+# scan simulation takes them and the memory models above
+XCHECK_NETLIST_MEMORIES := $(XCHECK)/models/fakeram_256x128.v $(XCHECK)/models/fakeram_256x64.v
+XCHECK_ENGINE_NETLIST ?= $(BUILD)/ilm_engine/final.v
+XCHECK_TOP_NETLIST ?= $(BUILD)/ilm_top/final.v
+
+# $(call xcheck_netlist_sim,FILE_LIST,BENCH,LOG,PLUSARGS)
+xcheck_netlist_sim = rm -f $(3); poppy sim -f $(1) --top $(2) --seed $(XCHECK_SEED) -nospecify \
+  --threads $(THREADS) --build-threads $(THREADS) --timescale 1ps/100fs --cache $(XCHECK)/cache +netlist $(4) > $(3) 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|ERROR)' $(3) | head -12; \
+  grep -q '^PASS' $(3) && exit $$status; exit 1
+
+$(XCHECK)/engine_netlist.f: $(SCAN)/models.done $(XCHECK_NETLIST_MEMORIES) $(XCHECK_ENGINE_NETLIST)
+	@printf '%s\n' $(XCHECK_BENCHES)/ilm_xcheck_engine_tb.sv $(XCHECK_ENGINE_NETLIST) $(SCAN)/models/*.v $(XCHECK_NETLIST_MEMORIES) > $@
+
+$(XCHECK)/top_netlist.f: $(SCAN)/models.done $(XCHECK_NETLIST_MEMORIES) $(XCHECK_TOP_NETLIST) $(XCHECK_ENGINE_NETLIST)
+	@printf '%s\n' $(XCHECK_BENCHES)/ilm_xcheck_tb.sv $(XCHECK_TOP_NETLIST) $(XCHECK_ENGINE_NETLIST) $(SCAN)/models/*.v \
+	  $(XCHECK_NETLIST_MEMORIES) > $@
+
+xcheck-netlists: xcheck-engine-netlist xcheck-top-netlist
+
+xcheck-engine-netlist: $(XCHECK)/engine_netlist.f
+	$(call xcheck_netlist_sim,$<,ilm_xcheck_engine_tb,$(XCHECK)/engine_netlist.log)
+
+xcheck-top-netlist: $(XCHECK)/top_netlist.f
+	$(call xcheck_netlist_sim,$<,ilm_xcheck_tb,$(XCHECK)/top_netlist.log)
+
+# the engine's netlist without a reset must fail on unknown outputs
+xcheck-netlist-bad: $(XCHECK)/engine_netlist.f
+	$(call xcheck_netlist_sim,$<,ilm_xcheck_engine_tb,$(XCHECK)/netlist_bad.log,+reset_cycles=0)
+
+xcheck-netlist-selftest:
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xcheck-netlist-bad; then \
+	  echo 'FAIL xcheck-netlist-bad passed without a reset'; exit 1; fi
+	@grep -q 'is unknown at' $(XCHECK)/netlist_bad.log || { echo 'FAIL xcheck-netlist-bad failed without an unknown output'; exit 1; }
+	@echo 'PASS xcheck-netlist-bad failed on unknown outputs as expected'
+
+.PHONY: xcheck-netlists xcheck-engine-netlist xcheck-top-netlist xcheck-netlist-bad xcheck-netlist-selftest
