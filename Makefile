@@ -288,7 +288,7 @@ run_signoff = echo "== $(1) with flags '$(SIGNOFF_FLAGS)'" | tee $(VERDICTS)/$(1
 
 PROJECT_CHECKS := hierarchy utilization xcheck ir-maps bump-plan-check grid-plan-check hold-classes buffer-classes \
   hash-rules hash-rules-selftest equiv-engine cell-counts handoff handoff-selftest view-corners \
-  spare-reach spare-reach-selftest spare-tables-check spare-tables-selftest
+  spare-reach spare-reach-selftest spare-tables-check spare-tables-selftest xcheck-netlists xcheck-netlist-selftest
 
 signoff: engine-final top-final top-views
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
@@ -507,7 +507,7 @@ HANDOFF_LEVELS := ilm_engine ilm_top
 HANDOFF_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach tag,SS FF,$(level).$(mode).$(tag))))
 handoff_views = final.gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib final.v final.spef
 HANDOFF_COPIES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(call handoff_views,$(level))))
-HANDOFF_PLANS := $(addprefix $(HANDOFF)/,bump_plan.csv grid_engine.csv grid_top.csv) \
+HANDOFF_PLANS := $(addprefix $(HANDOFF)/,bump_plan.csv grid_engine.csv grid_top.csv spare_clusters_engine.csv spare_clusters_top.csv) \
   $(foreach map,VDD_peak VDD_scaled VSS_peak VSS_scaled,$(HANDOFF)/ir_$(map).png)
 HANDOFF_CONSTRAINTS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF)/$(firstword $(subst ., ,$(run)))/$(run).sdc)
 HANDOFF_CHECKS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_SDC)/$(run).check.txt)
@@ -597,7 +597,7 @@ handoff-selftest: $(HANDOFF_SDC)/ilm_engine.func.SS.check.txt $(HANDOFF_SDC)/ilm
 ci: validate check-engine check-top model-test floorplan-selftest floorplan-spare-selftest floorplan-check \
   equiv-engine early-engine early-top hash-rules hash-rules-selftest \
   xcheck xcheck-selftest scan-engine scan-selftest ir-selftest grid-plan-selftest rate-seeds-selftest \
-  view-corners view-corners-selftest spare-reach-selftest spare-tables-selftest
+  view-corners view-corners-selftest spare-reach-selftest spare-tables-selftest xcheck-engine-netlist xcheck-netlist-selftest
 	@echo 'ci: $(words $^) passed, 0 failed'
 
 clean:

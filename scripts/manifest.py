@@ -38,6 +38,8 @@ BLOCK_FILES = [
     ("bump_plan.csv", "bump plan"),
     ("grid_engine.csv", "supply grid of the engine"),
     ("grid_top.csv", "supply grid of the top"),
+    ("spare_clusters_engine.csv", "spare clusters of the engine, with each spare flop's clock"),
+    ("spare_clusters_top.csv", "spare clusters of the top, with each spare flop's clock"),
     ("ir_VDD_peak.png", "IR drop map, VDD at peak power"),
     ("ir_VDD_scaled.png", "IR drop map, VDD at 1.25 times peak power"),
     ("ir_VSS_peak.png", "IR drop map, VSS at peak power"),

@@ -32,6 +32,7 @@ module ilm_xcheck_engine_tb;
   logic [1:0]  scan_out;
 
   int reset_cycles;
+  bit netlist;
   int unknowns;
   int unknown_samples [string];
   int failures;
@@ -89,7 +90,9 @@ module ilm_xcheck_engine_tb;
       if ($isunknown(req_ready)) unknown("req_ready", $sformatf("%h", req_ready));
       if ($isunknown(res_valid)) unknown("res_valid", $sformatf("%h", res_valid));
       if ($isunknown(tbl_done)) unknown("tbl_done", $sformatf("%h", tbl_done));
-      if ($isunknown(scan_out)) unknown("scan_out", $sformatf("%h", scan_out));
+      // in a netlist the scan outputs come from chain flops without reset, which
+      // functional mode leaves free, where the RTL ties them low
+      if (!netlist && $isunknown(scan_out)) unknown("scan_out", $sformatf("%h", scan_out));
       if (res_valid === 1'b1) begin
         if ($isunknown(res_read)) unknown("res_read", $sformatf("%h", res_read));
         if ($isunknown(res_slot)) unknown("res_slot", $sformatf("%h", res_slot));
@@ -146,6 +149,7 @@ module ilm_xcheck_engine_tb;
   // reset
   initial begin
     $timeformat(-9, 3, " ns", 0);
+    netlist = $test$plusargs("netlist");
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = RESET_EDGES;
     rst_n = (reset_cycles == 0);
     req_valid = 1'b0;

@@ -30,6 +30,7 @@ module ilm_xcheck_tb;
   logic [12:0]  scan_out;
 
   int reset_cycles;
+  bit netlist;
   int unknowns;
   int unknown_samples [string];
   int failures;
@@ -114,7 +115,9 @@ module ilm_xcheck_tb;
     if (core_checking) begin
       if ($isunknown(desc_ready)) unknown("descN_ready", $sformatf("%h", desc_ready));
       if ($isunknown(res_valid)) unknown("resN_valid", $sformatf("%h", res_valid));
-      if ($isunknown(scan_out)) unknown("scan_out", $sformatf("%h", scan_out));
+      // in a netlist the scan outputs come from chain flops without reset, which
+      // functional mode leaves free, where the RTL ties them low
+      if (!netlist && $isunknown(scan_out)) unknown("scan_out", $sformatf("%h", scan_out));
       for (int p = 0; p < 4; p++) begin
         if (res_valid[p] === 1'b1 && $isunknown(res_data[p])) begin
           unknown($sformatf("res%0d_data", p), $sformatf("%h", res_data[p]));
@@ -181,6 +184,7 @@ module ilm_xcheck_tb;
   // reset
   initial begin
     $timeformat(-9, 3, " ns", 0);
+    netlist = $test$plusargs("netlist");
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 4;
     core_rst_n = (reset_cycles == 0);
     reg_rst_n = (reset_cycles == 0);
