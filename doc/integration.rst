@@ -94,9 +94,10 @@ The chip's tree must balance the block's clock pins to the insertion below,
 so that the block's registers and those of the parser and the rewrite stage
 are clocked together. The figures are the propagated arrival at the
 rising-edge registers of the whole block, the engines' included, from the
-routed netlists and parasitics of both levels (``make hierarchy`` in ``make signoff`` at 8834b9f). Skew is the
-spread between the earliest and the latest register. The ``core_clk``
-figures are late arrivals over all 25,792 registers of the block, and the
+routed netlists and parasitics of both levels (``make hierarchy`` on the
+layouts of 91d674d). Skew is the spread between the earliest and the latest
+register. The ``core_clk`` figures are late arrivals over all 26,154
+registers of the block, the 362 spare flops among them, and the
 ``reg_clk`` figures, of the top's 158 registers alone, are midway between
 early and late from the hand-off constraints' sessions. The specification
 limits the insertion to 595 ps and the skew to 100 ps at SS.
@@ -112,34 +113,35 @@ limits the insertion to 595 ps and the skew to 100 ps at SS.
      - Skew
    * - ``core_clk``
      - SS
-     - 487.0 ps
-     - 454.2 ps
-     - 516.5 ps
-     - 62.4 ps
+     - 512.2 ps
+     - 480.3 ps
+     - 545.7 ps
+     - 65.4 ps
    * - ``core_clk``
      - FF
-     - 303.6 ps
-     - 282.7 ps
-     - 329.4 ps
-     - 46.7 ps
+     - 322.4 ps
+     - 300.2 ps
+     - 345.8 ps
+     - 45.7 ps
    * - ``reg_clk``
      - SS
-     - 64.4 ps
-     - 63.2 ps
-     - 65.6 ps
-     - 2.4 ps
+     - 66.3 ps
+     - 65.5 ps
+     - 67.6 ps
+     - 2.0 ps
    * - ``reg_clk``
      - FF
+     - 39.6 ps
      - 38.6 ps
-     - 37.3 ps
-     - 39.8 ps
+     - 41.1 ps
      - 2.5 ps
 
 The mean is the reference from which every port budget counts (see Port
 timing). The next-hop and bucket SRAMs are clocked from the same tree and
 are left out of the figures, since they are clocked ahead of their
-registers. In the same flat run the SRAMs' clock pins arrive at 405.8 to
-443.9 ps at SS.
+registers. In the same flat run the SRAMs' clock pins arrive at 442.4 to
+487.0 ps at SS. The spare flops, which the tree balances with the
+registers, put about 30 ps on the insertion of release 1.2 (516.5 ps).
 
 Resets
 ------
@@ -176,8 +178,8 @@ whole block, the engines' included, which is the reference that the chip's
 clock is balanced to. The top's tree places the mean of each engine's
 registers at the mean of the top's own, so the top's sign-off against the
 engine views and the flat analysis of the block take the same reference
-within a few ps (487.0 ps for all registers and 487.5 ps for the top's at
-SS, ``make hierarchy`` in ``make signoff`` at 8834b9f).
+within a few ps (512.2 ps for all registers and 511.8 ps for the top's at
+SS, ``make hierarchy`` on the layouts of 91d674d).
 
 Each input is timed with a BUFx4_ASAP7_75t_L driver, and each output with
 the load below. The budget is the time that the neighbour and the wires
@@ -263,7 +265,8 @@ clock path that it shares with the launching registers changes the
 pessimism removal, which moved the engine's output setup at FF by 8 ps.
 ``make handoff`` times both sets of constraints in one session a corner and
 fails unless every port group's worst setup and hold slack agree within
-0.1 ps (all eight files agreed to 0.00 ps in ``make handoff`` on the layout of 8834b9f).
+0.1 ps (all eight files agreed to 0.00 ps in ``make handoff`` on the
+layouts of 91d674d).
 
 Every descriptor and result port is registered at the block's edge, and the
 ready outputs come from flip-flops. The neighbours can therefore register
@@ -643,7 +646,8 @@ Throughput and latency
 
 Each pipeline accepts one descriptor a cycle and completes at most one
 result a cycle. The figures below are the bench's, from the self-checking
-top-level testbench on the RTL (the sign-off command's bench runs in ``make signoff`` at 8834b9f).
+top-level testbench on the RTL (the sign-off command's bench runs in the
+record runs of release 2.0 on 91d674d).
 
 .. list-table::
    :header-rows: 1
@@ -668,9 +672,9 @@ top-level testbench on the RTL (the sign-off command's bench runs in ``make sign
      - Random single-level lookups over about 220 entries on all four
        pipelines, results taken at once, a 4,000-cycle window after 45,000
        cycles (``+test=workload +seed=12``)
-     - Release 1.2 and 1.2.1: 1000.0 results per 1000 cycles, the goal met
-       on this seed only; 999.8 in 15 of the windows of seeds 12 to 43.
-       Release 1.1: 999.8, against the goal of 1000 (open)
+     - 1000.0 results per 1000 cycles, the goal met on this seed; 999.8 in
+       15 of the windows of seeds 12 to 43 (release 1.1's RTL: 999.8 on
+       seed 12)
    * - Rate from the first accepted descriptor
      - The same workload, over its first 45,000 cycles
      - 998.0 results per 1000 cycles (997.98 to 998.27 over seeds 12 to 16)
@@ -679,24 +683,25 @@ A lookup behind bank conflicts or a stalled result port has no latency
 bound, and results may leave in any order.
 
 The sustained rate is a weakness of the design in every release, and the
-top's SIGNOFF PASS of release 1.2.1 does not remove it. A pipeline
+top's SIGNOFF PASS of release 2.0 does not remove it. A pipeline
 completes at most one result a cycle and the input offers one lookup a
 cycle, so a cycle in which the result port idles is never made up. The port
 idles when one next-hop bank holds the only waiting results of two
 pipelines, which no matching of banks to pipelines and no second completion
 a cycle avoids (cycle model of the next-hop stage). Such a cycle costs one
 result in the window in a quarter to a half of the seeds: over seeds 12 to
-43 (``make rate-seeds`` at 0ab43bb), 17 of 32 windows reach 1000.0 with the
-hash of release 1.2 and 23 of 32 with that of release 1.1, and every other
-window gives 999.8. The sign-off's seed 12 gives 1000.0 with the new hash
-by its draw, since the patched bench steers keys with the new hash and so
-draws another workload; the next-hop allocator is release 1.1's. Four
+43, 17 of 32 windows reach 1000.0 with the mask hash (``make rate-seeds``
+on the RTL of 79ce13b, as at 0ab43bb for release 1.2) and 23 of 32 with
+the fold hash of release 1.1 (0ab43bb), and every other window gives
+999.8. The sign-off's seed 12 gives 1000.0 with the mask hash by its draw,
+since the bench steers keys with the hash and so draws another workload;
+the next-hop allocator is release 1.1's. Four
 attempts did not remove the loss: the slot count with the deep-first
 allocator, the Latin-square row order, a reservation, and a second
 completion a cycle or a maximum matching (run record Sustained rate at the
 top). A chip that needs one result every cycle on every pipeline cannot
-count on it: with the release 1.2 hash, the slowest pipeline lost one
-result in the 4,000-cycle window of 15 of those 32 seeds.
+count on it: with the mask hash, the slowest pipeline lost one result in
+the 4,000-cycle window of 15 of those 32 seeds.
 
 Power and bumps
 ===============
@@ -713,9 +718,10 @@ M1 to M7 for its own signals.
 
 The static drop inside the block, from bump to cell pin, is signed off
 within the specification's limit at 1.25 times the peak workload power. Drop
-in the package, ahead of the bumps, is the chip's. Each engine draws 31.8 mW
-at the sustained workload in its sign-off at 8834b9f (estimate, typical-only
-SRAM views), and the block's power at
+in the package, ahead of the bumps, is the chip's. Each engine draws 32.1 mW
+and the block 176.2 mW at the sustained workload in the record runs of
+release 2.0 on 91d674d (estimate, typical-only SRAM views, decap not
+counted), and the block's power at
 the peak workload comes from the top's static IR run (see the runs table,
 Runs).
 
@@ -780,7 +786,9 @@ mode both pins must be held at 0.
 The chains are built from inverting scan flops, so a chain may invert the
 data between ``scan_in`` and ``scan_out``. The scan-shift simulation of the
 final netlists flushes a pattern and a lone one through every chain and
-checks each chain's length and polarity (``make scan`` in ``make signoff`` at 8834b9f: 13 chains, longest 2,150 flops, 6,476 shift cycles). ``scan_en`` is timed
+checks each chain's length and polarity (``make scan`` on the final
+netlists of 91d674d: 13 chains, longest 2,150 flops, 6,476 shift cycles).
+The spare flops are in no chain (see Spare cells). ``scan_en`` is timed
 in shift mode at the shift period, with an external delay of at most 40% of
 it counted like the other ports, and the engine's Liberty view carries its
 arcs.
@@ -895,14 +903,19 @@ Open items
      - State
    * - Sustained rate
      - A weakness of the design: one result lost in a 4,000-cycle window
-       on 15 of seeds 12 to 43 with the release 1.2 hash (999.8 against the
-       goal of 1000). The ECO's top passes the goal on the sign-off's seed
-       12 (1000.0), and release 1.1's top lists it as open in its sign-off
-       (999.8) (see Throughput and latency)
+       on 15 of seeds 12 to 43 with the mask hash (999.8 against the goal
+       of 1000). The top passes the goal on the sign-off's seed 12 (1000.0)
+       (see Throughput and latency)
    * - Hash groups
      - Closed in release 1.2, whose hash meets every load goal, the set of
        16 labels in 256 contexts included (see Table load). Parts of
        release 1.1 keep the parity groups (see Release 1.1 hash)
    * - Power and IR figures
      - Estimates, since the SRAM views are typical only and the activity
-       comes from a simulation without cell delays
+       comes from a simulation without cell delays. The decap has no
+       Liberty and is in no analysis, and no dynamic drop analysis was run
+   * - Spare clusters
+     - Five repeaters in the top's channel between the engine columns lie
+       up to 32.4 um from a cluster, over the 30 um reach, since the
+       channel holds no cluster. The spare flops add about 30 ps of clock
+       insertion (see Clock insertion)

@@ -325,3 +325,48 @@ typical-only memory views are estimates.
      - n/a
      - n/a
      - n/a
+   * - Release 2.0
+     - ilm_engine
+     - first layout with spares and decap, reach check failed on port and repair buffers (45.5 um)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Release 2.0
+     - ilm_top
+     - first layout with spares and decap, flow setup +40.2 ps against the goal's +43.7 ps at sign-off
+     - +40.2 (flow)
+     - 0
+     - +4.6 (flow)
+     - 640 after incremental routing
+     - 0
+     - n/a
+   * - Release 2.0
+     - ilm_engine
+     - layout of 91d674d, signoff --record, PASS
+     - +192.0
+     - 0
+     - +9.4
+     - 3 at global route
+     - 0
+     - 1,842
+   * - Release 2.0
+     - ilm_top
+     - layout of 91d674d, signoff --record, PASS
+     - +65.4
+     - 0
+     - +7.7
+     - 1,296 tracks over the adjusted capacity, all within free tracks
+     - 0
+     - 9,318
+   * - Release 2.0 (seed spread)
+     - ilm_top
+     - make rate-seeds on the RTL of 79ce13b, workload over seeds 12 to 43: 17 of 32 windows at 1000.0, the rest 999.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -10,6 +10,13 @@ again from synthesis to GDS and views with spare clusters and decap
 (91d674d). Function, outlines, floorplan, power grid, bump plan, pin plan,
 clocks, modes and constraints are those of release 1.2.1.
 
+The fold applied the three patches with ``git apply`` and nothing else in
+``rtl/`` or ``tb/`` changed; the patched bench equals the locked one and
+``signoff lock`` passed beside the lock. The ECO configurations held no
+``[[fault]]`` table, so none moved to the level configurations; their
+goals did, with the new hold and power goals. CI on a clean checkout of
+bfab473, the fold, passed 20 targets in 959 s.
+
 Spare clusters
 ==============
 
@@ -95,3 +102,121 @@ tracks, in the band (555) and the east column (615). No spare net is on an
 overflowing edge. The repair at global route started from -29.1 ps
 (release 1.2.1: +12.5 ps) and added more cells there. The detailed router
 left no violation.
+
+Record runs
+===========
+
+``signoff run signoff/ilm_engine.toml --record -j 8`` and ``signoff run
+signoff/ilm_top.toml --record -j 8`` on the layouts as built at 91d674d
+(the engine's run beside the top's layout, the top's alone; the build's
+DEF, GDS, netlist, SPEF, database and views had the same checksums before
+and after each run). The engine took 14 minutes, the top 62, of which the
+rule check 60 minutes from the start::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ilm_engine: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    PASS  drc          3 of 3 items passed, 3626 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ilm_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engine, 1.2.1
+     - Engine, 2.0
+     - Top, 1.2.1
+     - Top, 2.0
+   * - Setup at SS, func (ps)
+     - +201.8
+     - +192.0
+     - +53.7
+     - +65.4
+   * - Hold at FF, func (ps)
+     - +12.4
+     - +9.4
+     - +6.9
+     - +7.7
+   * - Power at the sustained workload (mW)
+     - 31.97
+     - 32.11
+     - 175.01
+     - 176.21
+   * - Clock power (mW)
+     - 0.94
+     - 1.03
+     - 5.01
+     - 5.25
+   * - Placed cells, spares included
+     - 9,785
+     - 10,081
+     - 52,019
+     - 53,543
+   * - Standard cell area (um2)
+     - 1,802.8
+     - 1,842.1
+     - 9,144.6
+     - 9,317.6
+   * - Wire length (um)
+     - 189,064
+     - 192,163
+     - 814,200
+     - 830,061
+   * - Static IR at peak (%)
+     - 0.43
+     - 0.42
+     - 1.13
+     - 1.19
+
+The top's worst setup path is now a ``res3_ready`` input into the egress
+(``g_pipe[3].u_egress.filled[3]``), on its port budget; the allocator's
+path into the row registers, which the routed repair now aims past, no
+longer binds. The engine's worst setup path is the ``rst_n`` input into a
+stash entry's clock gate enable, which carries a hold buffer on its input;
+it lost about 10 ps against release 1.2's layout, which was an ECO on the
+engine of release 1.1, and keeps twice the goal of +100 ps.
+
+Project checks
+==============
+
+On the same layouts, each the target that ``make signoff`` runs:
+
+- ``make hierarchy``: flat setup +53.4 ps (func) and +4,207.2 ps (shift)
+  at SS, hold +31.6 ps at SS and +7.3 ps at FF, insertion 545.7 ps and
+  skew 65.4 ps at SS (345.8 and 45.7 ps at FF), SLVT 3.4%.
+- ``make ir-maps``: 1.48% (VDD) and 1.14% (VSS) from bump to cell pin at
+  1.25 times peak, against 3%.
+- ``make cell-counts``: 90,971 placed logic cells in the block, -0.21%
+  from release 1.2's 91,159, and 2,896 spare cells.
+- ``make spare-reach``, ``make spare-tables-check``, ``make utilization``
+  (24 and 85 clusters, 48 and 170 spare flops on ungated ``core_clk``
+  leaves, chains of 1,408 and 1,407 flops in the engine and 13 balanced
+  chains at the top), ``make scan`` (13 chains, longest 2,150 flops, 6,476
+  shift cycles), ``make xcheck-netlists`` and ``make xcheck`` passed.
+- ``make grid-plan-check`` failed on the top's committed table: one VDD M6
+  strap segment of the band (0.288 um wide) now runs from 69.4 to 144.5
+  um in x, where release 1.2's ran from 105.4 to 180.8 um, and the top has
+  2,298 M6-M7 vias on VDD in place of 2,306. The ends of the band's straps
+  are not fixed by the scripts, a listed weakness of the power grid; the
+  cause inside the grid generator was not traced. The table was generated
+  again from this layout (b71ed10), and the IR check above is on this grid.
+- ``make hold-classes``: 346 hold buffers in the engine and 1,648 at the
+  top (release 1.1's top: 1,567). ``make buffer-classes``: 11,665 cells
+  added at the top by layout, with the 1,360 spare cells counted apart.
+- ``make handoff`` and ``make handoff-selftest``: every port group of the
+  eight constraint files within 0.00 ps of the project's, 31 files in the
+  manifest with both cluster tables.
+
+Rate
+====
+
+``make rate-seeds`` on the RTL of 79ce13b (the RTL and bench of release
+2.0; the run's working copy changed only layout scripts)::
+
+    config         seeds at goal below  lowest     mean start mean
+    ilm_top           32      17    15   999.8   999.91     998.00
+
+The same 17 of 32 windows as release 1.2's hash gave at 0ab43bb.
