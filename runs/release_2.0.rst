@@ -200,8 +200,9 @@ On the same layouts, each the target that ``make signoff`` runs:
   strap segment of the band (0.288 um wide) now runs from 69.4 to 144.5
   um in x, where release 1.2's ran from 105.4 to 180.8 um, and the top has
   2,298 M6-M7 vias on VDD in place of 2,306. The ends of the band's straps
-  are not fixed by the scripts, a listed weakness of the power grid; the
-  cause inside the grid generator was not traced. The table was generated
+  follow the engine's routing along its edge, which moved when the engine
+  was laid out again, and the scripts do not fix them, a listed weakness
+  (ILM lookup block power grid, Generated tables). The table was generated
   again from this layout (b71ed10), and the IR check above is on this grid.
 - ``make hold-classes``: 346 hold buffers in the engine and 1,648 at the
   top (release 1.1's top: 1,567). ``make buffer-classes``: 11,665 cells
