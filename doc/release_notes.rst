@@ -2,6 +2,72 @@
 ILM lookup block release notes
 ==================================
 
+Release 2.0
+===========
+
+Release 2.0 is a derivative of release 1.2.1 with the same function,
+outlines, floorplan, power grid, bump plan, pin plan, clocks, modes and
+constraints. Both levels are laid out again from the RTL, which now holds
+the mask hash of release 1.2 itself, with spare cells and decap. Software
+and the chip's floorplan see no change: the ports, registers, hash masks,
+pins, bumps and outlines are release 1.2's. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of 408a5f2 (run record
+Release 2.0), gave SIGNOFF PASS under the release bars for the engine (30
+checks) and the top (31 checks), and every check of the project's own
+passed. Release 2.0 is signed off.
+
+Changes from release 1.2.1
+--------------------------
+
+- The way-hash ECO's patches are applied to the RTL, the bench and the
+  four-state benches unchanged, and the locked bench is release 1.2's
+  patched bench (design review table, row 42). The ECO configurations,
+  the ECO stage and the scripts that served only them are gone, and
+  ``signoff/ilm_engine.toml`` and ``signoff/ilm_top.toml`` judge release
+  2.0 with its goals (setup, hold at FF, the top's power).
+- Spare clusters of 16 cells (two each of INVx2, BUFx2, NAND2x1, NOR2x1
+  and SDFHx1, one each of AND2x2, OR2x2, XOR2x1, AO22x1, OAI22x1 and
+  TIELOx1) stand within 30 um of every logic cell outside the top's
+  channel: 24 in each engine and 85 in the top, 2,896 cells in the block.
+  Their gates are tied and ``dont_touch``, their flops tied, in no scan
+  chain and clocked from the ungated ``core_clk`` tree. The hand-off holds
+  a table of the clusters with each spare flop's clock (integration notes,
+  Spare cells).
+- Decap fills every free site: 8,588 um2 in each engine and 34,255 um2 in
+  the top. The netlists leave out decap, filler and taps (integration
+  notes, Decap).
+- The top's repair on routed wires aims at +50 ps setup. Top setup at SS is
+  +65.4 ps at sign-off (release 1.2.1: +53.7 ps), engine setup +192.0 ps
+  (+201.8 ps), hold at FF +7.7 and +9.4 ps, power at the sustained workload
+  176.2 mW (+0.7%), flat clock insertion 545.7 ps (516.5 ps) and skew
+  65.4 ps. The block's logic cells, spares apart, are 90,971 (-0.2%).
+- The four-state reset check also runs on both final netlists, and the
+  floorplan and scan check, the reach check and the cluster tables each
+  have a failing case.
+
+Open items and known weaknesses of release 2.0
+----------------------------------------------
+
+- The sustained rate: 1000.0 on the sign-off's workload (seed 12), 999.8
+  on 15 of seeds 12 to 43 (``make rate-seeds`` on the RTL of 79ce13b), with
+  the cause and the four attempts of release 1.2.1 below.
+- The spare flops add about 30 ps of clock insertion, since the ungated
+  tree balances them with the registers (run record Release 2.0, Clock
+  insertion).
+- Five repeaters in the top's channel between the engine columns lie up to
+  32.4 um from a cluster, since the channel holds no cluster.
+- The clusters number 24 an engine and 85 at the top, against the plan's
+  estimates of about 14 and 50 to 60, since the cover also keeps every row
+  in reach.
+- The decap has no Liberty, so no analysis sees its capacitance or
+  leakage, and no dynamic drop analysis was run.
+- One VDD M6 strap segment of the band ends 36 um further west than in
+  release 1.2, with 8 fewer M6-M7 vias at the top; the band's strap ends
+  are not fixed by the scripts.
+- No mask set with at most 5 or 6 key bits a row bit, surviving mutants
+  (engine 27; top 2, 14, 96, 105 and 109; the bench is locked), and repair
+  margins not set from a correlation, as in release 1.2.
+
 Release 1.2.1
 =============
 

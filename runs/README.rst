@@ -370,3 +370,21 @@ typical-only memory views are estimates.
      - n/a
      - n/a
      - n/a
+   * - Release 2.0
+     - ilm_engine
+     - make signoff with the release bars from a clean checkout of 408a5f2, PASS, layouts equal to the recorded ones
+     - +192.0
+     - 0
+     - +9.4
+     - 3 at global route
+     - 0
+     - 1,842
+   * - Release 2.0
+     - ilm_top
+     - make signoff with the release bars from a clean checkout of 408a5f2, PASS, every project check passed
+     - +65.4
+     - 0
+     - +7.7
+     - 1,296 tracks over the adjusted capacity, all within free tracks
+     - 0
+     - 9,318

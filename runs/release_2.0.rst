@@ -221,3 +221,59 @@ Rate
     ilm_top           32      17    15   999.8   999.91     998.00
 
 The same 17 of 32 windows as release 1.2's hash gave at 0ab43bb.
+
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 408a5f2,
+placed beside the locked limits so that the lock check compares them, with
+an empty build folder under ``/var/cache`` and an empty ``HOME`` (8
+threads, 84 minutes, exit 0). A first start from 503ae3f was stopped in the
+top's layout, before any sign-off, when the hand-off was found to lack the
+cluster tables and the four-state check did not yet run on the netlists;
+408a5f2 added both. The run rebuilt both levels from the RTL, and the
+DEF, GDS, netlist, SPEF, database and LEF and SS Liberty of each level
+have the checksums of the layouts that the record runs judged. Both
+configurations ran with the release bars, under which nothing may be
+open, and the record check compared each run's figures with
+``runs/signoff.csv``. The verdict lines as printed::
+
+    Verdicts of make signoff:
+    == ilm_engine with flags '--release'
+    SIGNOFF PASS ilm_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+    == ilm_top with flags '--release'
+    SIGNOFF PASS ilm_top: 31 passed; not applicable: frozen, antenna, faults
+    make signoff: PASS
+
+From the top's run::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+            note: the deck ran on 308 of the die's 1540 windows; --seed draws others
+            note: 211113 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The rule check runs on a sample of windows, as in earlier releases, and the
+markers of the rules that stock blocks break too came to about the same
+count as in release 1.2.1 (210,584 in 15 rules), with decap in every free
+site. From the project's checks of the same run::
+
+    PASS setup_slack_ps 53.4 >=0
+    PASS insertion_ps 545.7 <=595.0
+    PASS skew_ps 65.4 <=100.0
+    PASS composite drop within 3.00% of the supply at 1.25 times peak on every rail
+    PASS block placed logic cells 90,971 are -0.21% from release 1.2's 91,159 (bound 3.0%)
+    PASS every logic cell lies within 30.0 um of a spare cluster (worst 28.19 um)
+    PASS every logic cell lies within 30.0 um of a spare cluster (worst 27.52 um)
+    PASS doc/spare_clusters_top.csv matches the final layout
+    PASS four-state reset check of ilm_top
+    PASS scan shift: 13 chains, longest 2150 flops, 6476 shift cycles
+    PASS 31 files in build/handoff/manifest.csv
+
+Every figure of the record runs, the project's checks above and the
+hand-off manifest (``doc/handoff_manifest.csv``, copied from this run)
+came out as on the layouts of 91d674d. Nothing is listed in
+``signoff/pending``.
+
+Not run: no dynamic drop analysis (none on the machine); no analysis of the
+decap's capacitance or leakage (no Liberty in the kit); the rule check
+only on its sample of windows.
