@@ -274,6 +274,13 @@ hand-off manifest (``doc/handoff_manifest.csv``, copied from this run)
 came out as on the layouts of 91d674d. Nothing is listed in
 ``signoff/pending``.
 
+``make signoff``'s own verdict was tried after the run with a stand-in
+sign-off command on ``PATH`` that printed a given verdict and exit status
+(not committed), and with the project's checks cut to ``view-corners``: a
+PASS of both configurations gave ``make signoff: PASS`` and exit 0, a
+FAIL of ``ilm_top`` and, with both passing, an unknown target among the
+project's checks each gave ``make signoff: FAIL`` and exit 2.
+
 Not run: no dynamic drop analysis (none on the machine); no analysis of the
 decap's capacitance or leakage (no Liberty in the kit); the rule check
 only on its sample of windows.
