@@ -35,7 +35,7 @@ proc spare_logic_cell {inst} {
 }
 
 proc add_spare_clusters {} {
-  global spare_reach spare_edge spare_halo spare_contents
+  global spare_reach spare_edge spare_halo spare_contents build
   set block [ord::get_db_block]
   set db [ord::get_db]
   set unit [expr {double([$block getDbUnitsPerMicron])}]
@@ -60,9 +60,11 @@ proc add_spare_clusters {} {
   # blockage (the engine's bottom row, the top's channel between the
   # engine columns)
   set keepouts {}
+  set blocks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
+      lappend blocks $box
       lappend keepouts [list [expr {[$box xMin] / $unit - $spare_halo}] [expr {[$box yMin] / $unit - $spare_halo}] \
         [expr {[$box xMax] / $unit + $spare_halo}] [expr {[$box yMax] / $unit + $spare_halo}]]
     }
@@ -121,15 +123,8 @@ proc add_spare_clusters {} {
 
   # the logic's cells, and the free segments, for the cover
   # (scripts/spare_places.py)
-  global build spare_reach
   set input [open $build/spares.in w]
   set logic 0
-  set blocks {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend blocks [$inst getBBox]
-    }
-  }
   foreach inst [$block getInsts] {
     if {![spare_logic_cell $inst]} {
       continue
@@ -170,23 +165,6 @@ proc add_spare_clusters {} {
     puts $input [format "segment %.3f %.3f %.3f %d %d" $x0 $x1 $yc \
       [expr {round(([[$row getBBox] yMin] / $unit - $die_y0) / $row_height)}] [lsearch -exact $rows $row]]
   }
-  # clusters of an earlier call, whose reach the cover counts
-  set existing {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^spare_(c[0-9]+)_} [$inst getName] -> cluster]} {
-      set box [$inst getBBox]
-      dict lappend existing $cluster [list [expr {([$box xMin] + [$box xMax]) / 2 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2 / $unit}]]
-    }
-  }
-  dict for {cluster centres} $existing {
-    set sx 0.0
-    set sy 0.0
-    foreach centre $centres {
-      set sx [expr {$sx + [lindex $centre 0]}]
-      set sy [expr {$sy + [lindex $centre 1]}]
-    }
-    puts $input [format "cluster %.3f %.3f" [expr {$sx / [llength $centres]}] [expr {$sy / [llength $centres]}]]
-  }
   close $input
   set target [expr {$spare_reach - 2.0}]
   set places {}
@@ -207,8 +185,7 @@ proc add_spare_clusters {} {
   if {$clock_net eq "NULL"} {
     error "no core_clk net for the spare flops"
   }
-  set index [dict size $existing]
-  set first $index
+  set index 0
   set created 0
   foreach place [lsort -real -index 1 [lsort -real -index 0 $places]] {
     lassign $place px py row
@@ -249,8 +226,7 @@ proc add_spare_clusters {} {
     set_dont_touch [get_nets [$low getName]]
     incr index
   }
-  puts [format "spares: %d clusters before, %d added, %d cells added, cluster %.2f um wide, for %d logic cells" \
-    $first [expr {$index - $first}] $created $width $logic]
+  puts [format "spares: %d clusters, %d cells, cluster %.2f um wide, for %d logic cells" $index $created $width $logic]
   global_connect
   return $index
 }

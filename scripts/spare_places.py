@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 """Choose the places of the spare clusters, so that every logic cell lies within reach of one.
 
-Reads the logic cells' centres, points of a grid over the rows, the free
-row segments and the centres of clusters already placed that the layout
-stage writes, and writes one new
-place a line: x, y (um) and the segment's row.
+Reads the logic cells' centres, points of a grid over the rows and the
+free row segments that the layout stage writes, and writes one place a
+line: x, y (um) and the segment's row.
 
 The candidates are the points of a regular grid over the free rows (every
 2 um along a segment, on every eighth row). A greedy cover takes, again and
@@ -26,7 +25,7 @@ BIN = 1.0           # um, cells are counted in bins of this size
 
 
 def read_input(path):
-    cells, areas, segments, clusters = [], [], [], []
+    cells, areas, segments = [], [], []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -37,8 +36,6 @@ def read_input(path):
                     cells.append((float(words[1]), float(words[2])))
                 elif words[0] == "area" and len(words) == 3:
                     areas.append((float(words[1]), float(words[2])))
-                elif words[0] == "cluster" and len(words) == 3:
-                    clusters.append((float(words[1]), float(words[2])))
                 elif words[0] == "segment" and len(words) == 6:
                     segments.append((float(words[1]), float(words[2]), float(words[3]), int(words[4]), words[5]))
                 else:
@@ -47,8 +44,7 @@ def read_input(path):
                 raise SystemExit(f"FAIL {path} line {number} cannot be parsed: {line.strip()}")
     if not cells or not segments:
         raise SystemExit(f"FAIL {path} holds {len(cells)} cells and {len(segments)} segments")
-    return (np.array(cells), np.array(areas).reshape(-1, 2), segments,
-            np.array(clusters).reshape(-1, 2))
+    return np.array(cells), np.array(areas).reshape(-1, 2), segments
 
 
 def candidates(segments):
@@ -70,7 +66,7 @@ def main(argv=None):
     parser.add_argument("--target", type=float, required=True, help="reach aimed at, um")
     args = parser.parse_args(argv)
 
-    cells, areas, segments, clusters = read_input(args.input)
+    cells, areas, segments = read_input(args.input)
     points, rows = candidates(segments)
 
     # cells in bins, each bin with its count, and the bins of the row grid
@@ -96,13 +92,8 @@ def main(argv=None):
         cover[start:start + 512] = distance <= reach
     reachable = cover.any(axis=0)
 
-    # bins that the clusters already placed reach
-    placed = np.zeros(len(centres), dtype=bool)
-    for x, y in clusters:
-        placed |= np.abs(centres[:, 0] - x) + np.abs(centres[:, 1] - y) <= reach
-
-    left_out = int(counts[~reachable & ~placed].sum())
-    weight = np.where(reachable & ~placed, np.maximum(counts, 1), 0).astype(np.int64)
+    left_out = int(counts[~reachable].sum())
+    weight = np.where(reachable, np.maximum(counts, 1), 0).astype(np.int64)
     gain = np.zeros(len(points), dtype=np.int64)
     for start in range(0, len(points), 512):
         gain[start:start + 512] = cover[start:start + 512].astype(np.int64) @ weight
@@ -117,7 +108,7 @@ def main(argv=None):
     # clusters whose cells every other cluster already covers
     count = cover[chosen].astype(np.int32).sum(axis=0)
     for index in reversed(list(chosen)):
-        mine = cover[index] & reachable & ~placed
+        mine = cover[index] & reachable
         if (count[mine] > 1).all():
             count[mine] -= 1
             chosen.remove(index)
@@ -125,7 +116,7 @@ def main(argv=None):
     with open(args.output, "w") as handle:
         for index in chosen:
             handle.write(f"{points[index][0]:.3f} {points[index][1]:.3f} {rows[index]}\n")
-    print(f"spare places: {len(chosen)} clusters added to {len(clusters)} for {len(cells)} cells in {len(centres)} bins, "
+    print(f"spare places: {len(chosen)} clusters for {len(cells)} cells in {len(centres)} bins, "
           f"{len(points)} candidates, target {args.target:.1f} um")
     if left_out:
         print(f"{left_out} cells lie out of reach of every free row, in keep-outs that hold no cluster")
