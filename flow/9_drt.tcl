@@ -19,12 +19,12 @@ repair_on_routed_wires $hold_margin $routed_setup_margin $platform/rcx_patterns.
 # decap
 # after the repair on routed wires, which still finds free sites for its
 # buffers and larger cells, and before the last detailed-route pass, which
-# routes round the decap's M1 (release 2.0 plan, Decap). every free site
-# that can hold one gets one, largest first; the fill stage puts plain
-# filler into the gaps left. decap placed after the last pass broke M1
-# spacing to the wires already there. the row filler needs a cell for
-# every width of gap, so the plain filler cells join the call, of the
-# gap's flavour as the decap, and are taken out again at once
+# routes round the decap's M1 (ILM lookup block plan, Spare cells and
+# decap). every free site that can hold one gets one, largest first; the
+# fill stage puts plain filler into the gaps left. decap placed after the
+# last pass broke M1 spacing to the wires already there. the row filler
+# needs a cell for every width of gap, so the plain filler cells join the
+# call, of the gap's flavour as the decap, and are taken out again at once
 filler_placement -prefix DECAP_ [concat $decap_masters $filler_masters]
 set decaps 0
 set decap_area 0.0

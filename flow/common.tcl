@@ -46,10 +46,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*DC*}
 set filler_masters [lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]
 set filler_masters [concat {*}$filler_masters]
 
-# decap cells of each flavour, largest first (release 2.0 plan, Decap), as
-# the filler of each flavour: a gap takes the flavour of its row's
-# implant. the kit has no Liberty for them, so no timing or power analysis
-# sees them
+# decap cells of each flavour, largest first (ILM lookup block plan,
+# Spare cells and decap), as the filler of each flavour: a gap takes the
+# flavour of its row's implant. the kit has no Liberty for them, so no
+# timing or power analysis sees them
 set decap_masters [concat {*}[lmap size {10 6 4 2 1} { lmap vt {L R SL} { set name DECAPx${size}_ASAP7_75t_$vt } }]]
 
 # corner names follow the kit's library file names

@@ -3,12 +3,12 @@ Release 2.0
 ===========
 
 Release 2.0 is the derivative of release 1.2.1 laid out again from its own
-RTL (release 2.0 plan, "Release 2.0: the mask hash in the RTL, spare cells
-and decap"). The way-hash ECO's patches were applied to the RTL, the bench
-and the four-state benches unchanged (79ce13b), and both levels were built
-again from synthesis to GDS and views with spare clusters and decap
-(91d674d). Function, outlines, floorplan, power grid, bump plan, pin plan,
-clocks, modes and constraints are those of release 1.2.1.
+RTL (ILM lookup block plan, Spare cells and decap). The way-hash ECO's
+patches were applied to the RTL, the bench and the four-state benches
+unchanged (79ce13b), and both levels were built again from synthesis to GDS
+and views with spare clusters and decap (91d674d). Function, outlines,
+floorplan, power grid, bump plan, pin plan, clocks, modes and constraints
+are those of release 1.2.1.
 
 The fold applied the three patches with ``git apply`` and nothing else in
 ``rtl/`` or ``tb/`` changed; the patched bench equals the locked one and
@@ -97,11 +97,31 @@ Global routing
 ==============
 
 The top's global route left 1,296 tracks over the adjusted capacity on
-1,022 gcell edges, against 599 on 502 in release 1.2.1, all within free
-tracks, in the band (555) and the east column (615). No spare net is on an
-overflowing edge. The repair at global route started from -29.1 ps
-(release 1.2.1: +12.5 ps) and added more cells there. The detailed router
-left no violation.
+1,129 gcell edges, against 599 on 527 in release 1.2.1, all within free
+tracks. No spare net is on an overflowing edge. The repair at global route
+started from -29.1 ps (release 1.2.1: +12.5 ps) and added more cells there.
+The detailed router left no violation. An earlier version of this record
+gave 1,022 and 502 edges, which are the entry counts of the congestion
+reports, and a split by region that did not add up to the total.
+
+The cause of the worse start and of the doubled overflow was not found in
+the reports. They were compared after the release, without a new run: the
+top's synthesized netlist is the same file in both releases, and its stage
+scripts and repair margins up to global route differ only by the spare
+placement and by the tree stage's latency report. The tree stage ended
+better than in release 1.2.1 (``worst slack max 19.99`` against 7.81 in
+``7_cts.log``), and the loss appears at the first global route, with two
+failing endpoints, the worst ``u_nexthop.op_rdata_q[19]`` at -29.0 ps,
+for which the log prints no path. Nearly all the overflow lies between
+x 455 and 500 um, over and beside next-hop banks 0 to 3, in both releases
+(1,281 of 1,296 tracks, against 589 of 599), where the SRAMs block M1 to M4
+and M6 takes most of the rise (672 tracks in the first pass, against 286).
+The overflow doubled at every distance from the nearest spare cluster,
+while the clock leaves that reach spare flops cross overflowing edges
+(``clknet_leaf_188_core_clk`` on 21). The engine's timing views also
+changed (its mean register latency rose from 175.4 to 188.9 ps), which
+moved global placement before any spare existed. The reports cannot tell
+the share of each.
 
 Record runs
 ===========

@@ -56,10 +56,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 macro_mw.fakeram_256x128 = 0.52
 
-# goals of release 2.0 (release 2.0 plan, "Release 2.0: the mask hash in the
-# RTL, spare cells and decap", Targets of the
-# derivative): setup at SS at least +100 ps, as release 1.2 had, and hold
-# at FF at least 0
+# goals of release 2.0 (ILM lookup block plan, Spare cells and decap):
+# setup at SS at least +100 ps, as release 1.2 had, and hold at FF at
+# least 0
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.100

@@ -60,11 +60,10 @@ what = "unread_input"
 names = ["desc0_data", "desc1_data", "desc2_data", "desc3_data"]
 reason = "the traffic class and TTL fields of each label stack entry belong to the rewrite stage, and the block reads only the label and the bottom-of-stack bit"
 
-# goals of release 2.0 (release 2.0 plan, "Release 2.0: the mask hash in the
-# RTL, spare cells and decap", Targets of the
-# derivative): setup at SS within 10 ps of release 1.2 (+53.7 ps), hold at
-# FF at least 0, and the power at the sustained workload within 2% of
-# release 1.2's 175.0 mW
+# goals of release 2.0 (ILM lookup block plan, Spare cells and decap):
+# setup at SS within 10 ps of release 1.2 (+53.7 ps), hold at FF at least
+# 0, and the power at the sustained workload within 2% of release 1.2's
+# 175.0 mW
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.0437
