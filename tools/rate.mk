@@ -1,6 +1,7 @@
 # sustained rate of the top's workload run over many seeds, built as the
 # sign-off's bench is built
-RATE := $(BUILD)/rate
+RATE ?= $(BUILD)/rate
+RATE_DESIGN ?= design.json
 RATE_SEEDS ?= $(shell seq 12 43)
 RATE_JOBS ?= 8
 RATE_MODELS := $(XCHECK_MODELS)
@@ -20,7 +21,7 @@ define rate_run
 endef
 
 rate-top: $(RATE_MODELS)
-	$(call rate_run,design.json,$(RATE)/top)
+	$(call rate_run,$(RATE_DESIGN),$(RATE)/top)
 
 rate-seeds:
 	-$(MAKE) --no-print-directory rate-top

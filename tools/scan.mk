@@ -1,4 +1,4 @@
-SCAN := $(BUILD)/scan
+SCAN ?= $(BUILD)/scan
 SCAN_ENGINE_NETLIST ?= $(BUILD)/ilm_engine/6_dpl.v
 SCAN_TOP_NETLIST ?= $(BUILD)/ilm_top/6_dpl.v
 SCAN_ENGINE_CHAINS ?= $(BUILD)/ilm_engine/5_stitch.chains

@@ -1,4 +1,4 @@
-XCHECK := $(BUILD)/xcheck
+XCHECK ?= $(BUILD)/xcheck
 XCHECK_SEED ?= 1
 XCHECK_MODELS := $(XCHECK)/models/fakeram_256x128.v $(XCHECK)/models/fakeram_256x64.v $(XCHECK)/models/ICGx2_ASAP7_75t_L.v
 XCHECK_TOP_DESIGN ?= design.json
