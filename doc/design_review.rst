@@ -636,13 +636,12 @@ Release 2.0
 ===========
 
 Release 2.0 is a derivative of release 1.2.1 laid out again from the RTL
-(release 2.0 plan, "Release 2.0: the mask hash in the RTL, spare cells and
-decap"). Its first change folds the way-hash ECO's patches into the
-sources, after the RTL freeze of release 1.1, and row 42 records why.
-Rows 43 to 47 are the serious findings of the review of the release 2.0
-plan, which worked cases through the plan by reading; the plan was fixed
-for each before the layout, and each row names the test or run that
-covers the fix.
+(ILM lookup block plan, Spare cells and decap). Its first change folds the
+way-hash ECO's patches into the sources, after the RTL freeze of release
+1.1, and row 42 records why. Rows 43 to 47 are the serious findings of the
+review of the release 2.0 plan, which worked cases through the plan by
+reading; the plan was fixed for each before the layout, and each row names
+the test or run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -734,3 +733,87 @@ covers the fix.
        M1; plain filler takes the gaps after routing.
      - The routing and rule checks of the sign-off runs with the decap in
        place, and the top's setup goal in its record run.
+
+Release 2.1
+===========
+
+Release 2.1 changes the function after the freeze of release 2.0 and makes
+the change as a metal-only ECO of release 2.0's routed engine (ILM lookup
+block plan, Release 2.1: reserved labels in context 0). Row 48 records why.
+Its plan was reviewed twice by reading, each time with the requirements,
+the plan and the project at release 2.0. The first version added a discard
+action, and row 49 is its serious finding, for which that function was
+replaced. Row 50 is the serious finding of the review of the second
+version, reserved labels in context 0, for which the rule was narrowed to
+the bottom of the stack. The minor findings of both reviews were fixed in
+the plan. The second review also put the new path from the ``req_labels``
+input port through single-drive spare gates into the context register at
+risk against the engine's setup goal, so the plan chooses the structure of
+the change from an estimate on the real positions before the stage is
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 32 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 48
+     - Release 2.0 keys every lookup with the context of its level, so a
+       reserved label at the bottom of the stack (an explicit null, the
+       generic associated channel label) hits only an entry of that very
+       context, and software must install it once for every context in
+       use. Three such labels in 200 contexts take 600 of the 4,120
+       entries of an engine, and nothing downstream can give them back.
+       The change after the freeze of release 2.0 is therefore one of
+       function, and nothing else in the function changes.
+     - serious
+     - A label below 16 whose S bit is set is looked up with context 0 at
+       every level. The patch of the issue stage sets the rule at the E1
+       context register alone. It is made as a metal-only ECO of release
+       2.0's routed engine with its spare gates, with no cell added,
+       removed, moved or resized and no mask above M4. The frozen design's
+       RTL and scripts stay as they are, so release 2.0 still builds, and
+       the reference model takes the key rule as an option.
+     - The directed test in the patched bench (reserved labels), the
+       reference model's self-test of both releases (``make
+       model-test``), and the release 2.1 release run, with the ``[frozen]``
+       items of the engine's ECO configuration and its equivalence check.
+   * - 49
+     - First version of the plan (a discard action): every result whose
+       status is not hit joins the pipeline's miss list, which releases a
+       result only when it is forced at age 4 while the pipeline is granted
+       a bank each cycle, about one result in five cycles. In
+       ``+test=backpressure`` about 13% of the results become discards
+       against 3.3% misses, a miss queued behind two discards is passed by
+       more than 12 later lookups, and the bench's lone-miss check and the
+       specification's bound fail. Single-level discards in
+       ``+test=nexthop`` exceed the 13 cycles of latency.
+     - serious
+     - The discard action was dropped for a function that changes no
+       result path, queue or latency (reserved labels looked up in context
+       0). The miss bound stands unchanged.
+     - The unchanged ``+test=backpressure``, ``+test=nexthop`` and
+       ``+test=latency`` runs on the ECO configurations in the release 2.1
+       release run.
+   * - 50
+     - Second version of the plan: router alert (label 1) above the
+       bottom, with the stack [1 with S clear, 100 with S set] arriving in
+       context 9. With every label below 16 looked up in context 0, only
+       the entry (1, 0) can match, and its pop takes the next context from
+       its own bits [20:11], one fixed context for every packet. Label 100
+       is then looked up in another label space or misses, the
+       per-context entries that release 2.0 used are never matched, and
+       the packet's context cannot be recovered after E1.
+     - serious
+     - Context 0 applies only to a reserved label whose S bit is set,
+       which ends the lookup whatever its action. Above the bottom a
+       reserved label keeps its context. The detect takes the S bit as a
+       17th input, and the directed test expects a pop above the bottom to
+       continue in the context that its entry names.
+     - The directed test in the patched bench (reserved labels), and the
+       equivalence of the ECO'd netlist with the patched RTL in the release
+       2.1 release run.

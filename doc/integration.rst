@@ -360,10 +360,69 @@ Key
 
 The key of an entry is the 30-bit value ``k = {label, context}``, with the
 key label in ``k[29:10]`` and the key context in ``k[9:0]``. It equals bits
-[62:33] of the bucket or stash entry. A lookup forms the key of level 0 from
-the label of label stack entry 0 and the descriptor's context, and the key of
-each further level from the next label and the context in bits [20:11] of the
-popped entry.
+[62:33] of the bucket or stash entry. A lookup forms the key of each level
+from the label of that level and a key context. The context of level 0 is
+the descriptor's, and that of each further level is the one in bits
+[20:11] of the popped entry. In release 2.1 the key context is 0 for a
+reserved label (below 16) whose S bit is set, and the level's context for
+every other label. Release 2.0 takes the level's context for every label
+(ILM lookup block interface, Lookup).
+
+Software installs an entry under the key that the lookups it serves will
+form, and hashes that key to place it. ``lookup_key()`` in the C code under
+Way hashes gives that key for either release.
+
+.. list-table:: Example keys
+   :header-rows: 1
+
+   * - Label
+     - S
+     - Context of the level
+     - Key, release 2.1
+     - Key, release 2.0
+   * - 0x00002
+     - 1
+     - 0x009
+     - 0x00000800
+     - 0x00000809
+   * - 0x0000F
+     - 1
+     - 0x3FF
+     - 0x00003C00
+     - 0x00003FFF
+   * - 0x00010
+     - 1
+     - 0x009
+     - 0x00004009
+     - 0x00004009
+   * - 0x00001
+     - 0
+     - 0x009
+     - 0x00000409
+     - 0x00000409
+
+Reserved labels
+---------------
+
+In release 2.1 a reserved label at the bottom of the stack, such as an
+explicit null or the generic associated channel label, needs one entry in
+context 0, which serves every context. Release 2.0 needs one in each context
+in use, so three such labels in 200 contexts take 600 of the 4,120 entries
+of an engine. The entry of context 0 also serves the same label above the
+bottom of the stack in context 0, so its action must suit both places. A
+reserved label above the bottom keeps the context of its level in both
+releases and has an entry in each context in which it can occur. Its pop
+continues in the context that the entry names, which should be the
+packet's own label space.
+
+The block holds no revision register, and its configuration register reads
+the same in both releases. Software tells the releases apart by the chip's
+revision identifier and chooses the key rule from it. A driver that serves
+both releases with one table installs every bottom-of-stack reserved label
+both in context 0 and in each context in use, with the same action. Release
+2.0 then matches the entry of the level's context and release 2.1 the entry
+of context 0, so the driver works on both, at the cost of the entries that
+release 2.1 saves.
 
 Way hashes
 ----------
@@ -421,12 +480,22 @@ every engine. Each selects six or seven key bits, 219 in all.
      - 0x038808A0
      - 0x30804920
 
-The function below computes the row of way w for a key below 2^30 and
-compiles as C99.
+The functions below compute the key of a lookup, for release 2.1 or 2.0,
+and the row of way w for a key below 2^30. They compile as C99.
 
 .. code-block:: c
 
    #include <stdint.h>
+
+   enum key_rule { KEY_RULE_2_0, KEY_RULE_2_1 };
+
+   uint32_t lookup_key(uint32_t label, unsigned bottom, uint32_t context,
+                       enum key_rule rule)
+   {
+       if (rule == KEY_RULE_2_1 && label < 16 && bottom)
+           context = 0;
+       return ((label & 0xFFFFFu) << 10) | (context & 0x3FFu);
+   }
 
    static const uint32_t way_masks[4][8] = {
        {0x110E0410, 0x04102468, 0x0048214A, 0x200C7020,

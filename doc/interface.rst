@@ -1,6 +1,6 @@
-=========================
+==========================
 ILM lookup block interface
-=========================
+==========================
 
 The ILM lookup block resolves the MPLS incoming label stack of each packet
 for the four packet pipelines of the router. Each pipeline has a descriptor
@@ -184,7 +184,8 @@ Way hashes
 ----------
 
 The key of a level is the 30-bit value ``k = {label, context}``, with the
-label in the upper 20 bits. Way w (0 to 3) reads bucket row ``h_w(k)``, whose
+label in the upper 20 bits and the key context of the level (see Lookup) in
+the lower 10. Way w (0 to 3) reads bucket row ``h_w(k)``, whose
 bit i (0 to 7) is the parity of the key bits selected by the mask
 ``M[w][i]`` of the table below:
 
@@ -255,12 +256,48 @@ Lookup
 ------
 
 A descriptor is looked up one level at a time, starting at level 0 with
-label stack entry 0 and the descriptor's context. At level L the key is
-compared with the four entries of bucket ``h_w(k)`` in each way and with
-every stash entry. An entry matches when it is valid and its key equals
-``k``. Way 0 has priority over way 3, entry 0 over entry 3 within a bucket,
-and the stash comes last, with entry 0 first. The winning entry is then
-applied:
+label stack entry 0 and the descriptor's context. The context of each
+further level is the one in bits [20:11] of the entry popped at the level
+before. At level L the key is formed from the label of label stack entry L
+and the key context below, and compared with the four entries of bucket
+``h_w(k)`` in each way and with every stash entry. An entry matches when it is valid and its key equals ``k``. Way 0 has
+priority over way 3, entry 0 over entry 3 within a bucket, and the stash
+comes last, with entry 0 first.
+
+.. list-table:: Key context of level L
+   :header-rows: 1
+
+   * - Label of entry L
+     - S of entry L
+     - Key context, release 2.1
+     - Key context, release 2.0
+   * - below 16 (bits [19:4] zero)
+     - set
+     - 0
+     - the context of level L
+   * - below 16
+     - clear
+     - the context of level L
+     - the context of level L
+   * - 16 or above
+     - set or clear
+     - the context of level L
+     - the context of level L
+
+Labels 0 to 15 are the reserved labels, whose meaning is the same in every
+label space. In release 2.1 a reserved label at the bottom of the stack
+matches only an entry of context 0, at every level, whatever the context of
+its level, and an entry with a reserved label and a context other than 0
+matches only where that label is above the bottom of the stack. A reserved
+label above the bottom keeps the context of its level, so its pop continues
+in the context that its own entry names. Release 2.0 keys every label with
+the context of its level, so a reserved label at the bottom matches only an
+entry of that context. The rule applies to lookups only. Register reads and
+writes address bucket and stash entries by target, way, bucket and entry in
+both releases, and the block holds no register that tells the releases
+apart.
+
+The winning entry is then applied:
 
 .. list-table::
    :header-rows: 1

@@ -185,7 +185,9 @@ Engine pipeline
 ===============
 
 The engine resolves one label level a cycle. The key of a level is the
-20-bit label with the 10-bit context. Each of the four ways hashes the key to
+20-bit label with the 10-bit context, which release 2.1 sets to 0 for a
+reserved label at the bottom of the stack (see Release 2.1: reserved labels
+in context 0). Each of the four ways hashes the key to
 one of 256 buckets, held at the same row of two SRAMs (entries 0 and 1 in the
 first, entries 2 and 3 in the second). One read of all eight SRAMs gives the
 1,024 bits of four buckets, and all sixteen keys are compared in parallel
@@ -1024,8 +1026,12 @@ of the stitched netlist and checks its length and polarity.
 Spare cells and decap
 =====================
 
-Release 2.0 adds spare cells and decap to both levels and changes nothing
-else in the floorplan. A spare cluster fills 7.45 um of one row with two
+Release 2.0 is a derivative of release 1.2.1 with the same function,
+outlines, floorplan, power grid, bump plan, pin plan, clocks, modes and
+constraints. The way-hash ECO's patches are applied to the RTL and the
+testbench unchanged, so that the mask hash is the RTL of record, and both
+levels are laid out again from synthesis. The layout gains spare cells, for
+a later metal-only ECO, and decap. A spare cluster fills 7.45 um of one row with two
 inverters, two buffers, two NAND2, two NOR2, an AND2, an OR2, an XOR2, an
 AO22, an OAI22, two scan flops and the tie cell that holds their inputs.
 Every logic cell must lie within 30 um (Manhattan) of a cluster's centre,
@@ -1047,11 +1053,37 @@ lies in the strip under its SRAMs and in their channels, so it takes 24
 clusters (3.9% of its logic cells); the top takes 85 (2.6%). Spare cells are counted apart from the logic and
 never toward the cell budget.
 
-Decap takes every free site that can hold one, largest cell first, after
-the routing stage's repair on routed wires and before its last
-detailed-route pass, so that the repair keeps free sites for its buffers
-and the last pass routes round the decap's M1. Decap placed after the last
-pass broke M1 spacing to the wires already there.
+Decap cells (``DECAPx10`` to ``DECAPx1``, of the row's flavour) take every
+free site that can hold one, largest first, after the routing stage's
+repair on routed wires and before its last detailed-route pass, so that
+the repair keeps free sites for its buffers and the last pass routes round
+the decap's M1. Decap placed after the last pass broke M1 spacing to the
+wires already there. The netlists that the flow writes leave out decap, as
+they leave out filler and taps.
+
+The locked limits do not change in release 2.0. The configurations of both
+levels carry the goals below. The figures across the hierarchy and the cell
+counts are bounded by the project's own scripts, because the sign-off
+command measures none of them on one level.
+
+.. list-table:: Goals of release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 1.2
+   * - Engine setup at SS
+     - at least +100 ps
+     - +201.8 ps
+   * - Top setup at SS
+     - at least +43.7 ps, 10 ps under release 1.2
+     - +53.7 ps
+   * - Hold at FF, each level
+     - at least 0
+     - +12.4 ps (engine) and +6.9 ps (top)
+   * - Top power at the sustained workload, TT
+     - within 2% of release 1.2
+     - 175.0 mW
 
 Budgets
 =======
@@ -1159,3 +1191,261 @@ therefore keeps 3 ps. The engine keeps 6 ps, because a block's paths read
 4 to 6 ps worse inside the flat top than alone. The margin was 20 ps before
 that correlation, and it padded about three times as many paths, most of
 them scan shift paths.
+
+Release 2.1: reserved labels in context 0
+=========================================
+
+Release 2.1 looks up every reserved label (0 to 15) at the bottom of its
+stack with context 0, at every level, and makes the change in metal alone
+on the routed engine of release 2.0, with its spare cells. Nothing else in
+the function changes. The top's own layout, the outlines, the floorplan,
+the power grid, the bump and pin plans, the clocks, the modes, the
+constraints and the locked limits are those of release 2.0, and release
+2.0 still builds from the same sources.
+
+Function
+--------
+
+A reserved label has the same meaning in every label space. At the bottom
+of the stack the reserved labels in use are the IPv4 and IPv6 explicit null
+labels and the generic associated channel label, and each of them ends the
+lookup. Release 2.0 keys every lookup with the context of its level, so
+such a label hits only an entry of that very context, and software installs
+it once for every context in use. Three labels in 200 contexts then take
+600 of the 4,120 entries of an engine, and nothing downstream can give those
+entries back, so the release changes the function itself.
+
+A label at the bottom of the stack ends the lookup whatever the action of
+its entry, so the next context that the entry names is never used, and one
+entry in context 0 can serve every context. Above the bottom a reserved
+label keeps the context of its level. Its pop continues in the context that
+its entry names, which must stay the packet's own label space, so those
+entries stay per context as in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Key context of level L
+     - the context of level L
+     - 0 when the label of level L is below 16 and its S bit is set, else
+       the context of level L
+   * - Entry with a label below 16 and a context other than 0
+     - matched in that context, at the bottom of the stack or above it
+     - matched in that context only above the bottom
+   * - Results, latency, order, miss handling and throughput
+     - as specified
+     - unchanged
+
+The rule applies at every level, to the descriptor's context at level 0
+and to the context that a popped entry names for the next level. It applies
+to lookups only. Register reads and writes address bucket and stash entries
+by target, way, bucket and entry, as before. The block holds no revision,
+so software tells the releases apart by the chip's revision identifier. A
+driver that serves both installs a bottom-of-stack reserved label both in
+context 0 and in each context in use, which works on both releases at the
+cost of the saving (ILM lookup block integration notes, Reserved labels).
+
+Release 2.0 placed spare clusters for a change of this kind, and the change
+is made without new masks for the base layers, as the first function change
+of a block after tape-out would be.
+
+RTL and testbench
+-----------------
+
+The RTL patch changes the engine's issue stage (``ilm_engine_issue``) at
+the E1 register alone, where the engine registers the key of a level as it
+issues it. The ten context bits are loaded as 0 when bits [19:4] of the
+label being loaded are all 0 and the S bit being loaded (bit 0 of the
+bottom flags) is set, for a recirculated level and for a new descriptor
+alike. The hash, the stash compare, the way compares and the E2 copy of the
+key all read that register, so one cut point serves all of them. The patch
+states the rule at that register and nowhere else, so that the ECO's gates
+and the RTL give the same next state from any state, which the equivalence
+check compares.
+
+The frozen design's RTL and scripts stay as they are, so that make still
+rebuilds release 2.0. The changes to the RTL and the testbench are patches
+in ``eco/reserved_labels/`` that make applies to a copy. The bench patch
+applies the new key rule and adds one directed test and nothing else. The
+test runs inside an existing run, because the design already lists the
+sign-off command's maximum of twelve bench runs, and in a run other than the
+workload. It builds its descriptors without the bench's random functions, so
+that the workload's draws and its rate figure do not move. It covers:
+
+- reserved labels at the bottom installed in context 0 and looked up from
+  several other contexts at each of the four levels (reached by pops of
+  ordinary labels), from a way and from the stash,
+- a reserved label above the bottom, which hits its own context's entry and
+  not that of context 0, and whose pop continues in the context that its
+  entry names,
+- a reserved label at the bottom with an entry only in the lookup's own
+  context other than 0, which now misses,
+- labels 15 and 16 at the bottom in the same context other than 0, where
+  only 16 keeps its context.
+
+The bench predicts its rare random keys with a label below 16 by the new
+rule. The locked testbench stays release 2.0's, and the bench patch is
+reviewed like the RTL patch. The reference model takes the key rule as an
+option (``release="2.1"``, with release 2.0's rule as the default), and its
+self-test covers both releases.
+
+The ECO
+-------
+
+The ECO is a script stage on the engine's final database of release 2.0,
+filled and with decap, as make rebuilds it. It works on a copy, so that its
+start stays intact. The patched engine, synthesized by the project's
+synthesis script, is the reference of the ECO's equivalence.
+
+The new logic is built from spare gates: a detect of label bits [19:4] and
+the S bit at the D pins of the E1 label and bottom registers, and a gate
+into each of the ten D pins of the E1 context register, about 28 gates from
+the four or five clusters nearest those registers. The gates are chosen by
+the polarities found in the netlist. No spare flop is needed.
+
+- No cell is added, removed, moved or resized, fill and decap included.
+  Spare inputs move from their cluster's tie cell to the functional nets,
+  the ten context D pins move to the new outputs, and the spares keep their
+  names.
+- New wiring uses M2 to M4. M5, M6, V4 and V5 are held. M5 carries the
+  engine's signal pins along the bottom edge and the band that the top was
+  routed against, so a branch that M2 to M4 cannot take detours on those
+  layers through other spares.
+- Nets whose pins change keep their wiring. Only the new branches are
+  routed, and a segment that reached a moved pin is cut back.
+- Lowering the top routing layer on a routed database stops at the old
+  guides. The new branches are therefore routed from the start in a
+  separate router run that reads the DEF and holds every other net as
+  special wiring, and the result is spliced into the patched DEF.
+- Timing is repaired only with further spare cells, because a new or
+  resized cell would change the base layers.
+
+Extraction, timing at every corner, the DEF, GDS, netlist, SPEF and views
+follow. The engine's LEF stays release 2.0's. Its Liberty views are built
+again, because the input arcs of ``req_labels`` and ``req_context``
+change, and are committed as the ECO's views, with which the top is timed.
+
+Before the stage is written, the cut points, the clusters and the hop
+lengths are read from the release 2.0 database and the delay of the new
+path is estimated at SS. The path at risk runs from the ``req_labels``
+input port, budgeted at 400 ps, through the detect into the context
+register. The engine keeps about 513 ps of the period after that input
+delay and the setup uncertainty, and the spare gates are single-drive cells
+up to 40 um apart.
+
+Structure of the change
+-----------------------
+
+The structure is chosen from the estimate in the run record of the ECO. It
+gives the clusters along the path, the order of the detect tree and any
+spare buffer on a long hop, chosen so that the engine's setup goal of
++100 ps holds.
+
+Configurations
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Judges
+     - ``[frozen]``
+   * - ``signoff/ilm_engine_reserved.toml``
+     - The ECO'd engine, with the patched sources as its design and the
+       locked engine limits
+     - Starts from release 2.0's final engine DEF, since the sign-off
+       command cannot read the flow's database. Keeps ``ports``, ``pins``,
+       ``pin_order``, ``outline``, ``placement``, ``base_layers`` and
+       ``clock_tree``, and holds M5, M6, V4 and V5 (and M1 if the pin
+       access leaves it unchanged)
+   * - ``signoff/ilm_top_reserved.toml``
+     - Release 2.0's top with the ECO'd engine and the locked top limits.
+       The top's DEF, netlist and SPEF are release 2.0's, and its GDS is
+       merged again with the new engine
+     - None, because the top's own layout does not change (ILM lookup
+       block design review, row 41)
+   * - ``signoff/ilm_engine.toml``, ``signoff/ilm_top.toml``
+     - Release 2.0, the start of the ECO
+     - As in release 2.0
+
+No exception to the engine's ``[frozen]`` table is expected. One that the
+check asks for is named with its reason. ``make signoff`` runs all four
+configurations with ``SIGNOFF_FLAGS`` and fails with any of them or with any
+of the project's checks.
+
+Targets of the ECO
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 2.0
+   * - Cells added, removed, moved and resized in the engine (configuration
+       goals where the command takes these figures, else the
+       ``base_layers`` item)
+     - 0
+     - none
+   * - Spare cells used
+     - listed by name, about 28
+     - 0 used
+   * - Masks changed
+     - listed from the two GDS files, none above M4
+     - none
+   * - Engine setup at SS and hold at FF (configuration goals)
+     - at least +100 ps and 0
+     - +192.0 and +9.4 ps
+   * - Top setup at SS and hold at FF (configuration goals)
+     - at least +43.7 ps and 0
+     - +65.4 and +7.7 ps
+   * - Top power at the sustained workload, TT (configuration goal)
+     - within 2% of release 2.0
+     - 176.2 mW
+   * - Flat setup and hold across the hierarchy, both modes and corners
+       (project scripts)
+     - at least 0
+     - +53.4 and +7.3 ps
+   * - Insertion and skew across the hierarchy, SS (project scripts)
+     - at most 595 and 100 ps
+     - 545.7 and 65.4 ps
+   * - Static IR, bump to cell pin, 1.25 times peak (project scripts)
+     - at most 3% per rail, with level shares of 1.8% and 0.6%
+     - 1.48% and 1.14%
+   * - Throughput and latency on the sign-off workload
+     - 1000.0 and 13 cycles
+     - 1000.0 and 13
+
+Checks
+------
+
+The project's spare checks run on the ECO'd engine. The reach check, the
+cluster table, which marks each used spare and the net that it drives, and
+the floorplan and scan check accept exactly the spares that the ECO's
+change list names as used, and still fail on an unlisted spare whose input
+has left its tie cell (seen to fail once). The cell counts give the used
+spares as logic. The scan shift simulation and the four-state reset check
+run on the ECO's netlist, and the equivalence checker proves the ECO'd
+netlist equal to the patched RTL. ``make handoff`` builds the views of
+release 2.1, with the change list and the table of changed masks, from
+committed scripts.
+
+The workload draws random labels, so the rate and its seed spread should
+stay release 2.0's. ``make rate-seeds`` runs on the ECO's RTL, and the
+spread stays listed as a weakness with its cause and its four attempts.
+
+CI runs ``lock,design,bench,coverage,mutants`` on the ECO configurations,
+whose sources are the only ones that can change, and ``lock,design,bench``
+on release 2.0's. It synthesizes the patched engine, runs the early check
+on it and proves it equal to the patched RTL, and stays near 20 minutes.
+The release follows release 2.0's: record runs with ``--record``, one
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, then the
+README (release 2.1 against 2.0), the release notes, the integration notes
+(how the ECO was made, which spares it took and which clusters remain
+whole), the hand-off manifest, the engine's layout picture with the used
+spares marked, and a run record. A later derivative folds the patches into
+the RTL and the bench, with the lock updated first, as release 2.0 did for
+release 1.2.

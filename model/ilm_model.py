@@ -50,6 +50,25 @@ def key_of(label, context):
     return (label << 10) | context
 
 
+# key context of a level. release 2.1 looks up a reserved label (below 16)
+# at the bottom of its stack in context 0, and release 2.0 in the level's
+# context like any other label
+RELEASES = ("2.0", "2.1")
+RESERVED_LABELS = 16
+
+
+def lookup_context(label, bottom, context, release="2.0"):
+    if release not in RELEASES:
+        raise ValueError(f"release {release} not one of {RELEASES}")
+    if release == "2.1" and label < RESERVED_LABELS and bottom:
+        return 0
+    return context
+
+
+def lookup_key(label, bottom, context, release="2.0"):
+    return key_of(label, lookup_context(label, bottom, context, release))
+
+
 # release 1.1: the key rotated left by 7w bits and folded into 8 bits
 def fold_hash(way, key):
     shift = (7 * way) % KEY_BITS
@@ -347,9 +366,12 @@ def table_load_writes(tables, target):
 
 class IlmBlock:
 
-    def __init__(self, stash_depth=STASH_DEPTH, slots=SLOTS):
+    def __init__(self, stash_depth=STASH_DEPTH, slots=SLOTS, release="2.0"):
         if not STASH_DEPTH_RANGE[0] <= stash_depth <= STASH_DEPTH_RANGE[1]:
             raise ValueError(f"stash depth {stash_depth} outside {STASH_DEPTH_RANGE}")
+        if release not in RELEASES:
+            raise ValueError(f"release {release} not one of {RELEASES}")
+        self.release = release
         self.stash_depth = stash_depth
         self.slots = slots
         self.engines = [EngineTables(stash_depth) for _ in range(ENGINES)]
@@ -367,7 +389,8 @@ class IlmBlock:
         context = descriptor.context
         for level in range(MAX_LEVELS):
             label = descriptor.label(level)
-            entry = tables.find(label, context)
+            key_context = lookup_context(label, descriptor.bottom(level), context, self.release)
+            entry = tables.find(label, key_context)
             if entry is None:
                 return Result(status=STATUS_MISS, popped=level, tag=descriptor.tag)
 

@@ -176,10 +176,10 @@ class LookupTest(unittest.TestCase):
 
     maxDiff = None
 
-    def check(self, loader):
+    def check(self, loader, release="2.0"):
         for case in load_cases()["lookups"]:
-            with self.subTest(case=case["name"]):
-                block = ilm.IlmBlock()
+            with self.subTest(case=case["name"], release=release):
+                block = ilm.IlmBlock(release=release)
                 loader(block, case)
                 descriptor = descriptor_of(case)
                 self.assertEqual(ilm.Descriptor.unpack(descriptor.pack()), descriptor)
@@ -201,6 +201,11 @@ class LookupTest(unittest.TestCase):
             with self.subTest(hash=name), mock.patch.object(ilm, "SELECTED_HASH", name):
                 self.check(load_through_registers)
 
+    def test_directed_cases_in_release_2_1(self):
+        # no directed case has a reserved label at the bottom in a context
+        # other than 0, so both key rules give the same results
+        self.check(load_through_registers, "2.1")
+
     def test_stash_lookup_after_reset(self):
         block = ilm.IlmBlock()
         entry = ilm.Entry(label=0, context=0, action=ilm.ACTION_SWAP, out_label=5, nexthop=6)
@@ -209,6 +214,152 @@ class LookupTest(unittest.TestCase):
         self.assertEqual(block.lookup(0, descriptor).status, ilm.STATUS_HIT)
         block.core_reset()
         self.assertEqual(block.lookup(0, descriptor).status, ilm.STATUS_MISS)
+
+
+def install(block, entry, way=None, stash=None, target=ilm.BROADCAST_TARGET):
+    if stash is not None:
+        block.register_write(ilm.stash_address(target, stash), entry.pack())
+        return
+    bucket = ilm.way_hash(way, entry.key)
+    words = list(block.engines[target % ilm.ENGINES].ways[way][bucket])
+    free = words.index(0)
+    words[free] = entry.pack()
+    for position, word in enumerate(words):
+        block.register_write(ilm.bucket_address(target, way, bucket, position), word)
+
+
+class KeyRuleTest(unittest.TestCase):
+
+    def lookup(self, block, labels, context, pipeline=1):
+        stack = [ilm.stack_entry(label, int(level == len(labels) - 1))
+                 for level, label in enumerate(labels)]
+        stack += [0] * (ilm.MAX_LEVELS - len(stack))
+        descriptor = ilm.Descriptor(stack=tuple(stack), context=context, tag=0x155)
+        result = block.lookup(pipeline, descriptor)
+        return result.status, result.popped, result.out_label, result.nexthop_index
+
+    def blocks(self):
+        return {release: ilm.IlmBlock(release=release) for release in ilm.RELEASES}
+
+    def test_default_is_release_2_0(self):
+        self.assertEqual(ilm.IlmBlock().release, "2.0")
+        self.assertEqual(ilm.lookup_context(2, 1, 9), 9)
+        with self.assertRaises(ValueError):
+            ilm.IlmBlock(release="2.2")
+        with self.assertRaises(ValueError):
+            ilm.lookup_context(2, 1, 9, "2.2")
+
+    def test_lookup_context(self):
+        cases = (
+            (0, 1, 9, {"2.0": 9, "2.1": 0}),
+            (15, 1, 0x3FF, {"2.0": 0x3FF, "2.1": 0}),
+            (16, 1, 9, {"2.0": 9, "2.1": 9}),
+            (1, 0, 9, {"2.0": 9, "2.1": 9}),
+            (0x10000, 1, 9, {"2.0": 9, "2.1": 9}),
+            (3, 1, 0, {"2.0": 0, "2.1": 0}),
+        )
+        for label, bottom, context, expected in cases:
+            for release, key_context in expected.items():
+                with self.subTest(label=label, bottom=bottom, release=release):
+                    self.assertEqual(ilm.lookup_context(label, bottom, context, release), key_context)
+                    self.assertEqual(ilm.lookup_key(label, bottom, context, release),
+                                     ilm.key_of(label, key_context))
+
+    def test_bottom_reserved_label_in_context_0(self):
+        # ordinary pops reach each level in context 9, 33 or 700, and the
+        # explicit null (label 0) at the bottom has its entry in context 0 only
+        for level in range(ilm.MAX_LEVELS):
+            for place in ("way", "stash"):
+                with self.subTest(level=level, place=place):
+                    blocks = self.blocks()
+                    contexts = (9, 33, 700, 700)
+                    labels = [100 + depth for depth in range(level)] + [0]
+                    for block in blocks.values():
+                        for depth in range(level):
+                            install(block, ilm.Entry(label=100 + depth, context=contexts[depth],
+                                                     action=ilm.ACTION_POP,
+                                                     out_label=contexts[depth + 1]),
+                                    way=depth)
+                        reserved = ilm.Entry(label=0, context=0, action=ilm.ACTION_POP, nexthop=77)
+                        if place == "way":
+                            install(block, reserved, way=3)
+                        else:
+                            install(block, reserved, stash=5)
+                    self.assertEqual(self.lookup(blocks["2.1"], labels, contexts[0]),
+                                     (ilm.STATUS_HIT, level + 1, 0, 77))
+                    self.assertEqual(self.lookup(blocks["2.0"], labels, contexts[0]),
+                                     (ilm.STATUS_MISS, level, 0, 0))
+
+    def test_reserved_label_above_the_bottom_keeps_its_context(self):
+        # router alert (label 1) above the bottom: the entry of context 9
+        # pops into context 9, the one of context 0 would pop into context 5
+        blocks = self.blocks()
+        for block in blocks.values():
+            install(block, ilm.Entry(1, 9, ilm.ACTION_POP, out_label=9), way=0)
+            install(block, ilm.Entry(1, 0, ilm.ACTION_POP, out_label=5), way=1)
+            install(block, ilm.Entry(100, 9, ilm.ACTION_SWAP, out_label=200, nexthop=20), way=2)
+            install(block, ilm.Entry(100, 5, ilm.ACTION_SWAP, out_label=300, nexthop=30), stash=0)
+        for release, block in blocks.items():
+            with self.subTest(release=release):
+                self.assertEqual(self.lookup(block, [1, 100], 9), (ilm.STATUS_HIT, 1, 200, 20))
+                self.assertEqual(self.lookup(block, [1, 100], 0), (ilm.STATUS_HIT, 1, 300, 30))
+
+        # only the entry of context 0: context 9 misses at level 0 in both releases
+        blocks = self.blocks()
+        for block in blocks.values():
+            install(block, ilm.Entry(1, 0, ilm.ACTION_POP, out_label=5), way=1)
+            install(block, ilm.Entry(100, 5, ilm.ACTION_SWAP, out_label=300), way=2)
+        for release, block in blocks.items():
+            with self.subTest(release=release, entries="context 0 only"):
+                self.assertEqual(self.lookup(block, [1, 100], 9), (ilm.STATUS_MISS, 0, 0, 0))
+
+    def test_label_15_against_16(self):
+        blocks = self.blocks()
+        for block in blocks.values():
+            for label in (15, 16):
+                install(block, ilm.Entry(label, 0, ilm.ACTION_FORWARD, nexthop=label), way=label % ilm.WAYS)
+                install(block, ilm.Entry(label, 9, ilm.ACTION_FORWARD, nexthop=100 + label),
+                        way=(label + 1) % ilm.WAYS)
+        expected = {"2.0": {15: 115, 16: 116}, "2.1": {15: 15, 16: 116}}
+        for release, block in blocks.items():
+            for label, nexthop in expected[release].items():
+                with self.subTest(release=release, label=label):
+                    self.assertEqual(self.lookup(block, [label], 9), (ilm.STATUS_HIT, 0, label, nexthop))
+
+        # entries in context 0 only
+        blocks = self.blocks()
+        for block in blocks.values():
+            for label in (15, 16):
+                install(block, ilm.Entry(label, 0, ilm.ACTION_FORWARD, nexthop=label), way=label % ilm.WAYS)
+        expected = {"2.0": {15: ilm.STATUS_MISS, 16: ilm.STATUS_MISS},
+                    "2.1": {15: ilm.STATUS_HIT, 16: ilm.STATUS_MISS}}
+        for release, block in blocks.items():
+            for label, status in expected[release].items():
+                with self.subTest(release=release, label=label, entries="context 0 only"):
+                    self.assertEqual(self.lookup(block, [label], 9)[0], status)
+
+    def test_bottom_reserved_label_in_its_own_context_only(self):
+        blocks = self.blocks()
+        for block in blocks.values():
+            install(block, ilm.Entry(label=2, context=9, action=ilm.ACTION_POP, nexthop=12), way=2)
+            install(block, ilm.Entry(label=13, context=9, action=ilm.ACTION_POP, nexthop=13), stash=3)
+        expected = {"2.0": ((ilm.STATUS_HIT, 1, 0, 12), (ilm.STATUS_HIT, 1, 0, 13)),
+                    "2.1": ((ilm.STATUS_MISS, 0, 0, 0), (ilm.STATUS_MISS, 0, 0, 0))}
+        for release, block in blocks.items():
+            with self.subTest(release=release):
+                self.assertEqual((self.lookup(block, [2], 9), self.lookup(block, [13], 9)),
+                                 expected[release])
+
+    def test_register_access_keeps_its_address(self):
+        # the key rule applies to lookups only
+        for release, block in self.blocks().items():
+            with self.subTest(release=release):
+                entry = ilm.Entry(label=2, context=9, action=ilm.ACTION_POP)
+                install(block, entry, way=1, target=2)
+                bucket = ilm.way_hash(1, entry.key)
+                self.assertEqual(block.register_read(ilm.bucket_address(2, 1, bucket, 0)), entry.pack())
+                install(block, entry, stash=7, target=2)
+                self.assertEqual(block.register_read(ilm.stash_address(2, 7)), entry.pack())
 
 
 class AddressTest(unittest.TestCase):
