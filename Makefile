@@ -5,6 +5,16 @@ include tools/tools.mk
 
 ENGINE := $(BUILD)/ilm_engine
 TOP := $(BUILD)/ilm_top
+
+# release 2.1's ECO of the engine, and the top around it
+ECO := $(BUILD)/eco
+ECO_SOURCES := $(ECO)/reserved_labels
+ECO_ENGINE := $(ECO)/ilm_engine
+ECO_TOP := $(ECO)/ilm_top
+ECO_ENGINE_VIEWS := $(ECO_ENGINE)/ilm_engine.lef $(ECO_ENGINE)/ilm_engine_SS.lib $(ECO_ENGINE)/ilm_engine_TT.lib \
+  $(ECO_ENGINE)/ilm_engine_FF.lib $(ECO_ENGINE)/ilm_engine_SS.latency
+ECO_TOP_LAYOUT := $(addprefix $(ECO_TOP)/,11_final.odb final.def final.v final.spef)
+ECO_TOP_VIEWS := $(ECO_TOP)/ilm_top.lef $(ECO_TOP)/ilm_top_SS.lib $(ECO_TOP)/ilm_top_TT.lib $(ECO_TOP)/ilm_top_FF.lib
 ENGINE_VIEWS := $(ENGINE)/ilm_engine.lef $(ENGINE)/ilm_engine_SS.lib $(ENGINE)/ilm_engine_TT.lib $(ENGINE)/ilm_engine_FF.lib \
   $(ENGINE)/ilm_engine_SS.latency
 
@@ -208,6 +218,8 @@ check-top:
 validate:
 	signoff validate signoff/ilm_engine.toml
 	signoff validate signoff/ilm_top.toml
+	signoff validate signoff/ilm_engine_reserved.toml
+	signoff validate signoff/ilm_top_reserved.toml
 
 # checks across the hierarchy
 # flat timing, clock insertion and skew over both levels' registers, and
@@ -278,7 +290,7 @@ utilization: $(ENGINE)/final.def $(TOP)/final.def
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
 # the target fails where the sign-off command fails (FAIL or ERROR) on
 # either configuration, and on any failing project check
-CONFIGURATIONS := ilm_engine ilm_top
+CONFIGURATIONS := ilm_engine ilm_top ilm_engine_reserved ilm_top_reserved
 VERDICTS := $(BUILD)/verdicts
 
 # $(1) configuration
@@ -290,11 +302,11 @@ PROJECT_CHECKS := hierarchy utilization xcheck ir-maps bump-plan-check grid-plan
   hash-rules hash-rules-selftest equiv-engine cell-counts handoff handoff-selftest view-corners \
   spare-reach spare-reach-selftest spare-tables-check spare-tables-selftest xcheck-netlists xcheck-netlist-selftest
 
-signoff: engine-final top-final top-views
+signoff: engine-final top-final top-views eco-engine-final eco-top-final
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
 	status=0; \
 	$(foreach name,$(CONFIGURATIONS),$(call run_signoff,$(name));) \
-	$(MAKE) -k $(PROJECT_CHECKS) IR_RUN='make signoff at $(COMMIT)' || status=1; \
+	$(MAKE) -k $(PROJECT_CHECKS) $(ECO_CHECKS) IR_RUN='make signoff at $(COMMIT)' || status=1; \
 	$(MAKE) -k scan SCAN_ENGINE_NETLIST=$(ENGINE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v || status=1; \
 	echo 'Verdicts of make signoff:'; \
 	for name in $(CONFIGURATIONS); do head -1 $(VERDICTS)/$$name.log; grep '^SIGNOFF ' $(VERDICTS)/$$name.log \
@@ -496,8 +508,9 @@ grid-plan-selftest:
 	@echo 'PASS the grid check failed on the strap of the wrong width and on the truncated DEF'
 
 # hand-off views
-# the hand-off is the engine and the top around it. each
-# level's final views are copied as built. The constraints of each
+# the hand-off is release 2.1: the ECO'd engine and release 2.0's top
+# around it, with the ECO's change list and changed masks. each level's
+# final views are copied as built. The constraints of each
 # mode and corner are written without sign-off's arrival procedures, and
 # join the hand-off only once they time every port group as the project's
 # own at that corner
@@ -507,19 +520,20 @@ HANDOFF_LEVELS := ilm_engine ilm_top
 HANDOFF_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach tag,SS FF,$(level).$(mode).$(tag))))
 handoff_views = final.gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib final.v final.spef
 HANDOFF_COPIES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(call handoff_views,$(level))))
-HANDOFF_PLANS := $(addprefix $(HANDOFF)/,bump_plan.csv grid_engine.csv grid_top.csv spare_clusters_engine.csv spare_clusters_top.csv) \
+HANDOFF_PLANS := $(addprefix $(HANDOFF)/,bump_plan.csv grid_engine.csv grid_top.csv spare_clusters_engine_reserved.csv spare_clusters_top.csv \
+  eco_changes.csv eco_masks.csv) \
   $(foreach map,VDD_peak VDD_scaled VSS_peak VSS_scaled,$(HANDOFF)/ir_$(map).png)
 HANDOFF_CONSTRAINTS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF)/$(firstword $(subst ., ,$(run)))/$(run).sdc)
 HANDOFF_CHECKS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_SDC)/$(run).check.txt)
 
-HANDOFF_DIR.ilm_engine := $(ENGINE)
-HANDOFF_DIR.ilm_top := $(TOP)
+HANDOFF_DIR.ilm_engine := $(ECO_ENGINE)
+HANDOFF_DIR.ilm_top := $(ECO_TOP)
 
-$(filter $(HANDOFF)/ilm_engine/%,$(HANDOFF_COPIES)): $(HANDOFF)/ilm_engine/%: $(ENGINE)/%
+$(filter $(HANDOFF)/ilm_engine/%,$(HANDOFF_COPIES)): $(HANDOFF)/ilm_engine/%: $(ECO_ENGINE)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(filter $(HANDOFF)/ilm_top/%,$(HANDOFF_COPIES)): $(HANDOFF)/ilm_top/%: $(TOP)/%
+$(filter $(HANDOFF)/ilm_top/%,$(HANDOFF_COPIES)): $(HANDOFF)/ilm_top/%: $(ECO_TOP)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -529,7 +543,7 @@ $(HANDOFF_PLANS): $(HANDOFF)/%: doc/%
 
 # $(call handoff_session,LEVEL,MODE.TAG,STEP,LOG), one session a corner
 handoff_session = MODE=$(basename $(2)) CORNER=$(if $(filter %.SS,$(2)),slow,fast) STEP=$(3) OUT_DIR=$(HANDOFF_SDC) \
-  $(call layout,$(1),flow/handoff.tcl,$(4))
+  $(call layout_in,$(1),$(HANDOFF_DIR.$(1)),$(ECO_ENGINE),flow/handoff.tcl,$(4))
 
 define handoff_level
 $(HANDOFF_SDC)/$(1).%.sdc: $(HANDOFF_DIR.$(1))/11_final.odb $(HANDOFF_DIR.$(1))/final.spef constraints/$(1).func.sdc constraints/$(1).shift.sdc \
@@ -547,11 +561,11 @@ $(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_SDC)/$(1).%.check.txt
 endef
 
 $(eval $(call handoff_level,ilm_engine))
-$(eval $(call handoff_level,ilm_top,$(ENGINE_VIEWS)))
+$(eval $(call handoff_level,ilm_top,$(ECO_ENGINE_VIEWS)))
 
 .SECONDARY: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_SDC)/$(run).sdc) $(HANDOFF_CHECKS)
 
-handoff: engine-final top-final top-views $(HANDOFF_COPIES) $(HANDOFF_PLANS) $(HANDOFF_CONSTRAINTS)
+handoff: eco-engine-final eco-top-final $(HANDOFF_COPIES) $(HANDOFF_PLANS) $(HANDOFF_CONSTRAINTS)
 	@cat $(HANDOFF_CHECKS)
 	python3 scripts/manifest.py --folder $(HANDOFF) --out $(HANDOFF)/manifest.csv
 
@@ -594,10 +608,11 @@ handoff-selftest: $(HANDOFF_SDC)/ilm_engine.func.SS.check.txt $(HANDOFF_SDC)/ilm
 	  && grep -q '^FAIL stray.txt is not a file' $(HANDOFF_BAD)/manifest.log || { echo 'FAIL the manifest missed a fault of the incomplete hand-off'; exit 1; }
 	@echo 'PASS the hand-off check failed on the changed budget, the other reference register and the sourced procedures, and the manifest on an incomplete hand-off'
 
-ci: validate check-engine check-top model-test floorplan-selftest floorplan-spare-selftest floorplan-check \
-  equiv-engine early-engine early-top hash-rules hash-rules-selftest \
-  xcheck xcheck-selftest scan-engine scan-selftest ir-selftest grid-plan-selftest rate-seeds-selftest \
-  view-corners view-corners-selftest spare-reach-selftest spare-tables-selftest xcheck-engine-netlist xcheck-netlist-selftest
+ci: validate check-engine-base check-top-base check-engine-reserved check-top-reserved model-test floorplan-selftest \
+  floorplan-spare-selftest floorplan-check equiv-engine early-engine early-top early-engine-reserved equiv-engine-reserved \
+  hash-rules hash-rules-selftest xcheck xcheck-selftest scan-engine scan-selftest ir-selftest grid-plan-selftest \
+  rate-seeds-selftest view-corners view-corners-selftest spare-reach-selftest spare-tables-selftest eco-spare-selftest \
+  xcheck-engine-netlist xcheck-netlist-selftest
 	@echo 'ci: $(words $^) passed, 0 failed'
 
 clean:
@@ -633,7 +648,7 @@ rate-seeds-selftest:
 # every committed timing view must be faster at FF than at TT and at TT
 # than at SS. a view written with several corners loaded gets the slow
 # clock-to-output at every corner, which hides hold misses at the top
-VIEW_FOLDERS := views/ilm_engine views/ilm_top
+VIEW_FOLDERS := views/ilm_engine views/ilm_top views/ilm_engine_reserved views/ilm_top_reserved
 VIEWS_BAD := $(BUILD)/views_bad
 
 view-corners:
@@ -682,3 +697,249 @@ cell-counts: $(ENGINE)/1_synth.v $(ENGINE)/final.def $(TOP)/1_synth.v $(TOP)/fin
 	  --top-synth $(TOP)/1_synth.v --top-def $(TOP)/final.def
 
 .PHONY: hash-rules hash-rules-selftest cell-counts
+
+# release 2.1: reserved labels at the bottom of the stack in context 0, a
+# metal-only ECO of release 2.0's routed engine. the frozen design's RTL and
+# bench stay as they are, so that make still rebuilds release 2.0, and the
+# ECO's changes are patches, applied to a copy
+ECO_PATCHES := $(wildcard eco/reserved_labels/*.patch)
+ECO_ENGINE_RTL := $(addprefix $(ECO_SOURCES)/,$(ENGINE_RTL))
+
+$(ECO_SOURCES)/patched.sum: FORCE
+	$(call checksum,$(wildcard rtl/*.sv tb/*.sv tests/xcheck/*.sv) $(ECO_PATCHES),reserved_labels)
+
+$(ECO_SOURCES)/patched: $(ECO_SOURCES)/patched.sum
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/tests
+	mkdir -p $(ECO_SOURCES)/tests
+	cp -r rtl tb $(ECO_SOURCES)/
+	cp -r tests/xcheck $(ECO_SOURCES)/tests/
+	cd $(ECO_SOURCES) && for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch --forward < $(CURDIR)/$$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO_SOURCES)/patched
+
+# the patched engine, synthesized by the project's script, is the reference
+# of the ECO's equivalence (files.synth)
+$(ECO_ENGINE)/% equiv-engine-reserved: MEMORIES := fakeram_256x128
+
+$(ECO_ENGINE)/1_synth.sum: $(ECO_SOURCES)/patched FORCE
+	$(call checksum,$(ECO_ENGINE_RTL) constraints/ilm_engine.func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VT) $(SYNTH_DONT_USE))
+
+$(ECO_ENGINE)/1_synth.v: $(ECO_ENGINE)/1_synth.sum
+	rm -rf $(@D)/1_synth.stages
+	$(call synthesize,ilm_engine,$(@D),$(ECO_ENGINE_RTL),constraints/ilm_engine.func.sdc,,fakeram_256x128)
+
+eco-synth: $(ECO_ENGINE)/1_synth.v
+
+.PHONY: eco-sources eco-synth
+
+# the ECO stage on a copy of release 2.0's final engine. the spares are
+# connected in the database, the wiring to moved pins is cut back, the new
+# branches are routed on M2 to M4 in a scratch session that holds every
+# other net as special wiring, and their wiring is spliced in
+SPARE_CHANGES := eco/reserved_labels/spares.txt
+ECO_WIRES = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/eco_wires.py
+
+$(ECO_ENGINE)/eco_patched.sum: $(ENGINE)/11_final.odb FORCE
+	$(call checksum,$(ENGINE)/11_final.odb $(SPARE_CHANGES) flow/eco_reserved.tcl flow/eco_spares.tcl flow/common.tcl tools/layout_steps.tcl,eco)
+
+$(ECO_ENGINE)/eco_patched.def $(ECO_ENGINE)/eco_changes.txt &: $(ECO_ENGINE)/eco_patched.sum
+	BASE_DIR=$(ENGINE) SPARE_CHANGES=$(SPARE_CHANGES) $(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/eco_reserved.tcl,$(ECO_ENGINE)/eco_connect.log)
+
+$(ECO_ENGINE)/eco_cut.def: $(ECO_ENGINE)/eco_patched.def $(ECO_ENGINE)/eco_changes.txt scripts/eco_wires.py
+	$(ECO_WIRES) cut $< $(ECO_ENGINE)/eco_changes.txt -o $@ -v > $(ECO_ENGINE)/eco_cut.log || { tail -20 $(ECO_ENGINE)/eco_cut.log; exit 1; }
+
+$(ECO_ENGINE)/eco_scratch.def $(ECO_ENGINE)/eco_nets.txt &: $(ECO_ENGINE)/eco_cut.def scripts/eco_wires.py
+	$(ECO_WIRES) scratch $< $(ECO_ENGINE)/eco_changes.txt -o $(ECO_ENGINE)/eco_scratch.def --nets $(ECO_ENGINE)/eco_nets.txt \
+	  > $(ECO_ENGINE)/eco_scratch.log || { tail -20 $(ECO_ENGINE)/eco_scratch.log; exit 1; }
+
+$(ECO_ENGINE)/eco_routed.def: $(ECO_ENGINE)/eco_scratch.def $(ECO_ENGINE)/eco_nets.txt flow/eco_route.tcl
+	ECO_SCRATCH_DEF=$(ECO_ENGINE)/eco_scratch.def ECO_NETS=$(ECO_ENGINE)/eco_nets.txt ECO_ROUTED_DEF=$@ \
+	  $(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/eco_route.tcl,$(ECO_ENGINE)/eco_route.log)
+
+$(ECO_ENGINE)/eco_spliced.def: $(ECO_ENGINE)/eco_cut.def $(ECO_ENGINE)/eco_routed.def scripts/eco_wires.py flow/eco_check.tcl
+	$(ECO_WIRES) splice $< $(ECO_ENGINE)/eco_routed.def --nets $(ECO_ENGINE)/eco_nets.txt -o $@ \
+	  > $(ECO_ENGINE)/eco_splice.log || { tail -20 $(ECO_ENGINE)/eco_splice.log; exit 1; }
+	$(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/eco_check.tcl,$(ECO_ENGINE)/eco_check.log)
+	@grep -E '^(wiring faults|\[INFO DRT)' $(ECO_ENGINE)/eco_check.log | tail -3
+
+$(ECO_ENGINE)/10_fill.odb: $(ECO_ENGINE)/eco_spliced.def flow/eco_load.tcl
+	$(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/eco_load.tcl,$(ECO_ENGINE)/eco_load.log)
+
+$(ECO_ENGINE)/11_final.odb $(ECO_ENGINE)/final.def $(ECO_ENGINE)/final.v $(ECO_ENGINE)/final.spef &: $(ECO_ENGINE)/10_fill.odb flow/11_final.tcl
+	$(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/11_final.tcl,$(ECO_ENGINE)/11_final.log)
+
+$(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/final.def flow/gds.py
+	$(call stream,$<,$@)
+
+# the ECO'd engine's views, one corner a session as for release 2.0
+$(ECO_ENGINE)/views.sum: $(ECO_ENGINE)/11_final.odb FORCE
+	$(call checksum,$(ECO_ENGINE)/11_final.odb $(ECO_ENGINE)/final.spef flow/views.tcl flow/common.tcl constraints/ilm_engine.func.sdc,11_final)
+
+$(ECO_ENGINE)/ilm_engine_SS.lib $(ECO_ENGINE)/ilm_engine.lef $(ECO_ENGINE)/ilm_engine_SS.latency &: $(ECO_ENGINE)/views.sum
+	CORNER=slow VIEW_STAGE=11_final $(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/views.tcl,$(ECO_ENGINE)/views_slow.log)
+
+$(ECO_ENGINE)/ilm_engine_TT.lib: $(ECO_ENGINE)/views.sum
+	CORNER=typical VIEW_STAGE=11_final $(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/views.tcl,$(ECO_ENGINE)/views_typical.log)
+
+$(ECO_ENGINE)/ilm_engine_FF.lib: $(ECO_ENGINE)/views.sum
+	CORNER=fast VIEW_STAGE=11_final $(call layout_in,ilm_engine,$(ECO_ENGINE),$(ECO_ENGINE),flow/views.tcl,$(ECO_ENGINE)/views_fast.log)
+
+eco-engine-final: $(ECO_ENGINE)/final.def $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/final.v $(ECO_ENGINE)/final.spef $(ECO_ENGINE_VIEWS)
+
+# the new path's delay at SS from release 2.0's final engine, before the
+# stage: the spares connected as the change description says and every net
+# estimated from the placement
+eco-estimate: $(ENGINE)/11_final.odb
+	@mkdir -p $(ECO_ENGINE)
+	SPARE_CHANGES=$(SPARE_CHANGES) $(call layout,ilm_engine,flow/eco_reserved_estimate.tcl,$(ECO_ENGINE)/eco_estimate.log)
+	@grep -E '^(worst slack|endpoint)' $(ECO_ENGINE)/eco_estimate.log
+
+.PHONY: eco-engine-final eco-estimate
+
+# the top's own layout of release 2.0 is kept whole. its GDS is merged again
+# with the ECO'd engine, and its views are written against the engine's new
+# timing views
+
+$(ECO_TOP_LAYOUT): $(ECO_TOP)/%: $(TOP)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/ilm_engine.lef flow/gds.py
+	$(call stream,$<,$@,$(ECO_ENGINE)/ilm_engine.lef,$(ECO_ENGINE)/final.gds)
+
+$(ECO_TOP)/views.sum: $(ECO_TOP_LAYOUT) FORCE
+	$(call checksum,$(ECO_TOP_LAYOUT) $(ECO_ENGINE_VIEWS) flow/views.tcl flow/common.tcl constraints/ilm_top.func.sdc,11_final)
+
+$(ECO_TOP)/ilm_top_SS.lib $(ECO_TOP)/ilm_top.lef &: $(ECO_TOP)/views.sum $(ECO_ENGINE_VIEWS)
+	CORNER=slow VIEW_STAGE=11_final $(call layout_in,ilm_top,$(ECO_TOP),$(ECO_ENGINE),flow/views.tcl,$(ECO_TOP)/views_slow.log)
+
+$(ECO_TOP)/ilm_top_TT.lib: $(ECO_TOP)/views.sum $(ECO_ENGINE_VIEWS)
+	CORNER=typical VIEW_STAGE=11_final $(call layout_in,ilm_top,$(ECO_TOP),$(ECO_ENGINE),flow/views.tcl,$(ECO_TOP)/views_typical.log)
+
+$(ECO_TOP)/ilm_top_FF.lib: $(ECO_TOP)/views.sum $(ECO_ENGINE_VIEWS)
+	CORNER=fast VIEW_STAGE=11_final $(call layout_in,ilm_top,$(ECO_TOP),$(ECO_ENGINE),flow/views.tcl,$(ECO_TOP)/views_fast.log)
+
+eco-top-final: $(ECO_TOP_LAYOUT) $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS)
+
+# the ECO's views of release 2.1, committed beside release 2.0's
+eco-views: $(ECO_ENGINE_VIEWS) $(ECO_TOP_VIEWS)
+	mkdir -p views/ilm_engine_reserved views/ilm_top_reserved
+	cp $(ECO_ENGINE)/ilm_engine_SS.lib $(ECO_ENGINE)/ilm_engine_TT.lib $(ECO_ENGINE)/ilm_engine_FF.lib views/ilm_engine_reserved/
+	cp $(ECO_TOP)/ilm_top_SS.lib $(ECO_TOP)/ilm_top_TT.lib $(ECO_TOP)/ilm_top_FF.lib views/ilm_top_reserved/
+
+# equivalence of the patched engine with the patched RTL: the synthesized
+# netlist in CI, the ECO's final netlist in make signoff
+ECO_NETLIST ?= $(ECO_ENGINE)/1_synth.v
+
+equiv-engine-reserved: $(ECO_NETLIST)
+	rm -rf $(ECO_ENGINE)/equiv
+	mkdir -p $(ECO_ENGINE)/equiv/in
+	$(call reference,ilm_engine,$(ECO_ENGINE_RTL),$(ECO_ENGINE)/equiv/in/ref.v,,scan_out)
+	python3 scripts/remove_ports.py $(ECO_NETLIST) $(ECO_ENGINE)/equiv/in/net.v --module ilm_engine --port scan_out
+	$(call equivalence,$(ECO_ENGINE)/equiv,ilm_engine,core_clk,rst_n)
+
+early-engine-reserved: $(ECO_ENGINE)/1_synth.v
+	signoff run signoff/ilm_engine_reserved.toml --early $< --out $(PARTIAL)/early/ilm_engine_reserved
+
+# the ECO configurations' sources are the only ones that can change, so CI
+# runs their coverage and mutants, and the lock, design and bench of
+# release 2.0's
+check-engine-reserved: $(ECO_SOURCES)/patched
+	signoff run signoff/ilm_engine_reserved.toml --only lock,design,bench,coverage,mutants -j 8 --out $(PARTIAL)/check/ilm_engine_reserved
+
+check-top-reserved: $(ECO_SOURCES)/patched
+	signoff run signoff/ilm_top_reserved.toml --only lock,design,bench,coverage,mutants -j 8 --out $(PARTIAL)/check/ilm_top_reserved
+
+check-engine-base:
+	signoff run signoff/ilm_engine.toml --only lock,design,bench -j 8 --out $(PARTIAL)/check/ilm_engine
+
+check-top-base:
+	signoff run signoff/ilm_top.toml --only lock,design,bench -j 8 --out $(PARTIAL)/check/ilm_top
+
+.PHONY: eco-top-final eco-views equiv-engine-reserved early-engine-reserved check-engine-reserved check-top-reserved check-engine-base check-top-base
+
+# the ECO's change list and changed masks, from release 2.0's final engine
+# and the ECO's, both committed under doc/ and handed off
+$(ECO_ENGINE)/eco_changes.csv: $(ENGINE)/final.def $(ECO_ENGINE)/final.def scripts/eco_changes.py
+	python3 scripts/eco_changes.py --start $(ENGINE)/final.def --final $(ECO_ENGINE)/final.def --out $@
+
+$(ECO_ENGINE)/eco_masks.csv: $(ENGINE)/final.gds $(ECO_ENGINE)/final.gds scripts/mask_changes.py
+	python3 scripts/mask_changes.py --old $(ENGINE)/final.gds --new $(ECO_ENGINE)/final.gds --out $@ \
+	  --held M5 M6 V4 V5
+
+eco-tables: $(ECO_ENGINE)/eco_changes.csv $(ECO_ENGINE)/eco_masks.csv $(ECO_ENGINE)/final.def $(ENGINE)/ilm_engine.lef
+	cp $(ECO_ENGINE)/eco_changes.csv doc/eco_changes.csv
+	cp $(ECO_ENGINE)/eco_masks.csv doc/eco_masks.csv
+	python3 scripts/spare_table.py --def $(ECO_ENGINE)/final.def --changes $(ECO_ENGINE)/eco_changes.csv \
+	  --out doc/spare_clusters_engine_reserved.csv
+
+eco-tables-check: $(ECO_ENGINE)/eco_changes.csv $(ECO_ENGINE)/eco_masks.csv $(ECO_ENGINE)/final.def
+	@mkdir -p $(SPARES)
+	@status=0; \
+	{ $(call table_compare,$(ECO_ENGINE)/eco_changes.csv,doc/eco_changes.csv,the ECO's final layout); } || status=1; \
+	{ $(call table_compare,$(ECO_ENGINE)/eco_masks.csv,doc/eco_masks.csv,the two GDS files); } || status=1; \
+	python3 scripts/spare_table.py --def $(ECO_ENGINE)/final.def --changes $(ECO_ENGINE)/eco_changes.csv \
+	  --out $(SPARES)/spare_clusters_engine_reserved.csv \
+	  && { $(call table_compare,$(SPARES)/spare_clusters_engine_reserved.csv,doc/spare_clusters_engine_reserved.csv,the ECO's final layout); } || status=1; \
+	exit $$status
+
+# the spare checks on the ECO'd engine accept exactly the spares of the
+# change list. the reach is judged from every cluster, as placed, and the
+# clusters that remain whole are reported
+eco-spare-checks: $(ECO_ENGINE)/eco_changes.csv $(ECO_ENGINE)/final.def
+	python3 scripts/spare_reach.py --def $(ECO_ENGINE)/final.def --changes $(ECO_ENGINE)/eco_changes.csv --all-clusters
+	python3 scripts/check_floorplan.py --level ilm_engine --def $(ECO_ENGINE)/final.def --chains --changes $(ECO_ENGINE)/eco_changes.csv
+
+eco-spare-selftest: $(ENGINE)/final.def
+	ENGINE=$(ENGINE) T=$(SPARES)/eco_selftest sh tests/spares/eco_selftest.sh
+
+eco-cell-counts: $(ENGINE)/1_synth.v $(ECO_ENGINE)/final.def $(TOP)/1_synth.v $(TOP)/final.def $(ECO_ENGINE)/eco_changes.csv
+	python3 scripts/cell_counts.py --engine-synth $(ENGINE)/1_synth.v --engine-def $(ECO_ENGINE)/final.def \
+	  --top-synth $(TOP)/1_synth.v --top-def $(TOP)/final.def --engine-changes $(ECO_ENGINE)/eco_changes.csv
+
+.PHONY: eco-tables eco-tables-check eco-spare-checks eco-spare-selftest eco-cell-counts
+
+# the project's checks on release 2.1: flat timing across the hierarchy,
+# the four-state reset check of the patched sources and of the final
+# netlists, the shift simulation, the final netlist's equivalence with the
+# patched RTL and the static drop, with the ECO'd engine
+ECO_HIERARCHY := $(ECO)/hierarchy
+ECO_HIERARCHY_INPUTS := $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_ENGINE)/final.v $(ECO_ENGINE)/final.spef \
+  flow/hierarchy.tcl flow/common.tcl constraints/ilm_top.func.sdc constraints/ilm_top.shift.sdc
+
+$(ECO_HIERARCHY)/%.txt: $(ECO_HIERARCHY_INPUTS) $(ECO_ENGINE_VIEWS)
+	@mkdir -p $(@D)
+	CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) REPORT=$@.part \
+	  $(call layout_in,ilm_top,$(ECO_TOP),$(ECO_ENGINE),flow/hierarchy.tcl,$(ECO_HIERARCHY)/$*.log)
+	@mv $@.part $@
+
+eco-hierarchy: $(foreach run,$(HIERARCHY_RUNS),$(ECO_HIERARCHY)/$(run).txt)
+	@cat $^
+
+eco-xcheck: $(ECO_SOURCES)/patched
+	$(MAKE) --no-print-directory xcheck XCHECK=$(ECO)/xcheck XCHECK_TOP_DESIGN=designs/ilm_top_reserved.json \
+	  XCHECK_ENGINE_DESIGN=designs/ilm_engine_reserved.json XCHECK_BENCHES=$(ECO_SOURCES)/tests/xcheck
+
+eco-xcheck-netlists: $(ECO_ENGINE)/final.v $(ECO_TOP)/final.v
+	$(MAKE) --no-print-directory xcheck-netlists XCHECK=$(ECO)/xcheck \
+	  XCHECK_ENGINE_NETLIST=$(ECO_ENGINE)/final.v XCHECK_TOP_NETLIST=$(ECO_TOP)/final.v
+
+eco-scan: $(ECO_ENGINE)/final.v $(ECO_TOP)/final.v
+	$(MAKE) --no-print-directory scan SCAN=$(ECO)/scan SCAN_ENGINE_NETLIST=$(ECO_ENGINE)/final.v SCAN_TOP_NETLIST=$(ECO_TOP)/final.v
+
+eco-equiv: $(ECO_ENGINE)/final.v
+	$(MAKE) --no-print-directory equiv-engine-reserved ECO_NETLIST=$(ECO_ENGINE)/final.v
+
+eco-ir-maps:
+	python3 scripts/ir_maps.py --top $(BUILD)/signoff/ilm_top_reserved --engine $(BUILD)/signoff/ilm_engine_reserved \
+	  --def $(ECO_TOP)/final.def --out $(ECO)/ir --run '$(IR_RUN)'
+
+# the committed maps are release 2.1's
+doc-ir-reserved: eco-ir-maps
+	for map in VDD_peak VDD_scaled VSS_peak VSS_scaled; do cp $(ECO)/ir/$$map.png doc/ir_$$map.png; done
+
+ECO_CHECKS := eco-hierarchy eco-spare-checks eco-tables-check eco-spare-selftest eco-cell-counts eco-xcheck \
+  eco-xcheck-netlists eco-scan eco-equiv eco-ir-maps
+
+.PHONY: eco-hierarchy eco-xcheck eco-xcheck-netlists eco-scan eco-equiv eco-ir-maps doc-ir-reserved

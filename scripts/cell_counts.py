@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from spare_reach import KINDS, SPARE
+from spare_reach import KINDS, SPARE, LayoutError, read_changes
 
 ENGINES = 4
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -31,13 +31,21 @@ def netlist_cells(path, module):
     return cells
 
 
-def placed_cells(path):
+def placed_cells(path, changes=None):
     text = open(path).read()
     match = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not match:
         raise ValueError("no COMPONENTS in %s" % path)
+    used = {}
+    if changes:
+        design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+        try:
+            used = read_changes(changes, design.group(1) if design else None)
+        except LayoutError as error:
+            raise ValueError(str(error))
     cells = 0
     spares = {kind: 0 for kind in KINDS}
+    counted = set()
     statements = [s.split() for s in match.group(2).split(";") if s.strip()]
     if len(statements) != int(match.group(1)):
         raise ValueError("COMPONENTS in %s declares %s cells and holds %d" % (path, match.group(1), len(statements)))
@@ -48,10 +56,18 @@ def placed_cells(path):
             spare = SPARE.match(words[1])
             if not spare or spare.group(2) not in spares:
                 raise ValueError("spare %s in %s does not follow spare_<cluster>_<kind><index>" % (words[1], path))
-            spares[spare.group(2)] += 1
+            # a spare that the change list names as used is logic now
+            if words[1] in used:
+                cells += 1
+                counted.add(words[1])
+            else:
+                spares[spare.group(2)] += 1
         elif not MACRO.match(words[2]) and not PHYSICAL.match(words[2]):
             cells += 1
-    return cells, spares
+    missing = sorted(set(used) - counted)
+    if missing:
+        raise ValueError("the change list %s names %s, which %s does not hold" % (changes, ", ".join(missing[:3]), path))
+    return cells, spares, len(used)
 
 
 def main(argv=None):
@@ -66,11 +82,13 @@ def main(argv=None):
                         help="release 1.2's placed logic cells of the block")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE,
                         help="the bound on the block's placed logic cells, in percent of the reference")
+    parser.add_argument("--engine-changes", help="the engine ECO's change list, whose used spares count as logic")
+    parser.add_argument("--top-changes", help="the top ECO's change list, whose used spares count as logic")
     args = parser.parse_args(argv)
 
     try:
-        engine_cells, engine_spares = placed_cells(args.engine_def)
-        top_cells, top_spares = placed_cells(args.top_def)
+        engine_cells, engine_spares, engine_used = placed_cells(args.engine_def, args.engine_changes)
+        top_cells, top_spares, top_used = placed_cells(args.top_def, args.top_changes)
         counts = {
             "ilm_engine": (netlist_cells(args.engine_synth, "ilm_engine"), engine_cells),
             "ilm_top": (netlist_cells(args.top_synth, "ilm_top"), top_cells),
@@ -96,11 +114,12 @@ def main(argv=None):
     print()
     print("   * - Level")
     print("     - Synthesized")
-    print("     - Placed logic, without taps, fill, decap and spares")
+    changes = args.engine_changes or args.top_changes
+    print("     - Placed logic, without taps, fill, decap and %sspares" % ("unused " if changes else ""))
     print("     - Specification's estimate")
     if plan:
         print("     - Plan")
-    print("     - Spare cells")
+    print("     - %s" % ("Unused spare cells" if changes else "Spare cells"))
     for level in ("ilm_engine", "ilm_top", "block"):
         synthesized, placed = counts[level]
         print("   * - %s" % names[level])
@@ -128,8 +147,11 @@ def main(argv=None):
     placed = counts["block"][1]
     print("block: {:,} placed logic cells, {:+.1f}% against the specification's estimate of about {:,}".format(
         placed, 100.0 * (placed - ESTIMATE["block"]) / ESTIMATE["block"], ESTIMATE["block"]))
-    print("block: {:,} spare cells, {:,} in each engine and {:,} in the top".format(
-        sum(spares["block"].values()), sum(engine_spares.values()), sum(top_spares.values())))
+    print("block: {:,} {}spare cells, {:,} in each engine and {:,} in the top".format(
+        sum(spares["block"].values()), "unused " if changes else "", sum(engine_spares.values()), sum(top_spares.values())))
+    if changes:
+        print("block: {:,} used spares counted as logic, {:,} in each engine and {:,} in the top".format(
+            ENGINES * engine_used + top_used, engine_used, top_used))
     change = 100.0 * (placed - args.reference) / args.reference
     verdict = "PASS" if abs(change) <= args.tolerance else "FAIL"
     print("{} block placed logic cells {:,} are {:+.2f}% from release 1.2's {:,} (bound {:.1f}%)".format(

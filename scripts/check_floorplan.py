@@ -11,6 +11,8 @@ import os
 import re
 import sys
 
+from spare_reach import KINDS, LayoutError, judge_spares, read_changes, spare_use
+
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 
 UTILIZATION = 0.54
@@ -94,7 +96,9 @@ def read_def(path):
     for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, orient, count_x, count_y, step_x, step_y = row.groups()
         rows.append((int(x) / units, int(y) / units, int(count_x) * int(step_x) / units))
-    return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets, "rows": rows}
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets, "rows": rows,
+            "design": design.group(1) if design else None}
 
 
 def read_lefs(paths):
@@ -148,7 +152,26 @@ def read_setting(path, name):
     return float(match.group(1)) if match else None
 
 
-def check_common(design, macros, grid, level, failures, flow_dir, signoff_toml, engine_table):
+def check_spares(design, macros, listed, failures):
+    masters = {name: component["master"] for name, component in design["components"].items()
+               if SPARE.match(name) and component["master"] in macros}
+    try:
+        spares = spare_use(masters, lambda master: macros[master]["pins"], design["nets"])
+    except LayoutError as error:
+        failures.items.append(str(error))
+        return
+    # spare flops are judged with the chains below; a used one would be a
+    # functional flop outside every chain, since the stitch takes no spare
+    failures.items.extend(judge_spares(spares, listed, [kind for kind in KINDS if kind != "dff"]))
+    for name in sorted(listed):
+        if name in spares and spares[name]["kind"] == "dff":
+            failures.items.append("spare flop %s is listed as used, but the chains take no spare flop" % name)
+    if listed:
+        used = sorted(name for name, spare in spares.items() if spare["used"])
+        print("spares used %d, as the change list names: %s" % (len(used), " ".join(used)))
+
+
+def check_common(design, macros, grid, level, failures, flow_dir, signoff_toml, engine_table, listed):
     die = design["die"]
     core = (die[2] - die[0]) * (die[3] - die[1])
     cell_area = 0.0
@@ -238,6 +261,7 @@ def check_common(design, macros, grid, level, failures, flow_dir, signoff_toml, 
     failures.check(not plain, "%d flops have no scan twin, such as %s" % (len(plain), plain[:3]))
     failures.check(scan, "no scan flops")
     stitched = check_chains(design, scan, spares, failures, engine_table)
+    check_spares(design, macros, listed, failures)
 
     # routing layers
     top_layer = TOP_LAYER[level]
@@ -651,6 +675,7 @@ def main():
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--signoff", default=None)
     parser.add_argument("--chains", action="store_true", help="require stitched scan chains")
+    parser.add_argument("--changes", help="the change list of an ECO, whose used spares the DEF may hold")
     args = parser.parse_args()
 
     lefs = [os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")]
@@ -661,10 +686,16 @@ def main():
     macros, layers, grid = read_lefs(lefs)
     design = read_def(args.def_file)
     failures = Failures()
+    try:
+        listed = read_changes(args.changes, design["design"]) if args.changes else {}
+    except LayoutError as error:
+        print("FAIL %s" % error)
+        print("floorplan check %s: FAIL" % args.level)
+        return 1
 
     signoff_toml = args.signoff or os.path.join("signoff", args.level + ".toml")
     engine_table = read_chain_table(args.engine_chains) if args.level == "ilm_top" else None
-    stitched = check_common(design, macros, grid, args.level, failures, args.flow, signoff_toml, engine_table)
+    stitched = check_common(design, macros, grid, args.level, failures, args.flow, signoff_toml, engine_table, listed)
     failures.check(stitched or not args.chains, "scan chains are not stitched")
     if args.level == "ilm_engine":
         check_engine(design, macros, failures, args.flow)
