@@ -72,11 +72,11 @@ spare_c00_or0 B new:eco_kept_east
 spare_c00_or0 Y new:eco_kept_south
 
 # context gates
-spare_c07_ao0 A1 net:u_issue.issue_context[3]$_DFF_P_/D
+spare_c07_ao0 A1 net:u_issue.issue_context[0]$_DFF_P_/D
 spare_c07_ao0 A2 new:eco_any_west
-spare_c07_ao0 B1 net:u_issue.issue_context[3]$_DFF_P_/D
+spare_c07_ao0 B1 net:u_issue.issue_context[0]$_DFF_P_/D
 spare_c07_ao0 B2 new:eco_kept_east
-spare_c07_ao0 Y new:eco_context_3
+spare_c07_ao0 Y new:eco_context_0
 spare_c07_and0 A net:u_issue.issue_context[5]$_DFF_P_/D
 spare_c07_and0 B new:eco_kept
 spare_c07_and0 Y new:eco_context_5
@@ -90,29 +90,34 @@ spare_c07_nand1 B new:eco_kept
 spare_c07_nand1 Y new:eco_context_n_1
 spare_c07_inv1 A new:eco_context_n_1
 spare_c07_inv1 Y new:eco_context_1
-spare_c08_and0 A net:u_issue.issue_context[9]$_DFF_P_/D
+spare_c08_and0 A net:u_issue.issue_context[4]$_DFF_P_/D
 spare_c08_and0 B new:eco_kept_south
-spare_c08_and0 Y new:eco_context_9
-spare_c08_nand0 A net:u_issue.issue_context[0]$_DFF_P_/D
+spare_c08_and0 Y new:eco_context_4
+spare_c08_nand0 A net:u_issue.issue_context[3]$_DFF_P_/D
 spare_c08_nand0 B new:eco_kept_south
-spare_c08_nand0 Y new:eco_context_n_0
-spare_c08_inv0 A new:eco_context_n_0
-spare_c08_inv0 Y new:eco_context_0
-spare_c08_nand1 A net:u_issue.issue_context[4]$_DFF_P_/D
+spare_c08_nand0 Y new:eco_context_n_3
+spare_c08_inv0 A new:eco_context_n_3
+spare_c08_inv0 Y new:eco_context_3
+spare_c08_nand1 A net:u_issue.issue_context[9]$_DFF_P_/D
 spare_c08_nand1 B new:eco_kept_south
-spare_c08_nand1 Y new:eco_context_n_4
-spare_c08_inv1 A new:eco_context_n_4
-spare_c08_inv1 Y new:eco_context_4
-spare_c00_and0 A net:u_issue.issue_context[7]$_DFF_P_/D
-spare_c00_and0 B new:eco_kept_south
-spare_c00_and0 Y new:eco_context_7
-spare_c00_nand0 A net:u_issue.issue_context[8]$_DFF_P_/D
-spare_c00_nand0 B new:eco_kept_south
-spare_c00_nand0 Y new:eco_context_n_8
-spare_c00_inv0 A new:eco_context_n_8
-spare_c00_inv0 Y new:eco_context_8
+spare_c08_nand1 Y new:eco_context_n_9
+spare_c08_inv1 A new:eco_context_n_9
+spare_c08_inv1 Y new:eco_context_9
+spare_c00_ao0 A1 new:eco_any_west
+spare_c00_ao0 A2 new:eco_any_west
+spare_c00_ao0 B1 new:eco_kept_east
+spare_c00_ao0 B2 new:eco_kept_east
+spare_c00_ao0 Y new:eco_kept_south_near
+spare_c00_and0 A net:u_issue.issue_context[8]$_DFF_P_/D
+spare_c00_and0 B new:eco_kept_south_near
+spare_c00_and0 Y new:eco_context_8
+spare_c00_nand0 A net:u_issue.issue_context[7]$_DFF_P_/D
+spare_c00_nand0 B new:eco_kept_south_near
+spare_c00_nand0 Y new:eco_context_n_7
+spare_c00_inv0 A new:eco_context_n_7
+spare_c00_inv0 Y new:eco_context_7
 spare_c00_nand1 A net:u_issue.issue_context[6]$_DFF_P_/D
-spare_c00_nand1 B new:eco_kept_south
+spare_c00_nand1 B new:eco_kept_south_near
 spare_c00_nand1 Y new:eco_context_n_6
 spare_c00_inv1 A new:eco_context_n_6
 spare_c00_inv1 Y new:eco_context_6
