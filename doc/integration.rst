@@ -13,8 +13,10 @@ chip integration needs on top of those.
 Views
 =====
 
-``make handoff`` builds every view of both levels from a clean checkout and
-collects them in ``build/handoff/ilm_top`` and ``build/handoff/ilm_engine``.
+``make handoff`` builds every view of release 2.1, the ECO'd engine and
+the top around it, from a clean checkout and collects them in
+``build/handoff/ilm_top`` and ``build/handoff/ilm_engine``, with the ECO's
+change list and table of changed masks (see Release 2.1 ECO).
 The chip needs only the top's views, since the engines are inside it. The
 engine's views are built from its routed database and are what the top
 reads. ``build/handoff/manifest.csv`` lists every file with its size and
@@ -944,6 +946,64 @@ an inverted output (QN), so a reset or a true output takes a spare gate.
 Only the changed nets are routed again. A metal-only ECO keeps every cell
 where it is; one that also places cells removes only the decap cells under
 them (below), and fills the gaps with plain filler after routing.
+
+Release 2.1 ECO
+===============
+
+Release 2.1 changes the engine in metal alone: 37 spare gates of release
+2.0's engine, in five of its 24 clusters, form the reserved-label detect
+and the ten context gates at the E1 register (see Reserved labels). Every
+cell keeps its master and place, fill and decap included, and the engine's
+abstract and pins are release 2.0's; only M2, M3, M4 and the vias V1 to V3
+changed (``doc/eco_masks.csv``). The top's own layout is release 2.0's, and
+its GDS is merged again with the new engine.
+
+The change description ``eco/reserved_labels/spares.txt`` names each spare
+pin and the net it takes, as the net at a pin of release 2.0's engine or a
+new net. ``make eco-engine-final`` connects them in a copy of release 2.0's
+final database, cuts back the wiring that reached a moved pin (the tie
+nets and the ten old context D nets), routes only the new branches on M2
+to M4 in a scratch session that holds every other net as special wiring,
+splices them into the DEF and checks the result. The new nets are named
+``eco_*``. ``doc/eco_changes.csv`` lists each spare used with its pins and
+nets and each net whose pins changed, and is generated from the two final
+DEFs by ``scripts/eco_changes.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+     - Left
+   * - c05
+     - ``nor0``, ``nor1``, ``oai0``, ``inv0``, ``inv1``, ``and0``,
+       ``nand0``, ``nand1``, ``or0``
+     - ``ao0``, ``xor0``, both ``buf``, both ``dff``
+   * - c03
+     - ``nor0``, ``nor1``, ``oai0``, ``ao0``, ``inv0``, ``and0``, ``nand0``,
+       ``nand1``, ``or0``
+     - ``inv1``, ``xor0``, both ``buf``, both ``dff``
+   * - c07
+     - ``or0``, ``ao0``, ``and0``, both ``nand``, both ``inv``
+     - both ``nor``, ``oai0``, ``xor0``, both ``buf``, both ``dff``
+   * - c00
+     - ``or0``, ``ao0``, ``and0``, both ``nand``, both ``inv``
+     - both ``nor``, ``oai0``, ``xor0``, both ``buf``, both ``dff``
+   * - c08
+     - ``and0``, both ``nand``, both ``inv``
+     - ``or0``, ``ao0``, both ``nor``, ``oai0``, ``xor0``, both ``buf``,
+       both ``dff``
+
+The other 19 clusters of the engine and all 85 of the top remain whole.
+``doc/spare_clusters_engine_reserved.csv`` marks each used spare and the
+net that it drives. Every logic cell of the engine still lies within 30 um
+of a cluster as placed, but around the five used clusters a later ECO finds
+only the cells that are left, so it may need longer hops there.
+
+The engine's Liberty views of release 2.1 differ from release 2.0's in the
+arcs of ``req_labels``, ``req_bottom`` and ``req_context`` and are under
+``views/ilm_engine_reserved``; the top's views of release 2.1 are under
+``views/ilm_top_reserved``. ``make handoff`` builds release 2.1.
 
 Decap
 =====

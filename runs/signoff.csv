@@ -17,6 +17,24 @@ ilm_engine,setup_slack_ns,0.192027
 ilm_engine,synth_cells,7525
 ilm_engine,timed_endpoints,16449
 ilm_engine,wire_length_um,192163
+ilm_engine_reserved,bench_latency_cycles,13
+ilm_engine_reserved,bench_levels_per_kcycle,1000
+ilm_engine_reserved,bench_loop_cycles,5
+ilm_engine_reserved,bench_peak_end_ns,34071.1
+ilm_engine_reserved,bench_peak_start_ns,29024.1
+ilm_engine_reserved,bench_start_levels_per_kcycle,997.89
+ilm_engine_reserved,cell_area_um2,1842.12
+ilm_engine_reserved,core_area_um2,23736.2
+ilm_engine_reserved,die_area_um2,23736.2
+ilm_engine_reserved,excepted_endpoints,0
+ilm_engine_reserved,exceptions,3
+ilm_engine_reserved,hold_slack_ns,0.009394
+ilm_engine_reserved,period_ns,0.943
+ilm_engine_reserved,power_mw,32.1261
+ilm_engine_reserved,setup_slack_ns,0.105848
+ilm_engine_reserved,synth_cells,7547
+ilm_engine_reserved,timed_endpoints,16449
+ilm_engine_reserved,wire_length_um,193116
 ilm_top,bench_latency_cycles,13
 ilm_top,bench_levels_per_kcycle,1000
 ilm_top,bench_loop_cycles,5
