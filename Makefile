@@ -302,7 +302,7 @@ PROJECT_CHECKS := hierarchy utilization xcheck ir-maps bump-plan-check grid-plan
   hash-rules hash-rules-selftest equiv-engine cell-counts handoff handoff-selftest view-corners \
   spare-reach spare-reach-selftest spare-tables-check spare-tables-selftest xcheck-netlists xcheck-netlist-selftest
 
-signoff: engine-final top-final top-views eco-engine-final eco-top-final
+signoff: engine-final top-final top-views eco-engine-final eco-top-final $(ECO_SOURCES)/patched
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
 	status=0; \
 	$(foreach name,$(CONFIGURATIONS),$(call run_signoff,$(name));) \
@@ -943,3 +943,19 @@ ECO_CHECKS := eco-hierarchy eco-spare-checks eco-tables-check eco-spare-selftest
   eco-xcheck-netlists eco-scan eco-equiv eco-ir-maps
 
 .PHONY: eco-hierarchy eco-xcheck eco-xcheck-netlists eco-scan eco-equiv eco-ir-maps doc-ir-reserved
+
+# the ECO'd engine's picture, with the spares that it uses and its new
+# nets drawn over it
+$(ECO_ENGINE)/overlay.def: $(ECO_ENGINE)/final.def $(SPARE_CHANGES) scripts/eco_overlay_def.py
+	python3 scripts/eco_overlay_def.py --def $< --changes $(SPARE_CHANGES) --out $@
+
+$(ECO_ENGINE)/picture.png: $(ECO_ENGINE)/final.def $(ECO_ENGINE)/overlay.def flow/picture.tcl
+	OVERLAY=base DEF_FILE=$< IMAGE=$(ECO_ENGINE)/base.png LEVEL=ilm_engine BUILD_DIR=$(ECO_ENGINE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO_ENGINE)/picture.log 2>&1 || { tail -20 $(ECO_ENGINE)/picture.log; exit 1; }
+	OVERLAY=wires DEF_FILE=$(ECO_ENGINE)/overlay.def IMAGE=$(ECO_ENGINE)/overlay.png LEVEL=ilm_engine BUILD_DIR=$(ECO_ENGINE) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl >> $(ECO_ENGINE)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_ENGINE)/picture.log; exit 1; }
+	convert $(ECO_ENGINE)/base.png -modulate 35,20 \( $(ECO_ENGINE)/overlay.png -morphology Dilate Disk:2 -level 0%,40% \) -compose lighten -composite $@
+
+doc/layout_engine_reserved.png: $(ECO_ENGINE)/picture.png
+	convert $< -resize 800x -colors 96 $@

@@ -1339,10 +1339,24 @@ up to 40 um apart.
 Structure of the change
 -----------------------
 
-The structure is chosen from the estimate in the run record of the ECO. It
-gives the clusters along the path, the order of the detect tree and any
-spare buffer on a long hop, chosen so that the engine's setup goal of
-+100 ps holds.
+The structure was chosen from estimates on the real positions and then
+from the extracted timing of routed trials (run record Reserved-label ECO).
+The label bits are read at the outputs of their multiplexers, ahead of the
+hold buffers, each long label net with a single gate pin. Two trees of
+eight bits sit in clusters c05 and c03 under the multiplexers, each ending
+in an OR2x2 that drives the hop east, and c03's tree takes the S bit. The
+kept signal, 0 for a reserved label at the bottom, is formed beside each
+group of context gates (c07's OR2x2, c00's AO22, and c00's OR2x2 for the
+group at c08), so that no single gate drives all ten. The context gates are
+AND2x2 gates, NAND2 gates with an inverter, and one AO22 that takes the two
+trees directly, and the registers with the earliest required times take
+the gates nearest to them. 37 spares in five clusters are used.
+
+The spare gates are single- and double-drive cells 70 to 100 um from the
+context registers, which bounds the structure. The chosen one leaves
++105.9 ps at SS at sign-off against the goal of +100 ps; one merge point
+for every context gate left +61.7 to +67.0 ps, and a detect ahead of the
+label multiplexers could not be routed in the scratch session.
 
 Configurations
 --------------

@@ -9,9 +9,22 @@ set image_width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 
 read_physical
 read_def $def_file
 
+# the overlay of an ECO holds only its cells and new nets, drawn as they
+# are, and both pictures of an ECO frame the die alone, so that they match
+set frame {}
+if {[info exists ::env(OVERLAY)]} {
+  set die [[ord::get_db_block] getDieArea]
+  set frame [list -area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]]
+}
+if {[info exists ::env(OVERLAY)] && $::env(OVERLAY) eq "wires"} {
+  save_image -width $image_width {*}$frame $image
+  exit
+}
+
 # cells are too small to be drawn at this scale, so the placement density
 # stands for them
-save_image -width $image_width \
+save_image -width $image_width {*}$frame \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option [list "Heat Maps/Placement Density" true] \
