@@ -2,6 +2,65 @@
 ILM lookup block release notes
 ==================================
 
+Release 2.1
+===========
+
+Release 2.1 looks up a reserved label (below 16) at the bottom of its
+stack with context 0, at every level, and a reserved label above the
+bottom with its level's context as before. One entry in context 0 then
+serves every context, where release 2.0 needed one entry in each context
+in use. Results, latency, order, miss handling, throughput, register
+access to buckets and stash entries, ports, pins, bumps and outlines are
+unchanged. The block holds no revision, so software tells the releases
+apart by the chip's revision identifier; a driver that installs a
+bottom-of-stack reserved label both in context 0 and in each context in
+use works on both (integration notes, Reserved labels). Both ECO configurations gave SIGNOFF PASS in their record runs; the
+release run has not ended, so release 2.1 is not yet signed off.
+
+Changes from release 2.0
+------------------------
+
+- The issue stage loads the E1 context register with 0 when bits [19:4]
+  of the label being loaded are 0 and its S bit is set. The change is a
+  patch (``eco/reserved_labels/rtl.patch``) applied by make to a copy of
+  the sources, so that release 2.0 still builds; the bench patch applies
+  the rule in the bench's prediction and adds a directed test to the
+  multilevel run, which fails on release 2.0's RTL. The model takes the
+  rule as an option.
+- The change is a metal-only ECO of release 2.0's routed engine with 37
+  spare gates in five of its 24 clusters; no cell is added, removed, moved
+  or resized, fill and decap included, and only M2, V1, V2, M3, V3 and M4
+  change (``doc/eco_masks.csv``, ``doc/eco_changes.csv``). The engine's
+  LEF is release 2.0's; its Liberty views and the top's are new
+  (``views/ilm_engine_reserved``, ``views/ilm_top_reserved``). The top's
+  layout is release 2.0's, its GDS merged again with the new engine.
+- Engine setup at SS is +105.9 ps at sign-off (release 2.0: +192.0 ps, the
+  new path from ``req_labels`` into the context registers now being the
+  worst), hold at FF +9.4 ps. Top setup at SS +65.4 ps and hold at FF +7.7 ps, as in release
+  2.0; power at the sustained workload 176.3 mW (+0.04%); flat setup
+  +53.2 ps and hold +7.5 ps at FF; static IR at 1.25 times peak 1.48% and
+  1.14%.
+- ``signoff/ilm_engine_reserved.toml`` and ``signoff/ilm_top_reserved.toml``
+  judge release 2.1, the engine's with a ``[frozen]`` table against release
+  2.0's final engine; ``make signoff`` runs all four configurations.
+
+Open items and known weaknesses of release 2.1
+----------------------------------------------
+
+- The sustained rate's seed spread, as in release 2.0: 1000.0 on the sign-off's
+  workload, 999.8 on 15 of seeds 12 to 43 (``make rate-seeds`` on the
+  patched RTL of d061f4f), the same seeds as release 2.0's.
+- The five clusters that the ECO used (c00, c03, c05, c07 and c08) are no
+  longer whole; the other 19 of the engine and all of the top's are.
+- The engine's new path leaves +105.9 ps against the goal of +100 ps.
+- M1 is not held by the frozen check, which counts each of the 66 new V1
+  vias as a change of M1, although the merged M1 shapes of the two GDS
+  files are equal.
+- The estimate that chose the structure was committed with the stage, not
+  before it, and the detect ahead of the label multiplexers could not be
+  routed in the scratch session.
+- Release 2.0's items below stand.
+
 Release 2.0
 ===========
 

@@ -54,3 +54,22 @@ ilm_top,setup_slack_ns,0.065375
 ilm_top,synth_cells,41222
 ilm_top,timed_endpoints,77666
 ilm_top,wire_length_um,830061
+ilm_top_reserved,bench_latency_cycles,13
+ilm_top_reserved,bench_levels_per_kcycle,1000
+ilm_top_reserved,bench_loop_cycles,5
+ilm_top_reserved,bench_peak_end_ns,34071.1
+ilm_top_reserved,bench_peak_start_ns,29024.1
+ilm_top_reserved,bench_start_levels_per_kcycle,997.89
+ilm_top_reserved,cell_area_um2,9317.58
+ilm_top_reserved,core_area_um2,151096
+ilm_top_reserved,die_area_um2,151096
+ilm_top_reserved,excepted_endpoints,732
+ilm_top_reserved,exceptions,19
+ilm_top_reserved,hold_slack_ns,0.007735
+ilm_top_reserved,max_delays_ns,16.829
+ilm_top_reserved,period_ns,0.943
+ilm_top_reserved,power_mw,176.273
+ilm_top_reserved,setup_slack_ns,0.065375
+ilm_top_reserved,synth_cells,41222
+ilm_top_reserved,timed_endpoints,77666
+ilm_top_reserved,wire_length_um,830061
