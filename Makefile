@@ -302,7 +302,7 @@ PROJECT_CHECKS := hierarchy utilization xcheck ir-maps bump-plan-check grid-plan
   hash-rules hash-rules-selftest equiv-engine cell-counts handoff handoff-selftest view-corners \
   spare-reach spare-reach-selftest spare-tables-check spare-tables-selftest xcheck-netlists xcheck-netlist-selftest
 
-signoff: engine-final top-final top-views eco-engine-final eco-top-final $(ECO_SOURCES)/patched
+signoff: engine-final top-final top-views eco-engine-final eco-top-final $(ECO_SOURCES)/patched $(ECO_ENGINE)/1_synth.v
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
 	status=0; \
 	$(foreach name,$(CONFIGURATIONS),$(call run_signoff,$(name));) \
