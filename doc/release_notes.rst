@@ -14,8 +14,9 @@ access to buckets and stash entries, ports, pins, bumps and outlines are
 unchanged. The block holds no revision, so software tells the releases
 apart by the chip's revision identifier; a driver that installs a
 bottom-of-stack reserved label both in context 0 and in each context in
-use works on both (integration notes, Reserved labels). Both ECO configurations gave SIGNOFF PASS in their record runs; the
-release run has not ended, so release 2.1 is not yet signed off.
+use works on both (integration notes, Reserved labels). Both ECO configurations gave SIGNOFF PASS in their record runs. The
+release run of all four configurations has not been made (run record
+Reserved-label ECO, Release run), so release 2.1 is not signed off yet.
 
 Changes from release 2.0
 ------------------------

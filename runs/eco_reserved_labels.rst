@@ -252,8 +252,8 @@ whose constraints time every port group as the project's within 0.00 ps.
 Not run or not met
 ==================
 
-- The release run of release 2.1 had not ended when this record was
-  written.
+- The release run of all four configurations under the release bars has
+  not been made (below).
 - The estimate was committed with the stage, not before it.
 - The detect ahead of the label multiplexers was estimated but not routed
   to the end; the splice found one request buffer's net without wiring,
@@ -261,3 +261,54 @@ Not run or not met
 - M1 is not held by the frozen check (above).
 - The engine's wire length rose by 953 um, the new wiring (965 um) less
   the wiring that the cut removed.
+
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--release "CONFIGURATIONS=ilm_engine_reserved
+ilm_top_reserved" THREADS=8`` ran from a clean checkout of cfac4c0 beside
+the lock, with an empty build folder under ``/var/cache`` and an empty
+``HOME``. The configurations of release 2.0 were left out to fit the
+session; they passed under the release bars at 408a5f2 on the same
+layouts. A first run of all four configurations was stopped after 16
+minutes for the same reason. The run rebuilt release 2.0's and release
+2.1's layouts with the recorded checksums (DEF, GDS, netlist, SPEF and
+views of both levels and of the ECO). Its verdict lines were::
+
+    SIGNOFF FAIL ilm_engine_reserved (not signed off): 27 passed; failed: gatesim, size, equiv, record; not applicable: antenna, levels, faults
+    SIGNOFF FAIL ilm_top_reserved (not signed off): 30 passed; failed: levels; not applicable: frozen, antenna, faults
+
+The engine's configuration names the patched engine's synthesis as
+``files.synth``, which ``make signoff`` did not build
+(``error run: files.synth: there is no file build/eco/ilm_engine/1_synth.v``),
+and the record item then missed ``synth_cells``. The top's configuration
+failed only ``levels``, which reads the engine's verdict
+(``fail ilm_engine: build/signoff/ilm_engine_reserved/report.json says
+FAIL``). ``make signoff`` builds the file since 0cddd2a.
+
+The file was then built in the same checkout (``make
+build/eco/ilm_engine/1_synth.v``, equal to the working build's) and the
+engine's configuration run again with ``--release``; a first start of that
+run emptied ``build/signoff/ilm_engine_reserved`` and was stopped, so the
+run that counts wrote to ``build/signoff-release/ilm_engine_reserved``.
+The stop also ended the ``make signoff`` recipe before its verdict summary,
+and ``make eco-ir-maps`` in it failed on the emptied folder. Release 2.0's
+``make ir-maps`` and ``make buffer-classes`` had no sign-off run of release
+2.0 to read. Every other project check of the run passed, among them flat
+timing, the spare checks and tables, the equivalence of the ECO'd netlist,
+the four-state and shift simulations, and the hand-off (33 files, manifest
+in ``doc/handoff_manifest.csv``).
+
+The engine's run again under the release bars ended::
+
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  frozen       11 of 11 items passed, 81 s
+    PASS  equiv        6 of 6 items passed, 88 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ilm_engine_reserved: 31 passed; not applicable: antenna, levels, faults
+
+So the ECO engine's configuration passes under the release bars on the
+layout of the release run; the top's configuration has not been run again
+under them since, and the single release run of all four configurations
+from one commit remains.
