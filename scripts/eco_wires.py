@@ -70,7 +70,8 @@ class Library:
         self.order.append(name)
         return index + 1
 
-    def read_via(self, lines, index, name):
+    def read_rects(self, lines, index, name, polygons_allowed):
+        # the LAYER and RECT statements of a via or a pin, up to its END
         shapes = []
         layer = None
         index += 1
@@ -81,9 +82,14 @@ class Library:
             elif words[:1] == ["RECT"]:
                 box = [self.dbu(value) for value in words[1:5]]
                 shapes.append((layer, normal(box)))
+            elif words[:1] == ["POLYGON"] and not polygons_allowed:
+                raise DefError("pin %s has a polygon, which is not handled" % name)
             index += 1
-        self.vias[name] = shapes
-        return index + 1
+        return shapes, index + 1
+
+    def read_via(self, lines, index, name):
+        self.vias[name], index = self.read_rects(lines, index, name, True)
+        return index
 
     def read_macro(self, lines, index, name):
         macro = {"size": (0, 0), "origin": (0, 0), "pins": {}}
@@ -105,21 +111,8 @@ class Library:
         return index + 1
 
     def read_pin(self, lines, index, name, macro):
-        shapes = []
-        layer = None
-        index += 1
-        while not lines[index].split()[:2] == ["END", name]:
-            words = lines[index].replace(";", " ").split()
-            if words[:1] == ["LAYER"]:
-                layer = words[1]
-            elif words[:1] == ["RECT"]:
-                box = [self.dbu(value) for value in words[1:5]]
-                shapes.append((layer, normal(box)))
-            elif words[:1] == ["POLYGON"]:
-                raise DefError("pin %s has a polygon, which is not handled" % name)
-            index += 1
-        macro["pins"][name] = shapes
-        return index + 1
+        macro["pins"][name], index = self.read_rects(lines, index, name, False)
+        return index
 
     def is_metal(self, layer):
         return self.layers.get(layer, {}).get("type") == "ROUTING"
