@@ -6,11 +6,13 @@ include tools/tools.mk
 ENGINE := $(BUILD)/ilm_engine
 TOP := $(BUILD)/ilm_top
 
-# release 2.1's ECO of the engine, and the top around it
+# release 2.1: the ECO of the engine, and the top laid out again around it
 ECO := $(BUILD)/eco
 ECO_SOURCES := $(ECO)/reserved_labels
 ECO_ENGINE := $(ECO)/ilm_engine
 ECO_TOP := $(ECO)/ilm_top
+ECO_TOP_SDC := $(ECO_SOURCES)/constraints/ilm_top.func.sdc
+LAYOUT_SDC.ilm_top := $(ECO_TOP_SDC)
 ECO_ENGINE_VIEWS := $(ECO_ENGINE)/ilm_engine.lef $(ECO_ENGINE)/ilm_engine_SS.lib $(ECO_ENGINE)/ilm_engine_TT.lib \
   $(ECO_ENGINE)/ilm_engine_FF.lib $(ECO_ENGINE)/ilm_engine_SS.latency
 ECO_TOP_LAYOUT := $(addprefix $(ECO_TOP)/,11_final.odb final.def final.v final.spef)
@@ -520,7 +522,7 @@ HANDOFF_LEVELS := ilm_engine ilm_top
 HANDOFF_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach tag,SS FF,$(level).$(mode).$(tag))))
 handoff_views = final.gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib final.v final.spef
 HANDOFF_COPIES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(call handoff_views,$(level))))
-HANDOFF_PLANS := $(addprefix $(HANDOFF)/,bump_plan.csv grid_engine.csv grid_top.csv spare_clusters_engine_reserved.csv spare_clusters_top.csv \
+HANDOFF_PLANS := $(addprefix $(HANDOFF)/,bump_plan.csv grid_engine.csv grid_top.csv spare_clusters_engine_reserved.csv spare_clusters_top_reserved.csv \
   eco_changes.csv eco_masks.csv) \
   $(foreach map,VDD_peak VDD_scaled VSS_peak VSS_scaled,$(HANDOFF)/ir_$(map).png)
 HANDOFF_CONSTRAINTS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF)/$(firstword $(subst ., ,$(run)))/$(run).sdc)
@@ -546,7 +548,7 @@ handoff_session = MODE=$(basename $(2)) CORNER=$(if $(filter %.SS,$(2)),slow,fas
   $(call layout_in,$(1),$(HANDOFF_DIR.$(1)),$(ECO_ENGINE),flow/handoff.tcl,$(4))
 
 define handoff_level
-$(HANDOFF_SDC)/$(1).%.sdc: $(HANDOFF_DIR.$(1))/11_final.odb $(HANDOFF_DIR.$(1))/final.spef constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+$(HANDOFF_SDC)/$(1).%.sdc: $(HANDOFF_DIR.$(1))/11_final.odb $(HANDOFF_DIR.$(1))/final.spef $(or $(LAYOUT_SDC.$(1)),constraints/$(1).func.sdc) constraints/$(1).shift.sdc \
   flow/handoff.tcl flow/common.tcl $(2)
 	@mkdir -p $$(@D)
 	$$(call handoff_session,$(1),$$*,sdc,$(HANDOFF_SDC)/$(1).$$*.sdc.log)
@@ -612,7 +614,7 @@ ci: validate check-engine-base check-top-base check-engine-reserved check-top-re
   floorplan-spare-selftest floorplan-check equiv-engine early-engine early-top early-engine-reserved equiv-engine-reserved \
   hash-rules hash-rules-selftest xcheck xcheck-selftest scan-engine scan-selftest ir-selftest grid-plan-selftest \
   rate-seeds-selftest view-corners view-corners-selftest spare-reach-selftest spare-tables-selftest eco-spare-selftest \
-  xcheck-engine-netlist xcheck-netlist-selftest
+  xcheck-engine-netlist xcheck-netlist-selftest regport regport-selftest
 	@echo 'ci: $(words $^) passed, 0 failed'
 
 clean:
@@ -623,6 +625,7 @@ clean:
 
 include tools/scan.mk
 include tools/xcheck.mk
+include tools/regport.mk
 include tools/rate.mk
 
 # the rate table must refuse a failed run, a log without its figure and a
@@ -699,22 +702,27 @@ cell-counts: $(ENGINE)/1_synth.v $(ENGINE)/final.def $(TOP)/1_synth.v $(TOP)/fin
 .PHONY: hash-rules hash-rules-selftest cell-counts
 
 # release 2.1: reserved labels at the bottom of the stack in context 0, a
-# metal-only ECO of release 2.0's routed engine. the frozen design's RTL and
-# bench stay as they are, so that make still rebuilds release 2.0, and the
-# ECO's changes are patches, applied to a copy
-ECO_PATCHES := $(wildcard eco/reserved_labels/*.patch)
+# metal-only ECO of release 2.0's routed engine, and the register crossing
+# of the top with the core reset's bound, for which the top is laid out
+# again. release 2.0's RTL, bench and constraints stay as they are, so that
+# make still rebuilds release 2.0, and release 2.1's changes are patches,
+# applied to a copy
+ECO_PATCHES := $(wildcard eco/reserved_labels/*.patch) $(wildcard eco/register_crossing/*.patch)
 ECO_ENGINE_RTL := $(addprefix $(ECO_SOURCES)/,$(ENGINE_RTL))
+ECO_TOP_RTL := $(addprefix $(ECO_SOURCES)/,$(TOP_RTL))
 
 $(ECO_SOURCES)/patched.sum: FORCE
-	$(call checksum,$(wildcard rtl/*.sv tb/*.sv tests/xcheck/*.sv) $(ECO_PATCHES),reserved_labels)
+	$(call checksum,$(wildcard rtl/*.sv tb/*.sv tests/xcheck/*.sv constraints/*.sdc) $(ECO_PATCHES),reserved_labels)
 
 $(ECO_SOURCES)/patched: $(ECO_SOURCES)/patched.sum
-	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/tests
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/tests $(ECO_SOURCES)/constraints
 	mkdir -p $(ECO_SOURCES)/tests
-	cp -r rtl tb $(ECO_SOURCES)/
+	cp -r rtl tb constraints $(ECO_SOURCES)/
 	cp -r tests/xcheck $(ECO_SOURCES)/tests/
 	cd $(ECO_SOURCES) && for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch --forward < $(CURDIR)/$$patch || exit 1; done
 	touch $@
+
+$(ECO_TOP_SDC): $(ECO_SOURCES)/patched
 
 eco-sources: $(ECO_SOURCES)/patched
 
@@ -797,19 +805,45 @@ eco-estimate: $(ENGINE)/11_final.odb
 
 .PHONY: eco-engine-final eco-estimate
 
-# the top's own layout of release 2.0 is kept whole. its GDS is merged again
-# with the ECO'd engine, and its views are written against the engine's new
-# timing views
+# release 2.1's top, synthesized from the patched sources and laid out
+# again with the stages of release 2.0 around the ECO'd engine, with the
+# repair of the nets behind the case-analysis ports at global route. the
+# engine's scan chains are release 2.0's, since the ECO left them unchanged
+$(ECO_TOP)/1_synth.sum: $(ECO_SOURCES)/patched FORCE
+	$(call checksum,$(ECO_TOP_RTL) $(ECO_TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VT) $(SYNTH_DONT_USE))
 
-$(ECO_TOP_LAYOUT): $(ECO_TOP)/%: $(TOP)/%
-	@mkdir -p $(@D)
+$(ECO_TOP)/1_synth.v: $(ECO_TOP)/1_synth.sum
+	rm -rf $(@D)/1_synth.stages
+	$(call synthesize,ilm_top,$(@D),$(ECO_TOP_RTL),$(ECO_TOP_SDC),ilm_engine,fakeram_256x64)
+
+$(ECO_ENGINE)/5_stitch.chains: $(ENGINE)/5_stitch.chains
 	cp $< $@
+
+define eco_top_stage
+$(ECO_TOP)/$(1).sum: $(ECO_TOP)/$(2) $(3) FORCE
+	$$(call checksum,$(ECO_TOP)/$(2) flow/$(1).tcl $(wildcard flow/$(1).ilm_top.tcl) flow/common.tcl tools/layout_steps.tcl $(ECO_TOP_SDC) constraints/ilm_top.shift.sdc $(3),ilm_top REPAIR_CASE_TREES=1)
+
+$(ECO_TOP)/$(1).odb: $(ECO_TOP)/$(1).sum
+	REPAIR_CASE_TREES=1 $$(call layout_in,ilm_top,$(ECO_TOP),$(ECO_ENGINE),flow/$(1).tcl,$(ECO_TOP)/$(1).log)
+endef
+
+$(eval $(call eco_top_stage,2_floorplan,1_synth.v,$(ECO_ENGINE_VIEWS)))
+$(eval $(call eco_top_stage,3_pdn,2_floorplan.odb))
+$(eval $(call eco_top_stage,4_scan,3_pdn.odb))
+$(eval $(call eco_top_stage,5_gpl,4_scan.odb))
+$(eval $(call eco_top_stage,5_stitch,5_gpl.odb,$(ECO_ENGINE)/5_stitch.chains))
+$(eval $(call eco_top_stage,6_dpl,5_stitch.odb,flow/spares.tcl scripts/spare_places.py))
+$(eval $(call eco_top_stage,7_cts,6_dpl.odb,$(ECO_ENGINE_VIEWS)))
+$(eval $(call eco_top_stage,8_grt,7_cts.odb))
+$(eval $(call eco_top_stage,9_drt,8_grt.odb))
+$(eval $(call eco_top_stage,10_fill,9_drt.odb))
+$(eval $(call eco_top_stage,11_final,10_fill.odb))
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/ilm_engine.lef flow/gds.py
 	$(call stream,$<,$@,$(ECO_ENGINE)/ilm_engine.lef,$(ECO_ENGINE)/final.gds)
 
 $(ECO_TOP)/views.sum: $(ECO_TOP_LAYOUT) FORCE
-	$(call checksum,$(ECO_TOP_LAYOUT) $(ECO_ENGINE_VIEWS) flow/views.tcl flow/common.tcl constraints/ilm_top.func.sdc,11_final)
+	$(call checksum,$(ECO_TOP_LAYOUT) $(ECO_ENGINE_VIEWS) flow/views.tcl flow/common.tcl $(ECO_TOP_SDC),11_final)
 
 $(ECO_TOP)/ilm_top_SS.lib $(ECO_TOP)/ilm_top.lef &: $(ECO_TOP)/views.sum $(ECO_ENGINE_VIEWS)
 	CORNER=slow VIEW_STAGE=11_final $(call layout_in,ilm_top,$(ECO_TOP),$(ECO_ENGINE),flow/views.tcl,$(ECO_TOP)/views_slow.log)
@@ -822,11 +856,12 @@ $(ECO_TOP)/ilm_top_FF.lib: $(ECO_TOP)/views.sum $(ECO_ENGINE_VIEWS)
 
 eco-top-final: $(ECO_TOP_LAYOUT) $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS)
 
-# the ECO's views of release 2.1, committed beside release 2.0's
+# release 2.1's views, committed beside release 2.0's. the engine's LEF
+# is release 2.0's, and the top's is its new layout's
 eco-views: $(ECO_ENGINE_VIEWS) $(ECO_TOP_VIEWS)
 	mkdir -p views/ilm_engine_reserved views/ilm_top_reserved
 	cp $(ECO_ENGINE)/ilm_engine_SS.lib $(ECO_ENGINE)/ilm_engine_TT.lib $(ECO_ENGINE)/ilm_engine_FF.lib views/ilm_engine_reserved/
-	cp $(ECO_TOP)/ilm_top_SS.lib $(ECO_TOP)/ilm_top_TT.lib $(ECO_TOP)/ilm_top_FF.lib views/ilm_top_reserved/
+	cp $(ECO_TOP)/ilm_top.lef $(ECO_TOP)/ilm_top_SS.lib $(ECO_TOP)/ilm_top_TT.lib $(ECO_TOP)/ilm_top_FF.lib views/ilm_top_reserved/
 
 # equivalence of the patched engine with the patched RTL: the synthesized
 # netlist in CI, the ECO's final netlist in make signoff
@@ -894,9 +929,36 @@ eco-spare-checks: $(ECO_ENGINE)/eco_changes.csv $(ECO_ENGINE)/final.def
 eco-spare-selftest: $(ENGINE)/final.def
 	ENGINE=$(ENGINE) T=$(SPARES)/eco_selftest sh tests/spares/eco_selftest.sh
 
-eco-cell-counts: $(ENGINE)/1_synth.v $(ECO_ENGINE)/final.def $(TOP)/1_synth.v $(TOP)/final.def $(ECO_ENGINE)/eco_changes.csv
+# release 2.1's top is a layout of its own, so the floorplan, scan, spare
+# and grid checks of release 2.0's top run on it too, against the bump plan
+# and grid table of release 2.0 and a cluster table of its own
+eco-utilization: $(ECO_TOP)/final.def
+	python3 scripts/check_floorplan.py --level ilm_top --def $(ECO_TOP)/final.def --chains
+
+eco-top-spare-reach: $(ECO_TOP)/final.def $(ECO_ENGINE)/ilm_engine.lef
+	python3 scripts/spare_reach.py --def $(ECO_TOP)/final.def --lef $(ECO_ENGINE)/ilm_engine.lef
+
+eco-top-tables: $(ECO_TOP)/final.def $(ECO_ENGINE)/ilm_engine.lef
+	python3 scripts/spare_table.py --def $(ECO_TOP)/final.def --lef $(ECO_ENGINE)/ilm_engine.lef \
+	  --out doc/spare_clusters_top_reserved.csv
+
+eco-top-tables-check: $(ECO_TOP)/final.def $(ECO_ENGINE)/ilm_engine.lef
+	@mkdir -p $(SPARES) $(ECO)/ir
+	@status=0; \
+	python3 scripts/spare_table.py --def $(ECO_TOP)/final.def --lef $(ECO_ENGINE)/ilm_engine.lef \
+	  --out $(SPARES)/spare_clusters_top_reserved.csv \
+	  && { $(call table_compare,$(SPARES)/spare_clusters_top_reserved.csv,doc/spare_clusters_top_reserved.csv,the final layout); } || status=1; \
+	python3 scripts/bump_plan.py --def $(ECO_TOP)/final.def --out $(ECO)/ir/bump_plan.csv \
+	  && { $(call table_compare,$(ECO)/ir/bump_plan.csv,doc/bump_plan.csv,the final layout); } || status=1; \
+	python3 scripts/grid_plan.py --def $(ECO_TOP)/final.def --out $(ECO)/ir/grid_top.csv \
+	  && { $(call table_compare,$(ECO)/ir/grid_top.csv,doc/grid_top.csv,the final layout); } || status=1; \
+	exit $$status
+
+.PHONY: eco-utilization eco-top-spare-reach eco-top-tables eco-top-tables-check
+
+eco-cell-counts: $(ENGINE)/1_synth.v $(ECO_ENGINE)/final.def $(ECO_TOP)/1_synth.v $(ECO_TOP)/final.def $(ECO_ENGINE)/eco_changes.csv
 	python3 scripts/cell_counts.py --engine-synth $(ENGINE)/1_synth.v --engine-def $(ECO_ENGINE)/final.def \
-	  --top-synth $(TOP)/1_synth.v --top-def $(TOP)/final.def --engine-changes $(ECO_ENGINE)/eco_changes.csv
+	  --top-synth $(ECO_TOP)/1_synth.v --top-def $(ECO_TOP)/final.def --engine-changes $(ECO_ENGINE)/eco_changes.csv
 
 .PHONY: eco-tables eco-tables-check eco-spare-checks eco-spare-selftest eco-cell-counts
 
@@ -906,7 +968,7 @@ eco-cell-counts: $(ENGINE)/1_synth.v $(ECO_ENGINE)/final.def $(TOP)/1_synth.v $(
 # patched RTL and the static drop, with the ECO'd engine
 ECO_HIERARCHY := $(ECO)/hierarchy
 ECO_HIERARCHY_INPUTS := $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_ENGINE)/final.v $(ECO_ENGINE)/final.spef \
-  flow/hierarchy.tcl flow/common.tcl constraints/ilm_top.func.sdc constraints/ilm_top.shift.sdc
+  flow/hierarchy.tcl flow/common.tcl $(ECO_TOP_SDC) constraints/ilm_top.shift.sdc
 
 $(ECO_HIERARCHY)/%.txt: $(ECO_HIERARCHY_INPUTS) $(ECO_ENGINE_VIEWS)
 	@mkdir -p $(@D)
@@ -940,7 +1002,8 @@ doc-ir-reserved: eco-ir-maps
 	for map in VDD_peak VDD_scaled VSS_peak VSS_scaled; do cp $(ECO)/ir/$$map.png doc/ir_$$map.png; done
 
 ECO_CHECKS := eco-hierarchy eco-spare-checks eco-tables-check eco-spare-selftest eco-cell-counts eco-xcheck \
-  eco-xcheck-netlists eco-scan eco-equiv eco-ir-maps
+  eco-xcheck-netlists eco-scan eco-equiv eco-ir-maps eco-utilization eco-top-spare-reach eco-top-tables-check \
+  regport regport-selftest
 
 .PHONY: eco-hierarchy eco-xcheck eco-xcheck-netlists eco-scan eco-equiv eco-ir-maps doc-ir-reserved
 

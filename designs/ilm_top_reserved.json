@@ -84,7 +84,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ilm_top.func.sdc"
+      "build/eco/reserved_labels/constraints/ilm_top.func.sdc"
     ]
   },
   "goal": {

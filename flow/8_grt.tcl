@@ -31,6 +31,22 @@ repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # routed, so slews keep a margin after the repair
 repair_design_with_case_ports -slew_margin 15 -cap_margin 10
 
+# nets behind scan_en and test_mode
+# the timer passes by every net of a tree behind a port under case
+# analysis, while sign-off holds those nets to the slew and capacitance
+# limits too. -case_ports reaches only the port's own net, so the analysis
+# is lifted for one more repair with the same margins. release 2.0's layout
+# is kept as built, so this runs only where make sets REPAIR_CASE_TREES
+if {[info exists ::env(REPAIR_CASE_TREES)]} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
+  repair_design -slew_margin 15 -cap_margin 10
+  read_constraints
+}
+
 # routes again for the cells that the repair moved or added
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1

@@ -4,7 +4,7 @@ set step $::env(STEP)
 set mode $::env(MODE)
 set out_dir $::env(OUT_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set project_sdc constraints/$level.$mode.sdc
+set project_sdc [expr {$mode eq "func" ? $sdc_file : $shift_sdc_file}]
 set handoff_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$out_dir/$level.$mode.$corner_tag($corner).sdc"}]
 file mkdir $out_dir
 

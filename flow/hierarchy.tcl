@@ -2,7 +2,7 @@ source flow/common.tcl
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set sdc [expr {[info exists ::env(HIER_SDC)] ? $::env(HIER_SDC) : "constraints/ilm_top.$mode.sdc"}]
+set sdc [expr {[info exists ::env(HIER_SDC)] ? $::env(HIER_SDC) : ($mode eq "func" ? $sdc_file : $shift_sdc_file)}]
 set report_file $::env(REPORT)
 set top_netlist [expr {[info exists ::env(HIER_NETLIST)] ? $::env(HIER_NETLIST) : "$build/final.v"}]
 
