@@ -817,3 +817,48 @@ written.
      - The directed test in the patched bench (reserved labels), and the
        equivalence of the ECO'd netlist with the patched RTL in the release
        2.1 release run.
+   * - 51
+     - A master holds ``reg_req`` after ``reg_ack`` of a bucket write while
+       a core reset of minimum length passes, and lowers it a few ns before
+       the ports reopen at the end of the table clear. Release 2.0's front
+       end keeps its request high until ``reg_req`` falls, so the core side
+       finds the withdrawn request in its synchronizer as it reopens,
+       performs the write again on the cleared tables and raises its
+       acknowledge. The front end, back in idle after two cycles on busy and
+       acknowledge levels that the reset had cleared, takes the next read,
+       and that read is acknowledged with the read data of an earlier
+       access. 18 of 321 release times in 100 ps steps fail (``make
+       regport-selftest``).
+     - serious
+     - The front end lowers its request on the synchronized acknowledge, so
+       the core side completes its handshake while ``reg_ack`` is high and
+       never holds an acknowledged request. A request that the core side
+       finds as it reopens then belongs to an access not yet acknowledged.
+       Release 2.1 only; release 2.0 is not changed.
+     - ``make regport`` (in CI and ``make signoff``): the release sweep,
+       core resets across every phase of five kinds of access, and
+       register-domain and double resets, with every acknowledged read
+       checked against the entries' possible values.
+   * - 52
+     - The raw core reset was bounded at 1,886 ps with the clock latencies
+       ignored, which leaves about one ``core_clk`` period from the pin to
+       the first synchronizer stage, so a change at the pin could be taken
+       one edge later than the three or four cycles that the interface
+       specification gives.
+     - minor
+     - Release 2.1's constraints bound it to one ``core_clk`` period with
+       the latencies counted, from its budget at the mean clock arrival to
+       the next edge at the first stage. Release 2.0 keeps its bound, and
+       the integration notes give the range that it allows.
+     - The sign-off command's slack check of release 2.1's top.
+   * - 53
+     - Both top configurations allowed ``unread_input`` on the four
+       descriptor buses by their names, which the structure check reads as
+       every bit, so a label, S, context or tag bit left unread by a later
+       change would not fail.
+     - minor
+     - The allowance names the 44 unread bits of each port, the traffic
+       class [11:9] and TTL [7:0] of each label stack entry, in both
+       configurations.
+     - The structure check of each top configuration, which reports 176
+       listed unread inputs and none unlisted.

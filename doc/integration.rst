@@ -163,13 +163,30 @@ for at least the minimum length in the interface specification.
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
      - 3 or 4 ``core_clk`` cycles
-     - After the table clear, about 260 cycles, when every ``descN_ready``
-       rises and register accesses are acknowledged again
+     - After the table clear. Every ``descN_ready`` is first high at the
+       262nd ``core_clk`` edge after the pin rises (the 263rd where the
+       first synchronizer stage goes metastable), and the register port
+       takes accesses again from the edge before. An access that the core side finished
+       before the reset took effect can still be acknowledged up to three
+       ``reg_clk`` cycles after the pin falls, and none is acknowledged
+       after that until the clear has ended.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - 2 or 3 ``reg_clk`` cycles
-     - At release, and the front end takes a new access once a core access
-       cut short by the reset has finished
+     - At release. The front end then waits three cycles, and until an
+       access that the reset cut short has finished in the core side, before
+       it takes a new access. The first access is therefore acknowledged
+       within 22 ``reg_clk`` cycles of its ``reg_req``, against 16 for any
+       other access.
+
+An access that is acknowledged before a core reset is never performed again,
+however long the master holds ``reg_req`` afterwards, and one that is not
+yet acknowledged while ``reg_req`` stays high is performed after the clear
+(interface specification, Resets). The register front end of release 2.0 keeps its request to the
+core side until ``reg_req`` falls, so there a master that holds ``reg_req``
+across a core reset after ``reg_ack`` can see the access performed again
+when the ports reopen and the next read acknowledged with the data of
+another access.
 
 Port timing
 ===========
@@ -229,8 +246,14 @@ of every port is 0, counted from the same reference.
    * - ``core_rst_n``
      - ``core_clk``
      - Chip reset
-     - 378 ps, and at most 1,886 ps from the pin to the first synchronizer
-       stage
+     - 378 ps. The path on to the first synchronizer stage is bounded to
+       one ``core_clk`` period with the clock latencies counted, so that a
+       change within the budget is taken at the next edge and the reset
+       takes effect 3 or 4 ``core_clk`` cycles after the pin. Release 2.0
+       bounds that path at 1,886 ps with the clock latencies ignored, which
+       leaves about one period from the pin to the first stage and allows a
+       fifth cycle, and with it a fourth ``reg_clk`` cycle in which an
+       acknowledge can follow the pin
      - BUFx4_ASAP7_75t_L
    * - ``reg_rst_n``
      - ``reg_clk``
@@ -281,9 +304,8 @@ The register port is a four-phase request and acknowledge on ``reg_clk``.
 The master sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, raises
 ``reg_req`` and holds them until ``reg_ack`` rises. It then lowers
 ``reg_req`` and waits for ``reg_ack`` to fall before the next access. The
-master must allow for the acknowledge bound of the interface specification,
-and for the table clear after a core reset, during which no access is
-acknowledged.
+master must allow for the acknowledge bounds of the interface
+specification, and for the table clear after a core reset (see Resets).
 
 The register map is that of the ILM lookup block interface (Address map),
 with 16-bit word addresses and 64-bit data.
@@ -305,11 +327,13 @@ with 16-bit word addresses and 64-bit data.
      - Stash entry: target [10:8], entry [4:0], bits [7:5] zero
    * - ``0xF000``
      - read
-     - Configuration: stash depth [4:0], slots per pipeline [13:8]
+     - Configuration: stash depth [4:0], slots per pipeline [13:8]; a write
+       is ignored and acknowledged
    * - ``0xF001``
      - read, write
-     - Drain: a write marks every lookup in the block, and a read gives 1 in
-       bit [0] once every marked lookup has read its next hop
+     - Drain: a write marks every lookup then held in a slot, and a read
+       gives 1 in bit [0] once every marked lookup has read its next hop or
+       left without one (a miss or a stack deeper than four)
 
 Target 0 to 3 selects an engine and target 4 writes all four. A read with
 target 4 returns engine 0's entry. Other targets and addresses are
@@ -344,8 +368,10 @@ new meaning, software must follow this sequence:
 #. Remove the index from every bucket and stash entry that names it, in
    every engine.
 #. Write the drain register (any data).
-#. Read the drain register until bit 0 is 1, so that every lookup that was in
-   the block at the drain write has read its next hop.
+#. Read the drain register until bit 0 is 1, so that every lookup that was
+   held in a slot at the drain write has read its next hop or left without
+   one. Lookups that were still in a skid were issued after the bucket
+   writes of step 1 and cannot name the index.
 #. Write the new next-hop entry.
 
 Hash functions and table load
@@ -718,7 +744,8 @@ Throughput and latency
 Each pipeline accepts one descriptor a cycle and completes at most one
 result a cycle. The figures below are the bench's, from the self-checking
 top-level testbench on the RTL (the sign-off command's bench runs in the
-record runs of release 2.0 on 91d674d).
+record runs of release 2.0 on 91d674d, and the runs over many seeds where
+they are named).
 
 .. list-table::
    :header-rows: 1
@@ -729,8 +756,11 @@ record runs of release 2.0 on 91d674d).
    * - A single-level lookup takes at most 13 cycles from the edge that
        accepts its descriptor to the edge at which its result is first
        offered
-     - No bank conflict, the result port takes results at once, and no
-       earlier result of the pipeline is waiting
+     - No bank conflict, the result port takes results at once, no earlier
+       result of the pipeline is waiting, and the engine's issue slot is
+       free when the descriptor reaches it. Each cycle in which the slot
+       goes instead to a recirculated level, a table access or an earlier
+       descriptor of the pipeline adds one cycle
      - 13 cycles
    * - Each further level adds the engine loop
      - As above
@@ -740,39 +770,62 @@ record runs of release 2.0 on 91d674d).
      - The result port takes results
      - 5 or 6 in the backpressure run
    * - Sustained rate of the slowest pipeline
-     - Random single-level lookups over about 220 entries on all four
-       pipelines, results taken at once, a 4,000-cycle window after 45,000
-       cycles (``+test=workload +seed=12``)
-     - 1000.0 results per 1000 cycles, the goal met on this seed; 999.8 in
-       15 of the windows of seeds 12 to 43 (release 1.1's RTL: 999.8 on
-       seed 12)
+     - The sustained workload below on all four pipelines, results taken
+       at once, a 4,000-cycle window after 45,000 cycles
+     - 1000.0 results per 1000 cycles on the sign-off's seed 12
+       (``+test=workload +seed=12``); over seeds 12 to 43, 22 of 32 windows
+       at 1000.0, 9 at 999.8 and one (seed 32) at 999.5 (``make rate-seeds
+       RATE_DESIGN=designs/ilm_top_reserved.json`` on the release 2.1
+       sources of 2ccce16)
    * - Rate from the first accepted descriptor
      - The same workload, over its first 45,000 cycles
-     - 998.0 results per 1000 cycles (997.98 to 998.27 over seeds 12 to 16)
+     - 998.1 results per 1000 cycles on seed 12, 998.02 on average over
+       seeds 12 to 43 (the same run)
+
+The sustained workload looks up random single-level stacks. Its table is
+built from 32 groups of 6 or 10 keys (224 keys) in four contexts, and each
+entry takes one of 256 next-hop indices at random. The indices are dealt
+evenly round the eight banks, 32 to a bank, each with a random row. Each
+lookup picks a random entry of the table, and 5% pick a random label that
+misses and needs no bank read. A bank's share of the reads therefore follows
+the number of entries that happen to name it. In the 4,000-cycle window the
+busiest bank was asked for 0.57 reads a cycle on seed 12 (14% of the
+results of all four pipelines), and for 0.53 to 0.72 reads a cycle (13% to
+18%) over seeds 12 to 43. These shares come from a probe of the next-hop
+index of every result in a scratch build, not committed, of the release 2.1
+sources without the register front end's change, which gave the recorded
+rates of d061f4f (17 of 32 windows at 1000.0) on every seed. There the
+windows at 999.8 and those at 1000.0 covered the same range of shares, so
+the loss does not follow the busiest bank. The register front end's change
+moves the bench's random draws, so the sources of 2ccce16 run other
+workloads on the same seeds, and their shares were not measured.
 
 A lookup behind bank conflicts or a stalled result port has no latency
 bound, and results may leave in any order.
 
 The sustained rate is a weakness of the design in every release, and the
-top's SIGNOFF PASS of release 2.0 does not remove it. A pipeline
-completes at most one result a cycle and the input offers one lookup a
-cycle, so a cycle in which the result port idles is never made up. The port
-idles when one next-hop bank holds the only waiting results of two
-pipelines, which no matching of banks to pipelines and no second completion
-a cycle avoids (cycle model of the next-hop stage). Such a cycle costs one
-result in the window in a quarter to a half of the seeds: over seeds 12 to
-43, 17 of 32 windows reach 1000.0 with the mask hash (``make rate-seeds``
-on the RTL of 79ce13b, as at 0ab43bb for release 1.2) and 23 of 32 with
-the fold hash of release 1.1 (0ab43bb), and every other window gives
-999.8. The sign-off's seed 12 gives 1000.0 with the mask hash by its draw,
-since the bench steers keys with the hash and so draws another workload;
-the next-hop allocator is release 1.1's. Four
-attempts did not remove the loss: the slot count with the deep-first
+top's SIGNOFF PASS does not remove it. A pipeline completes at most one
+result a cycle and the input offers one lookup a cycle, so a cycle in which
+the result port idles is never made up. The port idles when one next-hop
+bank holds the only waiting results of two pipelines, which no matching of
+banks to pipelines and no second completion a cycle avoids (cycle model of
+the next-hop stage). Such a cycle costs one result in the window in a
+quarter to a half of the seeds: over seeds 12 to 43, 17 of 32 windows reach
+1000.0 with the mask hash (``make rate-seeds`` on the RTL of 79ce13b, as at
+0ab43bb for release 1.2) and 23 of 32 with the fold hash of release 1.1
+(0ab43bb), and every other window gives 999.8. Release 2.1's sources, whose
+register front end moves the bench's draws, reach 1000.0 in 22 of 32
+windows, 999.8 in nine and 999.5 in one (seed 32). The sign-off's seed 12 gives
+1000.0 with the mask hash by its draw, since the bench steers keys with the
+hash and so draws another workload; the next-hop allocator is release 1.1's.
+Four attempts did not remove the loss: the slot count with the deep-first
 allocator, the Latin-square row order, a reservation, and a second
 completion a cycle or a maximum matching (run record Sustained rate at the
 top). A chip that needs one result every cycle on every pipeline cannot
 count on it: with the mask hash, the slowest pipeline lost one result in
-the 4,000-cycle window of 15 of those 32 seeds.
+the 4,000-cycle window of 15 of those 32 seeds, although no bank was asked
+for more than 0.72 reads a cycle, and with release 2.1's sources one or two
+results in 10 of them.
 
 Power and bumps
 ===============
@@ -1031,10 +1084,12 @@ Open items
    * - Item
      - State
    * - Sustained rate
-     - A weakness of the design: one result lost in a 4,000-cycle window
-       on 15 of seeds 12 to 43 with the mask hash (999.8 against the goal
-       of 1000). The top passes the goal on the sign-off's seed 12 (1000.0)
-       (see Throughput and latency)
+     - A weakness of the design: one or two results lost in a 4,000-cycle
+       window on 10 of seeds 12 to 43 with release 2.1's sources (999.8 on
+       nine, 999.5 on seed 32, against the goal of 1000), with the busiest
+       bank asked for 0.53 to 0.72 reads a cycle in the workloads measured.
+       The top passes the goal on the sign-off's seed 12 (1000.0) (see
+       Throughput and latency)
    * - Hash groups
      - Closed in release 1.2, whose hash meets every load goal, the set of
        16 labels in 256 contexts included (see Table load). Parts of

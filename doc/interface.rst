@@ -363,10 +363,13 @@ Register port
 
 The register port runs on ``reg_clk`` with a four-phase request and
 acknowledge. The master drives ``reg_we``, ``reg_addr`` and ``reg_wdata``,
-then raises ``reg_req`` and holds all four until ``reg_ack`` rises. The block
-performs the access, then raises ``reg_ack``, with ``reg_rdata`` valid while
-``reg_ack`` is high for a read. The master then lowers ``reg_req``, and the
-block lowers ``reg_ack``. The next access can start once ``reg_ack`` is low.
+then raises ``reg_req`` (in the same ``reg_clk`` cycle or earlier) and holds
+all four until ``reg_ack`` rises. The block performs the access, then raises
+``reg_ack``, with ``reg_rdata`` valid while ``reg_ack`` is high for a read.
+The master then lowers ``reg_req``, and the block lowers ``reg_ack``. The
+next access can start once ``reg_ack`` is low. The block has performed the
+access when it raises ``reg_ack`` and never performs it again, so the master
+may hold ``reg_req`` high for any time after that.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +404,12 @@ block lowers ``reg_ack``. The next access can start once ``reg_ack`` is low.
      - Read data, valid while ``reg_ack`` is high
 
 Outside a reset and the table clear that follows a core reset, every access
-is acknowledged within 16 cycles of ``reg_clk`` after ``reg_req`` rises.
+is acknowledged within 16 cycles of ``reg_clk`` after ``reg_req`` rises. The
+first access after a register-domain reset also waits for the register front
+end to leave reset, for three further cycles and for an access that the reset
+cut short to finish, and is acknowledged within 22 cycles of ``reg_clk``
+after ``reg_req`` rises, where ``reg_req`` rises no earlier than the release
+of ``reg_rst_n``.
 
 Address map
 -----------
@@ -429,13 +437,15 @@ read returns 0, and both are acknowledged.
        entries at and above ``STASH_DEPTH`` are reserved
    * - ``0xF000``
      - read
-     - configuration: stash depth [4:0], slots per pipeline [13:8]
+     - configuration: stash depth [4:0], slots per pipeline [13:8]; a write
+       is ignored and acknowledged
    * - ``0xF001``
      - read, write
      - drain: a write of any data marks every lookup then held in a slot,
        from hand-off to its engine until its next-hop read; a read gives 1
-       in bit [0] once every marked lookup has completed its next-hop read,
-       and 1 after reset
+       in bit [0] once every marked lookup has completed its next-hop read
+       or left without one (a miss or a stack deeper than four), and 1
+       after reset
 
 Bucket writes
 -------------
@@ -460,11 +470,12 @@ Ordering
      - Outcome
    * - bucket commit or stash write against lookups
      - Each engine takes table accesses and lookup levels in one issue
-       order. A level issued before the access sees the old bucket or stash
-       entry, and a level issued after it the new one. The levels of one
-       multi-level lookup are issued separately, so a lookup can see the old
-       table at one level and the new one at the next. The acknowledge comes
-       after the access has been issued.
+       order. A pipeline's descriptors are issued in the order in which
+       they were accepted. A level issued before the access sees the old
+       bucket or stash entry, and a level issued after it the new one. The
+       levels of one multi-level lookup are issued separately, so a lookup
+       can see the old table at one level and the new one at the next. The
+       acknowledge comes after the access has been issued.
    * - broadcast write
      - Each engine orders it with its own lookups as above. The engines can
        issue it in different cycles. The acknowledge comes after all four.
@@ -501,9 +512,11 @@ Resets
      - Clears every pipeline, slot, stash entry, staging register and the
        core side of the register port. Lookups in flight are lost and give no
        result. After release the block writes zero to every bucket and
-       next-hop row, which takes about 260 cycles. ``descN_ready`` stays low
-       and no register access is acknowledged until then. The first result
-       after the clear is for a descriptor accepted after the reset.
+       next-hop row. ``descN_ready`` stays low until then and is first high
+       at the 262nd rising edge of ``core_clk`` after the pin rises, or at
+       the 263rd where the first synchronizer stage goes metastable. The
+       register port takes accesses again one edge earlier. The first
+       result after the clear is for a descriptor accepted after the reset.
    * - ``reg_rst_n``
      - 4 cycles of ``reg_clk``
      - Clears the register front end only. ``reg_ack`` falls, lookups go on
@@ -515,34 +528,58 @@ order.
 
 A register access that a reset cuts short ends as follows:
 
-- A register-domain reset while ``reg_req`` is high: the access is not
-  acknowledged. A write may or may not have taken effect. The next access
-  can start once the reset has ended.
-- A core reset while an access is under way and ``reg_req`` stays high: the
-  access is performed after the table clear and then acknowledged. A write
-  can so take effect twice, the second time on the cleared tables.
+- A register-domain reset while ``reg_req`` is high: ``reg_ack`` can still
+  rise in the two or three cycles of ``reg_clk`` before the reset takes
+  effect. An access not acknowledged by then is not acknowledged, and a
+  write may or may not have taken effect. The next access can start once
+  the reset has ended.
+- A core reset while an access is under way: an access that the core side
+  finished before the reset took effect can still be acknowledged up to
+  three cycles of ``reg_clk`` after the pin falls. A write acknowledged so
+  took effect before the reset and is cleared with the tables. After that
+  no register access is acknowledged until the table clear has ended.
+- A core reset while an access is not yet acknowledged and ``reg_req``
+  stays high: the access is performed after the table clear and then
+  acknowledged. A write can so take effect twice, the second time on the
+  cleared tables.
+- An access acknowledged before a core reset is never performed again,
+  however long ``reg_req`` stays high.
 - In every case an acknowledged read returns the data of one complete read
   of the addressed entry.
+
+Release 2.0 differs in one case: its register front end keeps its request
+to the core side until ``reg_req`` falls, so an access whose ``reg_req``
+stays high across a core reset after its acknowledge can be performed again
+when the ports reopen, and the next read can then be acknowledged with the
+data of another access.
 
 Throughput and latency
 ======================
 
 Each engine resolves one label level a cycle. A recirculated level is issued
-before a pending table access, and a table access before a new descriptor.
-With results taken at once, every pipeline completes one single-level lookup
-a cycle, also with a single next-hop index shared by all traffic, as long as
-the lookups ask each bank, on average, for less than one read a cycle of
-different indices. The bank matching is maximal but not maximum, so a
-pipeline whose waiting lookups lie in three banks or fewer loses that
-cycle's completion when all of those banks are granted to other pipelines,
-and a lost completion is not made up. The sustained workload's rate with
-this loss is given in the run record Sustained rate at the top. A
-single-level lookup without a bank conflict takes at most 13 cycles from the
-edge that accepts its descriptor to the edge at which its result is first
-offered, and each further level adds at most 6 cycles. A bank read shared by
-every pipeline waiting for one index counts as no conflict. The bound holds
-while the result port takes results at once and no earlier result of the
-pipeline is waiting; behind a stalled port or bank conflicts a lookup has no
+before a pending table access, and a table access before a new descriptor. A
+descriptor waits for the issue slot in the two-entry skid of its port, and
+``descN_ready`` stays high while the skid has room.
+
+With results taken at once and a single next-hop index shared by all
+traffic, every pipeline completes one single-level lookup a cycle. Lookups
+of different indices in one bank share that bank's one read a cycle. The
+bank matching is maximal but not maximum, so a pipeline whose waiting
+lookups lie in three banks or fewer loses that cycle's completion when all
+of those banks are granted to other pipelines, and a lost completion is not
+made up. A pipeline can therefore fall below one result a cycle although no
+bank is asked for one read a cycle. The rate of the testbench's sustained
+workload is given in the integration notes (Throughput and latency).
+
+A single-level lookup without a bank conflict takes at most 13 cycles from
+the edge that accepts its descriptor to the edge at which its result is
+first offered, and each further level adds at most 6 cycles. A bank read
+shared by every pipeline waiting for one index counts as no conflict. The
+bound holds while the result port takes results at once, no earlier result
+of the pipeline is waiting, and the engine's issue slot is free when the
+descriptor reaches it. Each cycle in which the slot goes instead to a
+recirculated level, a table access or an earlier descriptor of the pipeline
+adds one cycle. Behind a stalled port or bank conflicts a lookup has no
 latency bound.
 
 A miss or a stack deeper than four needs no bank read. While its result

@@ -178,6 +178,17 @@ a cycle in every SRAM at once. An engine raises ``ready`` when its sweep has
 ended. The top opens the descriptor ports and the register core once all
 four engines and its own sweep are done.
 
+Counted in rising edges of ``core_clk`` after the pin is released, the two
+synchronizer stages take the release at edges 1 and 2 and the local reset
+flops at edge 3. The sweep counters step through the 256 rows at edges 4 to
+259, where the engines' ``ready`` and the top's ``sweep_done`` rise. The
+top's ``open`` flop follows at edge 260 and the ingress ready flops at edge
+261, so ``descN_ready`` is first high at edge 262, and the register core
+takes an access from edge 261. A scratch simulation of the RTL of both
+releases, not committed, with the release swept over a ``core_clk`` period
+in 25 ps steps, gave edge 262 every time. A first stage that goes
+metastable at edge 1 moves all of this one edge later.
+
 A register-domain reset clears only the register front end. The register
 crossing and its behaviour across resets are described under Register port.
 
@@ -321,7 +332,10 @@ a recirculation, and ``ready`` is a flop set when the sweep ends.
    * - ``res_valid``
      - out
      - 1
-     - One-cycle pulse with a lookup result or table read data; never stalled
+     - One-cycle pulse with a lookup result or table read data; never
+       stalled. A lookup's pulse is taken at the fifth edge of ``core_clk``
+       after the edge that takes its ``req_valid``, and five edges later for
+       each further level
    * - ``res_read``
      - out
      - 1
@@ -465,9 +479,10 @@ bank, whatever the slots are waiting for. The clear sweep after a core reset
 uses the same registers.
 
 For the drain register every slot has a mark bit. A write to the drain
-register marks every slot that holds a lookup, a mark clears when its slot
-has completed its next-hop read, and the register reads 1 when no mark is
-left.
+register marks every slot that holds a lookup, and a mark clears when its
+slot is freed. That is when its lookup has completed its next-hop read, or
+has left without one where it needs none (a miss or a stack deeper than
+four). The register reads 1 when no mark is left.
 
 Register port
 =============
@@ -480,53 +495,107 @@ The core side decodes the address and sends the access to one engine or all
 four over the table bus, to the next-hop bank, or to its own configuration
 and drain registers. It loads the read data into its held register and
 raises the acknowledge level, which crosses back through a two-flop
-synchronizer. The front end captures the read data, raises ``reg_ack`` and
-completes the four-phase handshake with the master.
+synchronizer. On the synchronized acknowledge the front end captures the
+read data, raises ``reg_ack`` and lowers its request in the same cycle. The
+core side sees the request fall while ``reg_ack`` is still high, lowers its
+acknowledge and returns to idle, so it never holds a request that has been
+acknowledged. The front end lowers ``reg_ack`` once the master has lowered
+``reg_req``.
 
 The core side also drives a busy level, which rises when it takes a request
 and falls with the acknowledge once the request has fallen. It crosses into
 ``reg_clk`` through a third synchronizer. After each access the front end
 returns to idle only when both the acknowledge and the busy level are seen
-low.
+low. Both normally fall while ``reg_ack`` is high, so the front end is idle
+one cycle after ``reg_ack`` falls.
 
 The held address, write data and read data have no reset. They are loaded
 only while the handshake is idle and captured on the synchronized request or
 acknowledge level, so a reset of either domain cannot change them inside a
-capture window. A register-domain reset drops the request, but the core side
-can still take the withdrawn request and finish that access. The
+capture window.
+
+A core reset clears the core side, which stays closed until the table
+clear has ended (see Resets). The front end lowers every request
+on its acknowledge, so a request that the core side finds when it opens
+again belongs to an access that has not been acknowledged. That access is
+performed after the clear and then acknowledged, and an acknowledged access
+is never performed again. The core side's acknowledge level can stay high
+until the core reset takes effect, three or four ``core_clk`` cycles (at
+most 3.8 ns) after the pin, which is less than one ``reg_clk`` period. The
+first stage of the acknowledge synchronizer takes it by the first
+``reg_clk`` edge after the pin at the latest, and ``reg_ack`` follows two
+edges later, so an access that the core side finished before the reset took
+effect can still be acknowledged up to three ``reg_clk`` cycles after the
+pin falls.
+
+A register-domain reset drops the request, but the core side may already
+have taken it, or still take it, and then finishes that access. The
 acknowledge level alone does not show an access between its start and its
 acknowledge, so after its own reset the front end first waits three
 ``reg_clk`` cycles, enough for a busy level raised by the withdrawn request to
 cross, and then until busy and acknowledge are both low. A new access thus
 never meets the acknowledge of an old one.
 
+Release 2.0's front end lowers its request only when ``reg_req`` falls,
+which costs about two more cycles in the return to idle and lets the core
+side perform an acknowledged access again after a core reset while
+``reg_req`` is still high. Release 2.0's RTL is not changed.
+
 .. list-table:: Acknowledge time of a bucket access (estimate)
    :header-rows: 1
 
    * - Step
-     - Time
+     - Access
+     - First access after a register-domain reset
+   * - Reset synchronizer, until the front end leaves reset
+     -
+     - 3 ``reg_clk`` cycles at most
+   * - Front end's wait after its reset
+     -
+     - 3 ``reg_clk`` cycles
+   * - Busy level of an access that the reset cut short
+     -
+     - 3 ``reg_clk`` cycles at most
    * - Request registered and raised by the front end
+     - 2 ``reg_clk`` cycles
      - 2 ``reg_clk`` cycles
    * - Request synchronizer
      - 3 ``core_clk`` cycles at most
+     - 3 ``core_clk`` cycles at most
    * - Decode, issue and engine stage register
+     - 4 ``core_clk`` cycles
      - 4 ``core_clk`` cycles
    * - Wait for an issue slot
      - 15 ``core_clk`` cycles at most
+     - 15 ``core_clk`` cycles at most
    * - Engine access and return on the result bus
+     - 6 ``core_clk`` cycles
      - 6 ``core_clk`` cycles
    * - Acknowledge synchronizer and ``reg_ack``
      - 4 ``reg_clk`` cycles at most
+     - 4 ``reg_clk`` cycles at most
    * - Total
      - about 13 ``reg_clk`` cycles
+     - about 22 ``reg_clk`` cycles
 
 The 28 core cycles (26.4 ns) come to just under seven ``reg_clk`` cycles.
-An access started as soon as the previous ``reg_ack`` has fallen also waits
-for the front end's return to idle, which adds about two ``reg_clk`` cycles
-and brings the sum of the worst cases to about 15 cycles, against the
-specification's bound of 16. The bench's deep run reports the longest
-acknowledge it saw during a bucket-write burst with every loop position busy
-(see the runs table, Runs). Next-hop and local accesses are shorter.
+An access started as soon as the previous ``reg_ack`` has fallen finds the
+front end idle. Where the first stage of the acknowledge synchronizer goes
+metastable on the falling level, the front end returns one cycle later,
+which brings the sum of the worst cases to about 14 cycles, against the
+specification's bound of 16. The first access after a register-domain
+reset, with ``reg_req`` raised at the release, also waits for the front end
+to leave reset and for its three-cycle wait. After a reset of the minimum
+length, a bucket read that the reset cut short and that waited the full 15
+cycles for its slot can still hold the busy level after that wait. The sum
+of about 22 cycles is the specification's bound for that access. The
+bench's deep run reports the longest acknowledge it saw during a
+bucket-write burst with every loop position busy (see the runs table,
+Runs). A scratch simulation of the release 2.1 RTL, not committed, with
+every engine loop full of four-level lookups, bucket reads cut by a
+register-domain reset at swept times and the next read raised at the
+release, gave at most 11 cycles for a plain read and 16 for the first read
+after the reset. Next-hop and local accesses are shorter.
 
 Floorplan
 =========
@@ -1140,7 +1209,7 @@ Latency and loop
 
    * - Step
      - Cycles
-   * - Ingress skid and hand-off
+   * - Ingress skid and hand-off, with the engine's issue slot free
      - 1
    * - Engine, E0 to E4
      - 5
@@ -1154,8 +1223,12 @@ Latency and loop
    * - Total
      - 13
 
-The total is the specification's bound of 13, with no cycle to spare. The
-read data register beside the banks was added when the read data's wire to
+The total is the specification's bound of 13, with no cycle to spare. It
+holds while the engine's issue slot is free when the descriptor reaches it.
+The descriptor waits in the ingress skid while the slot goes to a
+recirculated level, a pending table access or an earlier descriptor of the
+pipeline, and each such cycle adds one cycle to its latency. The read data
+register beside the banks was added when the read data's wire to
 the egress buffers failed at placement (run record Top placement and the
 RTL it called for). A further level adds the five-cycle engine loop. The
 bench's latency run gives the measured latency (``FIGURE latency_cycles``)
@@ -1197,11 +1270,15 @@ Release 2.1: reserved labels in context 0
 
 Release 2.1 looks up every reserved label (0 to 15) at the bottom of its
 stack with context 0, at every level, and makes the change in metal alone
-on the routed engine of release 2.0, with its spare cells. Nothing else in
-the function changes. The top's own layout, the outlines, the floorplan,
-the power grid, the bump and pin plans, the clocks, the modes, the
-constraints and the locked limits are those of release 2.0, and release
-2.0 still builds from the same sources.
+on the routed engine of release 2.0, with its spare cells. It also changes
+the top's register front end, so that an access acknowledged before a core
+reset is never performed again, and bounds the raw core reset to one
+``core_clk`` period with the clock latencies counted (Register crossing and
+core reset, below). For these the top is synthesized and laid out again
+around the ECO'd engine. Nothing else in the function changes. The
+outlines, the floorplan, the power grid, the bump and pin plans, the
+clocks, the modes and the locked limits are those of release 2.0, and
+release 2.0 still builds from the same sources.
 
 Function
 --------
@@ -1376,11 +1453,9 @@ Configurations
        ``clock_tree``, and holds M5, M6, V4 and V5 (and M1 if the pin
        access leaves it unchanged)
    * - ``signoff/ilm_top_reserved.toml``
-     - Release 2.0's top with the ECO'd engine and the locked top limits.
-       The top's DEF, netlist and SPEF are release 2.0's, and its GDS is
-       merged again with the new engine
-     - None, because the top's own layout does not change (ILM lookup
-       block design review, row 41)
+     - Release 2.1's top, laid out again from its patched sources around
+       the ECO'd engine, with the locked top limits
+     - None, because the top is a new layout from synthesis
    * - ``signoff/ilm_engine.toml``, ``signoff/ilm_top.toml``
      - Release 2.0, the start of the ECO
      - As in release 2.0
@@ -1389,6 +1464,40 @@ No exception to the engine's ``[frozen]`` table is expected. One that the
 check asks for is named with its reason. ``make signoff`` runs all four
 configurations with ``SIGNOFF_FLAGS`` and fails with any of them or with any
 of the project's checks.
+
+Register crossing and core reset
+--------------------------------
+
+Release 2.0's register front end keeps its request to the core side high
+until ``reg_req`` falls. A master that holds ``reg_req`` after ``reg_ack``
+across a core reset can then meet the core side as it reopens at the end of
+the table clear, while the request synchronizer still shows the withdrawn
+request. The core side performs that access again and raises its
+acknowledge, and a read started at once after ``reg_ack`` falls is
+acknowledged with the stale read data of another access. Release 2.1's
+front end lowers its request on the synchronized acknowledge instead
+(Register port). The change is the patch ``eco/register_crossing/rtl.patch``
+of ``ilm_reg_front``. The testbench ``tests/regport/ilm_regport_tb.sv``
+sweeps the release of a held access in 100 ps steps across the end of the
+clear and core and register-domain resets across every phase of each kind
+of access, and fails on release 2.0's front end.
+
+Release 2.0 bounds ``core_rst_n`` at 1,886 ps with the clock latencies
+ignored, which leaves about one period from the pin to the first
+synchronizer stage and so allows a fifth cycle before the reset takes
+effect. Release 2.1's constraints (``eco/register_crossing/constraints.patch``)
+bound it to one ``core_clk`` period with the latencies counted, from its
+budget at the mean clock arrival to the next edge at the first stage, which
+holds the three or four cycles of Resets.
+
+The top is synthesized from the patched sources and laid out by release
+2.0's stages around the ECO'd engine. Its global-route stage also repairs
+the slew and capacitance of the nets behind ``scan_en`` and ``test_mode``
+with their case analysis lifted, since the timer passes those nets by while
+sign-off holds them to the limits. In the first layout one such net, an
+inverter of the ``test_mode`` tree driving eleven clock-gate test pins,
+was 23 ps over the 320 ps slew limit at sign-off. Release 2.0's layout is
+kept as built, so the repair runs only in release 2.1's top.
 
 Targets of the ECO
 ------------------
