@@ -988,7 +988,8 @@ eco-xcheck-netlists: $(ECO_ENGINE)/final.v $(ECO_TOP)/final.v
 	  XCHECK_ENGINE_NETLIST=$(ECO_ENGINE)/final.v XCHECK_TOP_NETLIST=$(ECO_TOP)/final.v
 
 eco-scan: $(ECO_ENGINE)/final.v $(ECO_TOP)/final.v
-	$(MAKE) --no-print-directory scan SCAN=$(ECO)/scan SCAN_ENGINE_NETLIST=$(ECO_ENGINE)/final.v SCAN_TOP_NETLIST=$(ECO_TOP)/final.v
+	$(MAKE) --no-print-directory scan SCAN=$(ECO)/scan SCAN_ENGINE_NETLIST=$(ECO_ENGINE)/final.v SCAN_TOP_NETLIST=$(ECO_TOP)/final.v \
+	  SCAN_TOP_CHAINS=$(ECO_TOP)/5_stitch.chains
 
 eco-equiv: $(ECO_ENGINE)/final.v
 	$(MAKE) --no-print-directory equiv-engine-reserved ECO_NETLIST=$(ECO_ENGINE)/final.v
@@ -1021,4 +1022,12 @@ $(ECO_ENGINE)/picture.png: $(ECO_ENGINE)/final.def $(ECO_ENGINE)/overlay.def flo
 	convert $(ECO_ENGINE)/base.png -modulate 35,20 \( $(ECO_ENGINE)/overlay.png -morphology Dilate Disk:2 -level 0%,40% \) -compose lighten -composite $@
 
 doc/layout_engine_reserved.png: $(ECO_ENGINE)/picture.png
+	convert $< -resize 800x -colors 96 $@
+
+# release 2.1's top, drawn as release 2.0's
+$(ECO_TOP)/picture.png: $(ECO_TOP)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=ilm_top BUILD_DIR=$(ECO_TOP) ENGINE_DIR=$(ECO_ENGINE) DEF_FILE=$< IMAGE=$@ \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO_TOP)/picture.log 2>&1 || { tail -20 $(ECO_TOP)/picture.log; exit 1; }
+
+doc/layout_top_reserved.png: $(ECO_TOP)/picture.png
 	convert $< -resize 800x -colors 96 $@

@@ -39,7 +39,7 @@ BLOCK_FILES = [
     ("grid_engine.csv", "supply grid of the engine"),
     ("grid_top.csv", "supply grid of the top"),
     ("spare_clusters_engine_reserved.csv", "spare clusters of the engine, with each spare flop's clock and the spares that release 2.1 uses"),
-    ("spare_clusters_top.csv", "spare clusters of the top, with each spare flop's clock"),
+    ("spare_clusters_top_reserved.csv", "spare clusters of release 2.1's top, with each spare flop's clock"),
     ("eco_changes.csv", "release 2.1 ECO: spares used and nets changed"),
     ("eco_masks.csv", "release 2.1 ECO: masks changed against release 2.0"),
     ("ir_VDD_peak.png", "IR drop map, VDD at peak power"),
