@@ -9,14 +9,16 @@ Release 2.1 looks up a reserved label (below 16) at the bottom of its
 stack with context 0, at every level, and a reserved label above the
 bottom with its level's context as before. One entry in context 0 then
 serves every context, where release 2.0 needed one entry in each context
-in use. Results, latency, order, miss handling, throughput, register
-access to buckets and stash entries, ports, pins, bumps and outlines are
-unchanged. The block holds no revision, so software tells the releases
-apart by the chip's revision identifier; a driver that installs a
-bottom-of-stack reserved label both in context 0 and in each context in
-use works on both (integration notes, Reserved labels). Both ECO configurations gave SIGNOFF PASS in their record runs. The
-release run of all four configurations has not been made (run record
-Reserved-label ECO, Release run), so release 2.1 is not signed off yet.
+in use. The block holds no revision, so software tells the releases apart
+by the chip's revision identifier; a driver that installs a bottom-of-stack
+reserved label both in context 0 and in each context in use works on both
+(integration notes, Reserved labels). Release 2.1 also mends the register
+crossing after a core reset and bounds the core reset's path as the
+interface specification states. Results, latency, order, miss handling,
+throughput, register access to buckets and stash entries, ports, pins,
+bumps and outlines are unchanged. Both configurations of release 2.1 gave
+SIGNOFF PASS in their record runs; release 2.1 has not had its release
+run, so it is not signed off yet.
 
 Changes from release 2.0
 ------------------------
@@ -32,15 +34,37 @@ Changes from release 2.0
   spare gates in five of its 24 clusters; no cell is added, removed, moved
   or resized, fill and decap included, and only M2, V1, V2, M3, V3 and M4
   change (``doc/eco_masks.csv``, ``doc/eco_changes.csv``). The engine's
-  LEF is release 2.0's; its Liberty views and the top's are new
-  (``views/ilm_engine_reserved``, ``views/ilm_top_reserved``). The top's
-  layout is release 2.0's, its GDS merged again with the new engine.
-- Engine setup at SS is +105.9 ps at sign-off (release 2.0: +192.0 ps, the
-  new path from ``req_labels`` into the context registers now being the
-  worst), hold at FF +9.4 ps. Top setup at SS +65.4 ps and hold at FF +7.7 ps, as in release
-  2.0; power at the sustained workload 176.3 mW (+0.04%); flat setup
-  +53.2 ps and hold +7.5 ps at FF; static IR at 1.25 times peak 1.48% and
-  1.14%.
+  LEF is release 2.0's and its Liberty views are new
+  (``views/ilm_engine_reserved``). Engine setup at SS is +105.9 ps at
+  sign-off (release 2.0: +192.0 ps, the new path from ``req_labels`` into
+  the context registers now being the worst), hold at FF +9.4 ps.
+- The register front end lowers its request to the core side on the
+  synchronized acknowledge, where release 2.0 held it until ``reg_req``
+  fell. An access acknowledged before a core reset is never performed
+  again, however long ``reg_req`` stays high, and a read that follows a
+  core reset can no longer be acknowledged with the data of another access
+  (interface specification, Register port and Resets). The new testbench
+  ``tests/regport/ilm_regport_tb.sv`` (``make regport``) fails on release
+  2.0's front end at 18 of 321 release times.
+- The core reset's path from the pin to the first synchronizer stage is
+  bounded to one ``core_clk`` period with the clock latencies counted, so
+  the reset takes effect three or four ``core_clk`` cycles after the pin;
+  release 2.0's bound of 1,886 ps with the latencies ignored allowed a
+  fifth (integration notes, Port timing). Both top changes are patches
+  (``eco/register_crossing/``).
+- The top is synthesized from the patched sources and laid out again
+  around the ECO'd engine with release 2.0's stages, outline, floorplan,
+  power grid, bump and pin plans; its global-route stage also repairs the
+  nets behind ``scan_en`` and ``test_mode`` with their case analysis
+  lifted. Its LEF and Liberty views are new (``views/ilm_top_reserved``),
+  and its spare clusters number 87 (``doc/spare_clusters_top_reserved.csv``).
+  Top setup at SS +54.2 ps and hold at FF +7.1 ps at sign-off, power at
+  the sustained workload 177.1 mW (+0.5%), flat setup +51.7 ps and hold
+  +6.8 ps at FF, clock insertion 540.9 ps and skew 64.5 ps, static IR at
+  1.25 times peak 1.61% and 1.37%, 91,372 placed logic cells in the block
+  (+0.23%).
+- Both top configurations allow unread inputs only on the 44 unread bits of
+  each descriptor port, by bit, where they named the whole buses.
 - ``signoff/ilm_engine_reserved.toml`` and ``signoff/ilm_top_reserved.toml``
   judge release 2.1, the engine's with a ``[frozen]`` table against release
   2.0's final engine; ``make signoff`` runs all four configurations.
@@ -48,9 +72,16 @@ Changes from release 2.0
 Open items and known weaknesses of release 2.1
 ----------------------------------------------
 
-- The sustained rate's seed spread, as in release 2.0: 1000.0 on the sign-off's
-  workload, 999.8 on 15 of seeds 12 to 43 (``make rate-seeds`` on the
-  patched RTL of d061f4f), the same seeds as release 2.0's.
+- The sustained rate's seed spread: 1000.0 on the sign-off's workload,
+  999.8 on nine of seeds 12 to 43 and 999.5 on seed 32 (``make
+  rate-seeds`` on the release 2.1 sources of 2ccce16); the register front
+  end's change moves the bench's draws, so the seeds run other workloads
+  than release 2.0's.
+- The first register access after a register-domain reset has its own
+  acknowledge bound of 22 ``reg_clk`` cycles, derived from the
+  synchronizers and the front end's wait; 15 were seen.
+- The register-port testbench has no metastability, and no case in it
+  needs the front end's three-cycle wait after its own reset.
 - The five clusters that the ECO used (c00, c03, c05, c07 and c08) are no
   longer whole; the other 19 of the engine and all of the top's are.
 - The engine's new path leaves +105.9 ps against the goal of +100 ps.
@@ -60,7 +91,10 @@ Open items and known weaknesses of release 2.1
 - The estimate that chose the structure was committed with the stage, not
   before it, and the detect ahead of the label multiplexers could not be
   routed in the scratch session.
-- Release 2.0's items below stand.
+- The hold-buffer and added-cell classes were not run on release 2.1's
+  top.
+- Release 2.0's items below stand, and release 2.0 keeps the register
+  crossing fault and the core reset's bound of 1,886 ps.
 
 Release 2.0
 ===========

@@ -388,3 +388,21 @@ typical-only memory views are estimates.
      - 1,296 tracks over the adjusted capacity, all within free tracks
      - 0
      - 9,318
+   * - Register crossing
+     - ilm_top
+     - release 2.1's top laid out again, first layout, sign-off electrical check
+     - +51.4 (flow)
+     - 0
+     - +6.8 (flow)
+     - n/a
+     - n/a
+     - n/a
+   * - Register crossing
+     - ilm_top
+     - signoff run --record on the layout of 2ccce16, PASS
+     - +54.2
+     - 0
+     - +7.1
+     - n/a
+     - 0
+     - 9,346
