@@ -972,12 +972,15 @@ where no cluster may stand (``make spare-reach``).
 
 Instances are named ``spare_<cluster>_<kind><index>`` (for example
 ``spare_c07_nand1``), and each cluster's tie cell drives the net
-``spare_<cluster>_low``. The engine holds 24 clusters (384 cells) and the
-top 85 (1,360 cells), 2,896 spare cells in the block. The cluster tables
-``doc/spare_clusters_engine.csv`` and ``doc/spare_clusters_top.csv`` give
-each cluster's centre, its cells and the clock net of each spare flop; they
-are generated from the final DEFs by ``make spare-tables``, and ``make
-signoff`` checks that they equal the layout.
+``spare_<cluster>_low``. The engine holds 24 clusters (384 cells). Release
+2.1's top holds 87 (1,392 cells) and release 2.0's 85 (1,360 cells). The
+cluster tables ``doc/spare_clusters_engine_reserved.csv`` and
+``doc/spare_clusters_top_reserved.csv`` of release 2.1, and
+``doc/spare_clusters_engine.csv`` and ``doc/spare_clusters_top.csv`` of
+release 2.0, give each cluster's centre, its cells and the clock net of
+each spare flop. They are generated from the final DEFs (``make
+spare-tables``, ``make eco-tables``, ``make eco-top-tables``), and ``make
+signoff`` checks that they equal the layouts.
 
 The gates have every input on the tie net and their output unconnected,
 and are ``dont_touch``, so repair neither uses nor removes them. A spare
@@ -1008,8 +1011,12 @@ Release 2.1 changes the engine in metal alone: 37 spare gates of release
 and the ten context gates at the E1 register (see Reserved labels). Every
 cell keeps its master and place, fill and decap included, and the engine's
 abstract and pins are release 2.0's; only M2, M3, M4 and the vias V1 to V3
-changed (``doc/eco_masks.csv``). The top's own layout is release 2.0's, and
-its GDS is merged again with the new engine.
+changed (``doc/eco_masks.csv``). Release 2.1's top is a new layout,
+synthesized from its patched sources and placed and routed around the
+ECO'd engine with release 2.0's floorplan, grid, bump and pin plans, so
+every top mask changes and its LEF and Liberty views are new
+(``views/ilm_top_reserved``). Its spare clusters are listed in
+``doc/spare_clusters_top_reserved.csv``.
 
 The change description ``eco/reserved_labels/spares.txt`` names each spare
 pin and the net it takes, as the net at a pin of release 2.0's engine or a
