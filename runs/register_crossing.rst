@@ -65,6 +65,19 @@ wait, or without the busy level, passed the same runs. Stash entries, the
 drain register, a register-domain reset cutting a bucket write, and resets
 longer than the minimum are not covered.
 
+The top's surviving mutants lie in the register crossing (Sign-off,
+below). RTL copies written to resemble three of them were run against this
+testbench at 4ce9e0c, in a scratch folder: the front end's wait after its
+own reset cut from three cycles to two (survivor 96) passed, with a worst
+acknowledge of 12 cycles; the load of the table bus's way field in every
+state but decode (105) passed; the core side's busy level raised in idle
+without a request (109) failed, its accesses timing out. The copies are
+not the mutants themselves, which the sign-off command draws in the
+synthesized logic. Survivor 96 follows from the case above: the
+synchronized register reset stays asserted for at least three edges, and a
+busy level raised by the withdrawn request crosses within two, so the wait
+has nothing left to cover at the specification's minimum reset length.
+
 Core reset bound
 ================
 
