@@ -16,9 +16,12 @@ reserved label both in context 0 and in each context in use works on both
 crossing after a core reset and bounds the core reset's path as the
 interface specification states. Results, latency, order, miss handling,
 throughput, register access to buckets and stash entries, ports, pins,
-bumps and outlines are unchanged. Both configurations of release 2.1 gave
-SIGNOFF PASS in their record runs; release 2.1 has not had its release
-run, so it is not signed off yet.
+bumps and outlines are unchanged. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of 094179b limited to
+release 2.1's two configurations, gave SIGNOFF PASS under the release bars
+for the engine and the top (31 checks each), and every project check that
+it ran passed (run record Register crossing, Release run). Release 2.1 is
+signed off.
 
 Changes from release 2.0
 ------------------------

@@ -406,3 +406,21 @@ typical-only memory views are estimates.
      - n/a
      - 0
      - 9,346
+   * - Register crossing (release run)
+     - ilm_engine
+     - make signoff with the release bars from a clean checkout of 094179b, release 2.1's configurations, PASS
+     - +105.9
+     - 0
+     - +9.4
+     - n/a
+     - 0
+     - 1,842
+   * - Register crossing (release run)
+     - ilm_top
+     - make signoff with the release bars from a clean checkout of 094179b, release 2.1's configurations, PASS, every project check run passed
+     - +54.2
+     - 0
+     - +7.1
+     - n/a
+     - 0
+     - 9,346

@@ -207,6 +207,39 @@ crossing; 96 takes the front end's wait after its own reset from three
 cycles to two. ``make eco-ir-maps`` on these runs gives 1.61% (VDD) and
 1.37% (VSS) at 1.25 times peak from bump to cell pin.
 
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8
+CONFIGURATIONS="ilm_engine_reserved ilm_top_reserved"`` from a clean
+checkout of 094179b beside the locked limits, with an empty build folder
+under ``/var/cache`` and an empty ``HOME``, 67 minutes. ``PROJECT_CHECKS``
+was given without ``ir-maps`` and ``buffer-classes``, which read release
+2.0's sign-off runs, and release 2.0's configurations were not run; their
+release run is that of 408a5f2. The run rebuilt both releases' layouts
+from the sources, and the final DEF and GDS of each level have the
+checksums of the layouts that the record runs judged (release 2.1's top:
+DEF ``1a19d8a5``, GDS ``c327b8be``). The verdict lines as printed::
+
+    Verdicts of make signoff:
+    == ilm_engine_reserved with flags '--release'
+    SIGNOFF PASS ilm_engine_reserved: 31 passed; not applicable: antenna, levels, faults
+    == ilm_top_reserved with flags '--release'
+    SIGNOFF PASS ilm_top_reserved: 31 passed; not applicable: frozen, antenna, faults
+    make signoff: PASS
+
+From the top's run::
+
+    PASS  drc          3 of 3 items passed, 2336 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+
+The project's checks in the same run included ``make eco-ir-maps`` (1.61%
+and 1.37% at 1.25 times peak), the register-port testbench and its failing
+case, the scan-shift simulation of both final netlists of each release and
+the hand-off (33 files).
+
 Rate
 ====
 
