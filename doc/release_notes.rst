@@ -94,6 +94,9 @@ Open items and known weaknesses of release 2.1
 - The estimate that chose the structure was committed with the stage, not
   before it, and the detect ahead of the label multiplexers could not be
   routed in the scratch session.
+- Three logic cells of release 2.1's top lie in placement blockages up to
+  49.5 um from a spare cluster, which the reach check does not judge
+  (release 2.0's top: five, up to 32.4 um).
 - The hold-buffer and added-cell classes were not run on release 2.1's
   top.
 - Release 2.0's items below stand, and release 2.0 keeps the register

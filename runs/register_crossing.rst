@@ -134,10 +134,11 @@ one buffer. Release 2.0's layouts rebuild with the same final DEF checksums.
      - not taken
      - 40,946 and 52,436
      - 41,222 and 52,183
-   * - Spare clusters at the top, worst reach
+   * - Spare clusters at the top, worst reach, cells in placement
+       blockages not judged
      - not taken
-     - 87, 28.2 um
-     - 85, 27.5 um
+     - 87, 28.2 um, three up to 49.5 um
+     - 85, 27.5 um, five up to 32.4 um
    * - Decap at the top
      - not taken
      - 34,221 um2
