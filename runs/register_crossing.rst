@@ -236,22 +236,22 @@ From the top's run::
     PASS  goals        8 of 8 items passed, 0 s
     PASS  record       21 of 21 items passed, 0 s
 
+The project's checks in the same run included ``make eco-ir-maps`` (1.61%
+and 1.37% at 1.25 times peak), the register-port testbench and its failing
+case, the scan-shift simulation of both final netlists of each release and
+the hand-off (33 files).
+
 Release 2.0's configurations, whose layouts the same sources rebuild
 unchanged and whose top configuration now names the unread descriptor
-bits one by one, were run whole with the release bars on the build of
-a15caa1 (``signoff run signoff/ilm_engine.toml --release``, then
-``signoff/ilm_top.toml``)::
+bits one by one, were run whole with the release bars in the working tree, from da7651c
+while the commits up to a15caa1 changed documents only (``signoff run
+signoff/ilm_engine.toml --release``, then ``signoff/ilm_top.toml``)::
 
     SIGNOFF PASS ilm_engine: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS ilm_top: 31 passed; not applicable: frozen, antenna, faults
     PASS  structure    7 of 7 items passed, 58 s
             note: unread inputs that are listed: 176
     PASS  record       21 of 21 items passed, 0 s
-
-The project's checks in the same run included ``make eco-ir-maps`` (1.61%
-and 1.37% at 1.25 times peak), the register-port testbench and its failing
-case, the scan-shift simulation of both final netlists of each release and
-the hand-off (33 files).
 
 Rate
 ====
