@@ -6,34 +6,10 @@ REGPORT_BENCH ?= tests/regport/ilm_regport_tb.sv
 REGPORT_TIMEOUT ?= 900
 REGPORT_ARGS ?=
 REGPORT_SOURCES ?= eco-sources
-REGPORT_MODELS := $(REGPORT)/models/fakeram_256x128.v $(REGPORT)/models/fakeram_256x64.v \
-  $(REGPORT)/models/ICGx2_ASAP7_75t_L.v
 regport_sources = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
-# the kit's memory models OR new data into the old word, so the copies
-# write it plainly and keep every other behaviour
-$(REGPORT)/models/fakeram_%.v: $(PLATFORM_DIR)/verilog/fakeram_%.v
-	@mkdir -p $(@D)
-	sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
-	grep -q 'mem\[addr_in\] <= wd_in;' $@
-
-# latch-based clock gate, transparent while the clock is low
-define REGPORT_ICG_MODEL
-module ICGx2_ASAP7_75t_L (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input  ENA, SE, CLK;
-  reg    enable_latch;
-  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-endef
-
-# the folder comes first, because the whole recipe is expanded before it runs
-$(REGPORT)/models:
-	mkdir -p $@
-
-$(REGPORT)/models/ICGx2_ASAP7_75t_L.v: tools/regport.mk | $(REGPORT)/models
-	$(file >$@,$(REGPORT_ICG_MODEL))
+# the memory and clock-gate models of the four-state check serve here too
+REGPORT_MODELS := $(XCHECK_MODELS)
 
 # $(call regport_sim,DESIGN,FOLDER)
 # a run without its summary line fails, whatever the exit status
