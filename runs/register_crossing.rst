@@ -86,7 +86,9 @@ Release 2.0 bounds ``core_rst_n`` with ``set_max_delay 1886
 about 510 ps after the source edge, so that bound leaves about one period
 from the pin to the first synchronizer stage and allows a fifth cycle.
 Release 2.1 bounds it with ``set_max_delay 943`` and the latencies counted.
-The path in release 2.1's final top at SS (flow timing)::
+The path in release 2.1's final top at SS, from a scratch timing session
+on the layout of 2ccce16 that is not committed (the sign-off slack check
+of the record and release runs covers it)::
 
     378.0  885.5 ^ input external delay
      45.0  931.5 ^ input9169/Y (BUFx2_ASAP7_75t_R)
@@ -158,7 +160,11 @@ Sign-off
 
 Both configurations of release 2.1 were run whole with ``--record`` from
 the tree of 521a4e5, the engine's first, since the top's ``levels`` item
-reads it. The engine's first whole run failed only its record item, on the
+reads it. A first whole run of the engine was stopped after seven minutes,
+before its verdict, because ``make eco-engine-final`` had not built its
+``files.synth`` (``build/eco/ilm_engine/1_synth.v``, which ``make
+signoff`` builds), and a partial run of the top on the first layout was
+stopped once that layout was replaced. The engine's first whole run failed only its record item, on the
 bench's power window (``bench_peak_start_ns`` 26,484 against 29,024
 recorded): the engine is tested through the top's bench, whose draws the
 register change moved. Its layout and timing figures were equal to those
